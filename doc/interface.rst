@@ -1,0 +1,558 @@
+Bungalow-FRP interface
+======================
+
+Bungalow-FRP replays recorded exchange feeds out of eight 100G MAC client
+ports. This document defines what you see at its ports and registers. It is
+the reference for the testbench and the reference model, and for anyone who
+drives the block from a DMA engine or a MAC. Everything runs on one clock,
+``clk`` (941 ps), and every port is sampled or driven on its rising edge.
+
+Units: a *line* (or word) is 16 bytes. Times in headers are nanoseconds.
+Replay time is counted in ``clk`` cycles. ``VENUES`` is the number of venues
+per port (16 in this design, 8 to 21 accepted).
+
+Normal operation
+----------------
+
+#. After reset the block sends a flush request on ``prefetch_tdata`` and
+   discards ingest beats until the flush marker returns on each stream.
+#. Each port then asks the DMA for data, one venue at a time, by a request
+   for a number of free lines in that venue's ring.
+#. The DMA answers the requests of each half in order, with the records that
+   fit, and marks the last header of each grant.
+#. Software sets the speed ratio, venue origins and pacing limits by config
+   records while replay is stopped, then starts replay with ``replay_start``
+   or the ``TB_CONTROL`` register.
+#. Each port releases its venues' packets in due-time order and streams them
+   out of its MAC port.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the only functional clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, at least 16 cycles
+   * - ``ingest_west_tdata``, ``ingest_east_tdata``
+     - in
+     - 512
+     - record stream of the west half (ports 0 to 3) and the east half (ports 4 to 7)
+   * - ``ingest_*_tkeep``
+     - in
+     - 64
+     - byte enables, whole lanes only
+   * - ``ingest_*_tlast``
+     - in
+     - 1
+     - marks the flush marker beat, and nothing else
+   * - ``ingest_*_tvalid``, ``ingest_*_tready``
+     - in, out
+     - 1
+     - AXI4-Stream handshake
+   * - ``prefetch_tdata``
+     - out
+     - 64
+     - requests, flush requests and config read responses
+   * - ``prefetch_tvalid``, ``prefetch_tready``
+     - out, in
+     - 1
+     - AXI4-Stream handshake
+   * - ``replay_start``
+     - in
+     - 1
+     - start strobe from the appliance timing unit
+   * - ``mac0_tdata`` to ``mac7_tdata``
+     - out
+     - 128
+     - MAC client data of port N, payload byte 0 in bits 7:0
+   * - ``macN_tkeep``, ``macN_tlast``
+     - out
+     - 16, 1
+     - byte enables (contiguous from byte 0) and end of packet
+   * - ``macN_tvalid``, ``macN_tready``
+     - out, in
+     - 1
+     - AXI4-Stream handshake
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18
+     - scan chains, bits 2N+1:2N through port N, bits 17:16 the top's own
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode, held at 0 in functional operation
+
+Every input is captured in a register next to its pin, and every output comes
+straight from a register. The ready inputs (``macN_tready``,
+``prefetch_tready``) drive only the select of a two-entry output buffer, so
+no output depends combinationally on an input.
+
+Records
+-------
+
+The DMA sends records lane-packed on each ingest stream. Lane J of a beat is
+``tdata[128*J+127:128*J]``, with its byte I in bits ``8*I+7:8*I``. The valid
+lanes of a beat are a contiguous run from lane 0, and ``tkeep`` has all 16
+bits of a lane set or clear. A beat with no valid lane is ignored.
+
+A record is a one-lane header followed by ``ceil(length / 16)`` payload lanes.
+A record starts on any lane, and one beat can hold the end of one record and
+the start of the next.
+
+.. list-table:: Header lane
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``timestamp``
+     - capture time in ns
+   * - 63:48
+     - ``length``
+     - payload length in bytes
+   * - 66:64
+     - ``port``
+     - destination port, 0 to 7
+   * - 71:67
+     - ``venue``
+     - venue within the port, 0 to ``VENUES`` - 1
+   * - 75:72
+     - ``type``
+     - 1 data, 2 config, 3 grant marker, 4 flush marker; other values are invalid
+   * - 76
+     - ``end_of_grant``
+     - this record is the last of its grant
+   * - 127:77
+     - reserved
+     - sent as 0, ignored
+
+A data record carries 60 to 1,518 bytes of payload, so it spans 5 to 96
+lines. A grant marker and a flush marker have length 0 and no payload lanes.
+A config record carries one register access in each payload lane, and its
+length is 16 times the number of accesses (1 to 16).
+
+.. list-table:: Config access lane
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``data``
+     - write data
+   * - 39:32
+     - ``address``
+     - register address
+   * - 40
+     - ``write``
+     - 1 write, 0 read
+   * - 44:41
+     - ``target``
+     - 0 to 7 port N, 8 the top, 9 to 15 no target
+   * - 127:45
+     - reserved
+     - sent as 0, ignored
+
+Prefetch messages
+-----------------
+
+.. list-table:: ``prefetch_tdata``
+   :header-rows: 1
+
+   * - Kind (bits 63:60)
+     - Message
+     - Other fields
+   * - 1
+     - data request
+     - port in 58:56, venue in 52:48, lines in 11:0
+   * - 2
+     - config read response
+     - target in 59:56, address in 47:40, data in 31:0
+   * - 3
+     - flush request
+     - none
+   * - other
+     - never sent
+     -
+
+Unused bits are 0. The DMA answers the requests of ports 0 to 3 on the west
+stream and those of ports 4 to 7 on the east stream.
+
+Grants
+------
+
+A data request asks for ``lines`` lines of one venue's ring. The DMA answers
+each half's requests in the order they left on ``prefetch_tdata`` (the
+*grants* of that half). It sends only whole data records of that port and
+venue whose lines together fit the grant, and sets ``end_of_grant`` in the
+header of the grant's last record. A grant with nothing to send is answered
+by one grant marker with ``end_of_grant`` set.
+
+Each port follows these rules for its requests:
+
+* at most one open request per venue, and at most 8 open requests per port;
+* a request asks for all of the venue's free lines, and is sent only when
+  those are at least 32;
+* after a grant of that venue came back empty (0 lines written), the next
+  request waits until the venue has at least 96 free lines, the largest
+  record, so that a large record is never locked out by small claims.
+
+A request is open from the cycle it leaves on ``prefetch_tdata`` until its
+grant ends. Free lines are the ring size less the lines written and not yet
+sent, less the claim of the open request.
+
+The top keeps each half's open grants in a FIFO in the order of the
+requests, and checks every record against the grant at its head.
+
+.. list-table:: Ingest checks against the head grant
+   :header-rows: 1
+
+   * - Record
+     - Condition
+     - Outcome
+   * - data
+     - FIFO not empty, port and venue equal the head's, length 60 to 1,518,
+       lines fit the head's remaining lines
+     - written to the venue's ring, remaining lines reduced
+   * - data
+     - any condition above not met
+     - dropped and counted in ``DROP_WEST`` or ``DROP_EAST``
+   * - grant marker
+     - any
+     - not written
+   * - config
+     - any
+     - its accesses go to the config decoder, outside every grant
+   * - flush marker, invalid type
+     - any
+     - dropped and counted
+
+The grant at the head ends after any record whose ``end_of_grant`` is set
+and whose port and venue equal the head's, whether that record was written
+or dropped (config records aside). The port is then told how many lines
+were written under the grant, and the rest of its claim is released. A
+record with ``end_of_grant`` that does not match the head leaves the grant
+open.
+
+The ingest unit sends a beat to the partitions as two or more spine beats
+where it would otherwise carry two writes to one bank of one port, or the
+ends of two grants. Both outcomes are then taken in stream order.
+
+Each venue's ring is ``RING_WORDS = floor(2048 / VENUES / 8) * 8`` words of
+the port's memory (128 at 16 venues), from word ``venue * RING_WORDS``.
+Records are written at consecutive words and wrap within the ring. Word W is
+held in bank ``W mod 8``.
+
+Flush after reset
+-----------------
+
+The DMA is not reset by ``rst_n``. After ``rst_n`` rises, the first prefetch
+message is a flush request. The DMA then forgets every grant and sends a
+flush marker alone in a beat, in lane 0 with ``tlast`` set, on each stream.
+Until that beat arrives, the ingest unit of that half accepts and discards
+every beat without parsing it, so a record cut by the reset never counts.
+Data requests start once both halves have seen their flush marker.
+
+Config accesses
+---------------
+
+Config records may arrive on either stream, between any records. Their
+accesses are taken in stream order within one stream, and the order between
+the two streams is free. A read of the top (target 8) or of a port (targets 0
+to 7) sends one read response with the target, address and data. Responses
+of one target keep the order of their reads, and the order between targets
+is free. A read of an unused address returns 0, and a write to it, or to a
+read-only register, is ignored. An access with target 9 to 15 is dropped and
+counted in ``CONFIG_ERRORS``.
+
+Port accesses travel on two register rings: the west ring from the top
+through ports 0, 1, 2 and 3 and back, and the east ring through ports 4 to 7.
+
+.. list-table:: Ring message (``ring_in_*`` and ``ring_out_*``)
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - a message is present
+   * - ``hop``
+     - 3
+     - nodes still to pass before the target
+   * - ``write``
+     - 1
+     - write access
+   * - ``response``
+     - 1
+     - read response on its way back to the top
+   * - ``address``
+     - 8
+     - register address
+   * - ``data``
+     - 32
+     - write data, or read data in a response
+
+A node takes a message with ``valid`` set, ``response`` clear and ``hop``
+equal to 0. It performs a write and removes the message, or turns a read into
+a response with its data. Every other message passes with ``hop`` reduced by
+one (responses unchanged). Each node adds one cycle.
+
+Port registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``INFO``
+     - RO
+     - see text
+     - ``VENUES`` in 7:0, ``RING_WORDS`` in 23:8
+   * - 0x01
+     - ``RATIO``
+     - RW, protected
+     - 0x0110
+     - speed ratio in 15:0, replay cycles per captured ns, 8.8 fixed point
+   * - 0x02
+     - ``MIN_GAP``
+     - RW
+     - 0
+     - least cycles from one release to the next, 15:0
+   * - 0x03
+     - ``BURST_WINDOW``
+     - RW
+     - 0
+     - burst compression window in cycles, 15:0
+   * - 0x04
+     - ``BUCKET_RATE``
+     - RW
+     - 0x1000
+     - tokens added per cycle in bytes, 8.8 fixed point, 15:0
+   * - 0x05
+     - ``BUCKET_DEPTH``
+     - RW
+     - 0x04000
+     - bucket size in bytes, 19:0
+   * - 0x06
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 enables the token bucket
+   * - 0x07
+     - ``STATUS``
+     - RO, bit 1 W1C
+     - 1
+     - bit 0 refill done, bit 1 a protected write was refused
+   * - 0x08
+     - ``RELEASED``
+     - RO
+     - 0
+     - packets released
+   * - 0x09
+     - ``LATE``
+     - RO
+     - 0
+     - packets released after their due time
+   * - 0x0A
+     - ``BEATS``
+     - RO
+     - 0
+     - MAC beats accepted
+   * - 0x0B
+     - ``REQUESTS``
+     - RO
+     - 0
+     - data requests sent
+   * - 0x0C
+     - ``EMPTY_GRANTS``
+     - RO
+     - 0
+     - grants that ended with no line written
+   * - 0x40 + V
+     - ``ORIGIN_LO``
+     - RW, protected
+     - 0
+     - bits 31:0 of venue V's origin in ns
+   * - 0x60 + V
+     - ``ORIGIN_HI``
+     - RW, protected
+     - 0
+     - bits 47:32 of venue V's origin, in 15:0
+
+Counters are 32 bits and wrap. A protected register is written only while
+replay is not running (stopped or paused). A write while running is refused,
+leaves the register unchanged and sets ``STATUS`` bit 1.
+
+An accepted write to a protected register empties every leaf, every waiting
+header and the rescale pipeline of that port, and header fetch starts again
+from each venue's oldest unreleased record. ``STATUS`` bit 0 falls at the
+write and rises again when every venue holds as many rescaled headers as it
+has records buffered, up to three. Releases wait for it.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``INFO``
+     - RO
+     - see text
+     - ``VENUES`` in 7:0, 8 ports in 15:8
+   * - 0x01
+     - ``TB_CONTROL``
+     - WO
+     -
+     - write 1 to bit 0 start, bit 1 pause, bit 2 resume, bit 3 stop
+   * - 0x02
+     - ``TB_STATUS``
+     - RO
+     - 0
+     - state in 1:0 (0 stopped, 1 running, 2 paused), bit 2 flush done
+   * - 0x03, 0x04
+     - ``TIME_LO``, ``TIME_HI``
+     - RO
+     - 0
+     - replay time, bits 31:0 and 47:32
+   * - 0x05, 0x06
+     - ``DROP_WEST``, ``DROP_EAST``
+     - RO
+     - 0
+     - records dropped by each ingest unit
+   * - 0x07
+     - ``CONFIG_ERRORS``
+     - RO
+     - 0
+     - accesses with no target
+   * - 0x08, 0x09
+     - ``GRANTS_WEST``, ``GRANTS_EAST``
+     - RO
+     - 0
+     - grants ended
+   * - 0x0A, 0x0B
+     - ``SPINE_BEATS_WEST``, ``SPINE_BEATS_EAST``
+     - RO
+     - 0
+     - spine beats sent, split beats included
+   * - 0x0C, 0x0D
+     - ``SPLIT_BEATS_WEST``, ``SPLIT_BEATS_EAST``
+     - RO
+     - 0
+     - ingest beats sent as more than one spine beat
+
+Replay time base
+----------------
+
+The time base counts replay time in cycles. Stopped, it reads 0. Start
+(``replay_start`` rising, or ``TB_CONTROL`` bit 0) from stopped makes it run
+from 0, and is ignored otherwise. Pause holds it, resume from paused lets it
+run on, and stop returns it to 0. Where a control write and a
+``replay_start`` edge meet in one cycle, the write is taken. Its value and
+state reach all eight ports through exactly three registers, so every port
+sees the same time in the same cycle.
+
+Release and pacing
+------------------
+
+Each record's due time is
+
+``due = floor(max(timestamp - origin[venue], 0) * RATIO / 256)``
+
+in replay cycles, held to 48 bits. ``RATIO`` = 0x0110 (1.0625) replays in
+real time, and a larger value replays slower.
+
+Each port keeps its venues' head records in a tournament tree and releases
+the one with the earliest due time (the lowest venue on a tie), in record
+order within a venue. The head stays in the tree until it is released, so a
+record that arrives later with an earlier due time goes first. The port
+releases the head in a cycle where replay is running, the refill is done and
+all of these hold:
+
+* its due time has come (``due <= time``), or a packet was released before
+  and ``due <= last_release + BURST_WINDOW`` (burst compression);
+* at least ``MIN_GAP`` cycles of replay time have passed since the last
+  release;
+* with the bucket enabled, the bucket holds at least ``length`` bytes, which
+  the release then takes; each cycle adds ``BUCKET_RATE`` up to
+  ``BUCKET_DEPTH``;
+* the payload streamer has room for another packet.
+
+Let S be the first cycle in which ``replay_start`` is sampled high at its
+pin, or in which the ``TB_CONTROL`` start write is taken. With
+``BURST_WINDOW`` at 0, a packet's first MAC beat is never offered before
+cycle S + due. Where no pacing limit, no
+other packet and no low ``tready`` holds it, it is offered by cycle
+S + due + 40.
+
+One release to the next takes at least four cycles. A packet released when
+``time > due`` counts in ``LATE``. A packet can therefore leave at most its
+pacing constraints' delay after its due time, and never before
+``min(due, last_release + BURST_WINDOW)``.
+
+The payload leaves on the MAC port in order, 16 bytes a beat, with
+``tkeep`` set for the bytes of the last beat and ``tlast`` on it. Back-to-back
+packets leave with no idle beat while ``tready`` is high. A packet's ring
+space is freed once it has been read.
+
+Resets
+------
+
+``rst_n`` is the only reset and ``clk`` the only clock. Hold it low for at
+least 16 cycles, which clears the reset pipeline to the ports (three stages)
+and the longest pipeline behind it. While it is low, and until the flush
+starts, ``ingest_*_tready``, ``prefetch_tvalid`` and every ``macN_tvalid``
+are 0, so no port accepts or offers a transfer. A reset clears every grant,
+claim, ring, counter and register to its reset value; it does not reach the
+DMA, which is why the flush follows it.
+
+Where the order is free or fixed
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - two records of one beat on one bank of one port
+     - the beat is split, the earlier record's lanes go first
+   * - two grant ends in one beat
+     - the beat is split, one grant end per spine beat
+   * - a bank write and a read in one cycle
+     - the write wins, the read retries the next cycle
+   * - header fetch and payload read on one bank
+     - the payload read wins
+   * - two ports' requests in one cycle
+     - round robin over the ports; the flush request comes first, and read
+       responses go ahead of data requests
+   * - two venues due together
+     - the lower venue number goes first
+   * - config accesses from both streams
+     - order between the streams free, stream order within one
+   * - protected write while replay runs
+     - refused and flagged, register unchanged
+   * - ``TB_CONTROL`` write and ``replay_start`` together
+     - the write is taken
