@@ -21,7 +21,7 @@ Normal operation
 #. The DMA answers the requests of each half in order, with the records that
    fit, and marks the last header of each grant.
 #. Software sets the speed ratio, venue origins and pacing limits by config
-   records while replay is stopped, then starts replay with ``replay_start``
+   records while replay is not running, then starts replay with ``replay_start``
    or the ``TB_CONTROL`` register.
 #. Each port releases its venues' packets in due-time order and streams them
    out of its MAC port.
@@ -93,10 +93,11 @@ Top-level ports
      - 1
      - scan shift enable and test mode, held at 0 in functional operation
 
-Every input is captured in a register next to its pin, and every output comes
-straight from a register. The ready inputs (``macN_tready``,
-``prefetch_tready``) drive only the select of a two-entry output buffer, so
-no output depends combinationally on an input.
+Every output comes straight from a register, and every input other than a
+ready is captured in a register next to its pin. The ready inputs
+(``macN_tready``, ``prefetch_tready``) drive only the load enables of a
+two-entry output buffer beside their pins, so no output depends
+combinationally on an input.
 
 Records
 -------
@@ -130,7 +131,7 @@ the start of the next.
      - venue within the port, 0 to ``VENUES`` - 1
    * - 75:72
      - ``type``
-     - 1 data, 2 config, 3 grant marker, 4 flush marker; other values are invalid
+     - 1 data, 2 config, 3 grant marker, 4 flush marker, any other value invalid
    * - 76
      - ``end_of_grant``
      - this record is the last of its grant
@@ -139,7 +140,10 @@ the start of the next.
      - sent as 0, ignored
 
 A data record carries 60 to 1,518 bytes of payload, so it spans 5 to 96
-lines. A grant marker and a flush marker have length 0 and no payload lanes.
+lines. A grant marker and a flush marker have no payload lanes, whatever
+their length field says. A grant marker with ``end_of_grant`` clear changes
+nothing. Once a half is flushed, ``tlast`` is ignored and the beat is parsed
+as usual.
 A config record carries one register access in each payload lane, and its
 length is 16 times the number of accesses (1 to 16).
 
@@ -202,16 +206,17 @@ by one grant marker with ``end_of_grant`` set.
 
 Each port follows these rules for its requests:
 
-* at most one open request per venue, and at most 8 open requests per port;
-* a request asks for all of the venue's free lines, and is sent only when
-  those are at least 32;
-* after a grant of that venue came back empty (0 lines written), the next
+* At most one request is open per venue, and at most 8 per port.
+* A request asks for all of the venue's free lines, and is sent only when
+  those are at least 32.
+* After a grant of that venue came back empty (0 lines written), the next
   request waits until the venue has at least 96 free lines, the largest
   record, so that a large record is never locked out by small claims.
 
 A request is open from the cycle it leaves on ``prefetch_tdata`` until its
 grant ends. Free lines are the ring size less the lines written and not yet
-sent, less the claim of the open request.
+freed, less the claim of the open request. A record's lines are freed once
+the payload streamer has read its last word.
 
 The top keeps each half's open grants in a FIFO in the order of the
 requests, and checks every record against the grant at its head.
@@ -258,7 +263,8 @@ held in bank ``W mod 8``.
 Flush after reset
 -----------------
 
-The DMA is not reset by ``rst_n``. After ``rst_n`` rises, the first prefetch
+The DMA is not reset by ``rst_n``, and a reset of the DMA alone must be
+followed by a reset of the block. After ``rst_n`` rises, the first prefetch
 message is a flush request. The DMA then forgets every grant and sends a
 flush marker alone in a beat, in lane 0 with ``tlast`` set, on each stream.
 Until that beat arrives, the ingest unit of that half accepts and discards
@@ -324,7 +330,7 @@ Port registers
    * - 0x00
      - ``INFO``
      - RO
-     - see text
+     - fixed
      - ``VENUES`` in 7:0, ``RING_WORDS`` in 23:8
    * - 0x01
      - ``RATIO``
@@ -421,7 +427,7 @@ Top registers
    * - 0x00
      - ``INFO``
      - RO
-     - see text
+     - fixed
      - ``VENUES`` in 7:0, 8 ports in 15:8
    * - 0x01
      - ``TB_CONTROL``
@@ -492,21 +498,20 @@ record that arrives later with an earlier due time goes first. The port
 releases the head in a cycle where replay is running, the refill is done and
 all of these hold:
 
-* its due time has come (``due <= time``), or a packet was released before
-  and ``due <= last_release + BURST_WINDOW`` (burst compression);
-* at least ``MIN_GAP`` cycles of replay time have passed since the last
-  release;
-* with the bucket enabled, the bucket holds at least ``length`` bytes, which
-  the release then takes; each cycle adds ``BUCKET_RATE`` up to
-  ``BUCKET_DEPTH``;
-* the payload streamer has room for another packet.
+* Its due time has come (``due <= time``), or a packet was released before
+  and ``due <= last_release + BURST_WINDOW`` (burst compression).
+* At least ``MIN_GAP`` cycles of replay time have passed since the last
+  release.
+* With the bucket enabled, the bucket holds at least ``length`` bytes, which
+  the release then takes. Each cycle adds ``BUCKET_RATE`` up to
+  ``BUCKET_DEPTH``.
+* The payload streamer has room for another packet.
 
-Let S be the first cycle in which ``replay_start`` is sampled high at its
-pin, or in which the ``TB_CONTROL`` start write is taken. With
+Let S be the cycle in which the starting edge of ``replay_start`` (high
+after low) is sampled at its pin, or in which the ``TB_CONTROL`` start write is taken. With
 ``BURST_WINDOW`` at 0, a packet's first MAC beat is never offered before
-cycle S + due. Where no pacing limit, no
-other packet and no low ``tready`` holds it, it is offered by cycle
-S + due + 40.
+cycle S + due. Where no pacing limit, no other packet and no low ``tready``
+holds it, it is offered by cycle S + due + 40.
 
 One release to the next takes at least four cycles. A packet released when
 ``time > due`` counts in ``LATE``. A packet can therefore leave at most its
@@ -526,7 +531,7 @@ least 16 cycles, which clears the reset pipeline to the ports (three stages)
 and the longest pipeline behind it. While it is low, and until the flush
 starts, ``ingest_*_tready``, ``prefetch_tvalid`` and every ``macN_tvalid``
 are 0, so no port accepts or offers a transfer. A reset clears every grant,
-claim, ring, counter and register to its reset value; it does not reach the
+claim, ring, counter and register to its reset value. It does not reach the
 DMA, which is why the flush follows it.
 
 Where the order is free or fixed
@@ -546,8 +551,8 @@ Where the order is free or fixed
    * - header fetch and payload read on one bank
      - the payload read wins
    * - two ports' requests in one cycle
-     - round robin over the ports; the flush request comes first, and read
-       responses go ahead of data requests
+     - round robin over the ports, except that the flush request comes first
+       and read responses go ahead of data requests
    * - two venues due together
      - the lower venue number goes first
    * - config accesses from both streams

@@ -1,0 +1,174 @@
+Bungalow-FRP design review
+==========================
+
+Before design work began, the plan was reviewed by engineers who had no part
+in writing it. They worked concrete cases through it by hand and recomputed
+its budgets. Every finding below is a case that fails under the plan as it
+was then, with the fix that the specification now contains and the run that
+is meant to cover it. Rows R1 to R10 come from that review. Rows R11 to R15
+come from a second review of the specification with those fixes in. A run
+marked *planned* does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The pacer takes the head of venue B (due in 1 ms) and holds it. A
+       refill of venue A then arrives with packets due in 2,000 cycles.
+       They wait behind B and leave about 48,000 cycles late, out of order.
+     - high
+     - The head stays in the tree until it is released, and the pacer
+       compares the root with the time base in every cycle. The release
+       loop is release, refill and two tree stages.
+     - bench run ``overtake``, a late venue with earlier due times
+       (planned)
+   * - R2
+     - A reset in mid-grant clears the claims while the DMA finishes the
+       old grant and then sends the new one, 210 lines into a 128-line
+       ring. A dropped record's lines stay claimed. A venue 4 record inside
+       a venue 3 grant overwrites the ring of venue 4.
+     - high
+     - The DMA answers each half's grants in order and marks the last
+       header. The ingest unit keeps the open grants in a FIFO, checks
+       every record against the head grant and releases unused and dropped
+       lines at the grant's end. After reset a flush request goes out, and
+       ingest is discarded until the flush marker returns.
+     - bench runs ``reset`` (mid-grant with the DMA model still sending,
+       first access after reset) and ``bad_records`` (bad type and wrong
+       venue inside a grant) (planned)
+   * - R3
+     - At 24 venues a ring is 80 words and a 1,518-byte record needs 96, so
+       the venue stalls for good. Above 16 venues a tree of five levels in
+       three stages takes five cycles a decision, 200 per 1,000 cycles.
+     - high
+     - ``VENUES`` is held to 8 to 21 by an elaboration check, with the
+       reason in the specification. The tree has two stages at every
+       ``VENUES``.
+     - elaboration check seen to fail at 22, trial synthesis and placed
+       timing at the chosen ``VENUES``, 1,518-byte records in ``workload``
+       (planned)
+   * - R4
+     - With writes winning the bank and one read a cycle, the streamer
+       loses about one read in eight while the spine writes into its port.
+       It delivers about 0.875 beats a cycle, 211 to 219 decisions per
+       1,000 cycles, and four-lane grant bursts halve its read rate.
+     - high
+     - The streamer reads two adjacent words a cycle when neither bank is
+       written, into a 16-entry FIFO.
+     - bench run ``workload``, both throughput figures with full-rate
+       spine writes into the same ports (planned)
+   * - R5
+     - With one small grant per freed packet, every 5-lane record is
+       followed by a 1-lane marker. The spine then needs 4.5 lanes a cycle
+       (112%), and a port reaches about 667 beats per 1,000 cycles.
+     - high
+     - The grant's last header carries the end-of-grant flag, a bare marker
+       answers only an empty grant, and a request asks for at least 32
+       lines.
+     - bench run ``workload`` at 64-byte packets on every port, spine load
+       and ``port_beats_per_kcycle`` (planned)
+   * - R6
+     - Rings and headers fill while stopped at a ratio of 1.0625. The ratio
+       is then changed and replay starts. The first 48 packets of each port
+       keep their old due times and interleave wrongly.
+     - medium
+     - A ratio or origin write while stopped empties the leaves, the waiting
+       headers and the rescale pipeline, and header fetch restarts from the
+       read pointers. A status bit shows when the refill is done.
+     - bench run ``ratio_change``, every due time checked by the model
+       (planned)
+   * - R7
+     - The kit's macro model ORs a write into the old word. At the first
+       ring wrap a length of 60 ORed with 64 reads as 124, and header fetch
+       walks into payload.
+     - medium
+     - The project's simulations use a plain-write model of the macro, and
+       the sign-off configurations name it as the macro's model.
+     - bench run ``workload``, long enough to wrap every ring several times
+       (planned)
+   * - R8
+     - In an unrotated 4 x 2 SRAM array the 1,602 pins of the inner columns
+       and the 147 MAC wires must cross east to west in the 29 um between
+       SRAM rows, where M2 and M4 give 1,409 tracks.
+     - high
+     - The SRAMs are turned R90 in four facing pairs along the outer edge.
+       Each pair's pin channel opens onto the logic strip and holds the
+       bank registers, and the MAC pins sit at a channel.
+     - routed trial of one pin channel, partition global route with no
+       overflow, floorplan check in CI (planned)
+   * - R9
+     - With ``ring_out_`` at 400 ps out and ``ring_in_`` at 350 ps in, the
+       two partitions may spend 511 + 561 ps on a hop that has 911 ps,
+       163 ps too much in the flat run.
+     - medium
+     - Every partition port is registered next to its pin. Outputs have
+       650 ps out and inputs 300 ps in, and a hop sums to 892 ps before the
+       clock terms.
+     - flat timing run per neighbor pair at SS and FF, for ring hops, spine
+       to partition and requests (planned)
+   * - R10
+     - The die is 858 um tall with the bands as drawn and the trunk is
+       590 um. With LVT repeaters, driver, trunk, tree and partition add up
+       to 600 ps against the 595 ps insertion limit.
+     - medium
+     - The north band is 24 um (850 um die). The trunk is budgeted at
+       590 um plus the 25 ps port driver, trunk and tree use SLVT
+       ``BUFx12f``, the root sits at the equal-branch point and the
+       partition tree has 210 ps.
+     - insertion, skew and tap-spread script on the routed top at SS and
+       FF, SLVT share script (planned)
+   * - R11
+     - Split claims on one venue lock a 1,518-byte record out for good.
+       Four 32-line claims are each answered by an empty marker and sent
+       again, and no claim is ever large enough for the record.
+     - high
+     - A venue has at most one open request, which asks for all of its free
+       lines. After an empty grant the next request waits for at least 96
+       free lines.
+     - bench run ``review_cases``, a 1,518-byte record behind drained small
+       packets (planned)
+   * - R12
+     - A beat holds two grant ends (two adjacent markers, or the last lane
+       of a grant and a marker) while the spine has one grant-end field.
+       One end is lost and its claim is never released.
+     - high
+     - The ingest unit splits such a beat, one grant end per spine beat.
+     - bench run ``review_cases``, adjacent markers for one port (planned)
+   * - R13
+     - After a reset in mid-record the ingest unit parses payload as a
+       header and can step over the flush marker.
+     - high
+     - ``tlast`` is reserved for the flush marker, which travels alone in
+       its beat. After reset every beat is discarded unparsed until
+       ``tlast``.
+     - bench run ``reset``, reset in mid-record (planned)
+   * - R14
+     - Due times in ns are compared with a time base in cycles, so a ratio
+       of 1.0 replays 6.25% fast.
+     - medium
+     - ``RATIO`` counts replay cycles per captured ns (8.8). 0x0110
+       (1.0625) is real time, and a larger value is slower.
+     - bench run ``review_cases``, replay speed against elapsed ns
+       (planned)
+   * - R15
+     - The port budgets do not say which clock phase the outside registers
+       use.
+     - medium
+     - Every port budget counts from the mean clock arrival at the port
+       registers, which the SDC takes as a reference pin after the tree
+       (``at_mean_arrival``). The integration notes require the outside
+       clocks to be aligned to it at each corner.
+     - port-budget check of sign-off, flat timing run (planned)
+
+The reviewers also checked these and found them sound: the 94% spine load,
+bank striping across a ring wrap, the 48-bit time base (73 hours before it
+wraps), three equal time-base stages to every port, the time-base hop of
+about 720 um in one cycle, the partition area at 52% and 1.3:1, pin counts
+against edge tracks, the row-stage paths, the SRAM read path, and the top
+port budgets with registers next to the pins.

@@ -1,0 +1,560 @@
+Bungalow-FRP design plan
+========================
+
+Bungalow-FRP is the replay engine of a market-data replay appliance. It
+plays recorded exchange feeds out of eight 100G MAC client ports, and
+merges the venues of each port in replay-time order at a speed that you set. A capture DMA engine outside the block delivers the
+recorded packets and serves the block's prefetch requests. The block runs on
+one clock, ``clk``, at 1.0625 GHz (941 ps) in the ASAP7 PDK.
+
+The design has two levels. The top, ``frp_top``, contains about 14,000 cells
+of its own and eight instances (``u_port0`` to ``u_port7``) of one hardened
+partition, ``frp_port``, of about 27,000 cells and eight SRAM macros each.
+The block has about 230,000 cells and 64 SRAMs in all. What you see at the
+ports and registers is defined in the interface specification
+(*Bungalow-FRP interface*). This plan gives the units, the pipeline, the
+memories, the floorplan, the clock and the budgets.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``frp_top``
+   * - Partition, hardened, eight instances
+     - ``frp_port`` (``u_port0`` to ``u_port7``)
+   * - Clock, the only one
+     - ``clk``
+   * - Reset, synchronous, active low
+     - ``rst_n``
+   * - Functional mode
+     - ``func`` (941 ps, ``scan_en`` = 0, ``test_mode`` = 0)
+   * - Scan shift mode
+     - ``shift`` (10 ns, ``scan_en`` = 1, ``test_mode`` = 1)
+   * - Venues per port
+     - ``VENUES`` (16 in this design, 8 to 21 accepted)
+   * - SRAM wrapper
+     - ``frp_sram_bank``
+   * - Sign-off configurations
+     - ``signoff/frp_top.toml``, ``signoff/frp_port.toml``
+   * - Locked limits
+     - ``signoff/frp_top.limits.toml``, ``signoff/frp_port.limits.toml``
+
+A partition has no identity of its own. The top tags each spine lane and
+each request with the port number, and a config access finds its port by
+hop count on a ring. One netlist and one layout therefore serve all eight
+instances.
+
+Data flow
+---------
+
+The DMA sends records on two 512-bit streams, ``ingest_west`` for ports 0
+to 3 and ``ingest_east`` for ports 4 to 7. A record is a 16-byte header
+followed by its payload in 16-byte lanes, and records are packed lane by
+lane, so one beat can end one record and start the next. Each port asks the
+DMA for data one venue at a time. The DMA answers the requests of a half,
+in order, with a *grant* of whole records that fit the lines asked for.
+
+The top checks each record against the grant that it answers and writes it
+over its half's spine into the SRAM of its port. The port converts the
+capture timestamp of each header into a due time in replay cycles, keeps the
+head record of each venue in a tournament tree and releases the earliest
+one when it is due and the pacing limits allow. The payload then streams
+from SRAM to the MAC port. As records leave, their ring space is freed and
+the port asks for more.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Place
+     - Function
+   * - Ingest, one per half
+     - north band
+     - Takes beats through a two-entry skid buffer, so ``tready`` comes
+       from a register. Parses headers, checks each record against the
+       head of the grant FIFO and keeps the write pointer of each venue
+       ring in its four ports. Tags each lane with the port's row, the
+       venue and the word address.
+   * - Grant FIFO, one per half
+     - north band
+     - Holds the open grants of the half in request order. It is filled
+       from the requests that the arbiter sends to the DMA.
+   * - Spine stages
+     - spine, beside the middle of each row
+     - One register stage per row in each half. A beat for the south row
+       passes four stages.
+   * - Request path and prefetch arbiter
+     - row stages, north band
+     - One register stage per row on the way up. Round robin over the
+       ports, adds the port number and sends on ``prefetch_tdata``. Config
+       read responses share the stream.
+   * - Config decoder
+     - north band
+     - Decodes config records, holds the top registers and drives the west
+       and east register rings.
+   * - Time base
+     - north band
+     - Captures ``replay_start`` next to its pin and counts replay cycles
+       (48 bits). Sends time and state to each port through three
+       registers.
+   * - Reset pipeline
+     - north band, row stages
+     - Three register stages from ``rst_n`` to the ports.
+
+The ingest unit needs no write queue at the ports because of the bank
+striping described under `Memories`_. The lanes of one record always fall in
+different banks. Where two records of one beat would write one bank of one
+port, the ingest unit sends the beat as two spine beats. It also splits a
+beat that holds the ends of two grants for one port (two adjacent markers,
+or the last record of a grant and a marker), because the spine carries one
+grant end per beat. Every bank therefore takes at most one write a cycle,
+and the partitions do not stall the spine.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Spine input
+     - Registers ``spine_`` and ``time_`` at the pins. Each valid lane is
+       written into its bank in the next cycle.
+   * - SRAM banks
+     - Eight ``frp_sram_bank`` instances. A write wins its bank, and a read
+       that loses retries in the next cycle.
+   * - Request unit
+     - Counts the free lines of each venue and applies the request rules
+       of the interface specification.
+   * - Header fetch
+     - One fetch unit shared by the venues, which reads the next header
+       from SRAM.
+   * - Rescale
+     - Computes the due time from the capture timestamp, the venue origin
+       and the 16-bit ratio by a pipelined 48 x 16 multiply, about six
+       cycles deep.
+   * - Leaves
+     - One leaf per venue with the head record's due time, and two rescaled
+       headers waiting behind it. An empty leaf does not win and does not
+       block another venue.
+   * - Tournament tree
+     - Two register stages at every ``VENUES``. Above 16 venues the first
+       stage holds three compare levels.
+   * - Pacer
+     - Compares the root with the time base in each cycle and releases it
+       when it is due and the minimum gap, burst compression and token
+       bucket allow. Counts late releases.
+   * - Payload streamer
+     - Reads the released record's words into a 16-entry FIFO, two
+       adjacent words a cycle.
+   * - MAC output buffer
+     - Two entries ahead of the registered ``mac_`` outputs.
+   * - Config node
+     - Ring node of the port, and the port registers.
+
+Release loop
+~~~~~~~~~~~~
+
+The head record stays in the tree until the pacer releases it. A record that
+arrives later with an earlier due time therefore overtakes a head that is
+still waiting. One release to the next takes four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - the pacer releases the root
+   * - 2
+     - the winning leaf loads its first waiting header
+   * - 3
+     - first tree stage
+   * - 4
+     - second tree stage, new root valid
+
+Four cycles a decision give exactly 250 decisions per 1,000 cycles, the
+target, so the loop must not grow at any ``VENUES``. A replacement header
+needs about six cycles through the rescale path. Two waiting headers cover
+two decisions, eight cycles, which lets one venue win each decision.
+
+Payload streamer
+~~~~~~~~~~~~~~~~
+
+A MAC beat is one word, and the streamer needs one read a cycle on average.
+It reads two consecutive words (two adjacent banks) in a cycle where neither
+bank is written. Reads that lose to spine writes are made up this way, and
+back-to-back packets leave with no idle beat while ``tready`` is high. The
+16-entry FIFO absorbs the spine's write bursts. Header fetch yields a bank to
+a payload read.
+
+Time base and config
+~~~~~~~~~~~~~~~~~~~~
+
+The time base runs from start, holds while paused and returns to 0 at stop.
+Its value goes from the north band register to a register at each row stage
+and then to the partition's input register, three cycles for each port. The
+longest of these hops, to the south row, is about 720 um and fits in one
+cycle.
+
+The ratio and the venue origins are protected registers. An accepted write
+empties the leaves, the waiting headers and the rescale pipeline of the
+port, and header fetch restarts from each venue's oldest unreleased record.
+No due time computed with the old value survives. ``STATUS`` bit 0 shows
+when the refill is done. A start before then runs the time base, and
+releases wait for the refill.
+
+``RATIO`` counts replay cycles per captured nanosecond in 8.8 fixed point,
+because the due time is compared with a time base in cycles. The reset value
+0x0110 (1.0625) replays in real time at 1.0625 GHz, and a larger value
+replays slower.
+
+The config decoder drives two rings. The west ring runs from the north band
+to the north edge of ``u_port0``, through each partition from its north edge
+to its south edge and across each row channel, and back up the spine from
+the south edge of ``u_port3``. The east ring does the same through
+``u_port4`` to ``u_port7``. Each node takes the access whose hop count is
+zero and decrements the others.
+
+Reset and flush
+~~~~~~~~~~~~~~~
+
+``rst_n`` reaches the ports through the three-stage reset pipeline. You hold
+it low for at least 16 cycles, which clears that pipeline and the longest one
+behind it. No port accepts or offers a transfer while the logic behind it is
+in reset.
+
+The DMA is not reset with the block. After reset the top sends a flush
+request before anything else, and each ingest unit discards all beats
+unparsed until the DMA's flush marker returns. ``tlast`` is set only on the
+flush marker, which travels alone in its beat. A record cut short by the
+reset is therefore not parsed as a header. The ports may request data only
+after both markers have returned, and no grant from before the reset is
+written.
+
+Memories
+--------
+
+Each partition has eight single-port ``fakeram_256x128`` macros behind the
+``frp_sram_bank`` wrapper. A macro is 16.72 x 84 um with 267 signal pins on
+M4 along its left edge and obstructions on M1 to M4. The kit allows it to be
+turned R90.
+
+The 2,048 words of a port are shared out as one ring per venue:
+
+``RING_WORDS = floor(2048 / VENUES / 8) * 8``
+
+Word W is held in bank ``W mod 8``. Because each ring size is a multiple of
+8, each ring starts in bank 0 and the striping holds across a wrap.
+
+.. list-table:: Ring size against VENUES
+   :header-rows: 1
+
+   * - ``VENUES``
+     - ``RING_WORDS``
+     - Bytes
+     - Accepted
+   * - 8
+     - 256
+     - 4,096
+     - yes
+   * - 16
+     - 128
+     - 2,048
+     - yes, this design
+   * - 21
+     - 96
+     - 1,536
+     - yes
+   * - 22
+     - 88
+     - 1,408
+     - no
+
+A ring must hold the largest record, a header and 1,518 bytes of payload in
+96 words. At 22 venues or more a ring is too small, and a venue holding such
+a record would stall for good. Trial synthesis may choose 8 to 24 venues per
+port, and this design narrows the range to 8 to 21. An elaboration check
+refuses a larger value.
+
+The kit's simulation model of the macro ORs a write into the old word. A
+header written over an old one on a ring wrap would then read wrongly (a
+length of 60 ORed with 64 reads as 124). The project's simulations use a
+plain-write model with the same ports, and the sign-off configurations name
+it as the macro's model.
+
+The macro's Liberty view is typical only. Paths through the SRAM are timed
+with a 10% derate, and each figure that rests on that view is an estimate.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn for the west column, with the spine on its east
+edge. The east instances are placed mirrored (MY). Utilization counts the
+macros with the cells.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - SRAM, 8 x 16.72 x 84 um
+     - 11,236 um2
+   * - Standard cells, about 27,000
+     - about 4,300 um2
+   * - Sum
+     - about 15,540 um2
+   * - Outline at 52% utilization
+     - 15,540 / 0.52, about 29,900 um2
+   * - Width at 1.3:1, sqrt(29,900 / 1.3)
+     - 152 um
+   * - Height, 29,900 / 152
+     - 197 um (152 x 197 = 29,944 um2)
+
+The SRAMs are turned R90, which makes each macro 84 um wide and 16.72 um
+tall with its pins on a long edge. They are stacked in four facing pairs
+against the outer edge, and each pair shares one horizontal pin channel of
+about 13 um. The stack takes 8 x 16.72 + 4 x 13 = 186 um of the 197 um
+height. The logic strip on the spine side is 152 - 84 = 68 um wide, and
+each channel opens straight onto it. Each bank's registers are placed in its
+channel. A 13 um channel gives about 630 horizontal tracks (361 on M2 at
+36 nm, 270 on M4 at 48 nm) for the 534 pins of its pair.
+
+An unrotated array does not route. With the macros upright in a 4 x 2
+array, the pins of the six inner macros (6 x 267 = 1,602) and the 147 MAC
+wires would have to cross east to west in the 29 um between SRAM rows. M2
+and M4 give about 1,409 tracks there for about 1,750 wires.
+
+After the turn, the M4 pins face the channel across their preferred
+direction. Pin access is proved by a routed trial of one channel before the
+rest of the floorplan is fixed.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - spine side
+     - M4
+     - ``spine_``, ``time_``, ``request_``, ``clk`` (mid-height), ``rst_n``,
+       ``scan_`` (south half)
+   * - outer
+     - M4
+     - ``mac_``, at a pin channel, with their registers next to them
+   * - north
+     - M5
+     - ``ring_in_``
+   * - south
+     - M5
+     - ``ring_out_``
+
+Ingest, header fetch, rescale, tree and pacer are placed in the logic strip.
+The partition routes on M1 to M5, and its supply straps end on M5.
+
+Top
+~~~
+
+The eight partitions sit in four rows of two about a north-south spine.
+``u_port0`` to ``u_port3`` form the west column from north to south, and
+``u_port4`` to ``u_port7`` the east column. Ingest and prefetch pins are at
+the north end of the spine beside the DMA engine, and each MAC port is on
+its partition's outer edge.
+
+.. list-table:: Die size
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size
+   * - width
+     - 6 margin + 152 + 12 spine + 152 + 6 margin = 328
+     - 330 um
+   * - height
+     - 10 south band + 4 x 197 + 3 x 6 channels + 24 north band + 10
+       margin = 850
+     - 850 um
+
+The north band holds the ingest units, the config decoder, the time base
+and the prefetch arbiter. The south band carries the clock trunk and the
+scan pins. At about 0.16 um2 a cell, as in the partition, the top's 14,000
+cells take about 2,200 um2 of the roughly 17,000 um2 of spine and north band.
+The bands are sized for wiring and the clock, not for cells.
+
+The two spine buses have about 1,160 wires, and a 12 um spine has about 190
+M7 tracks at 64 nm. Each half's bus therefore runs on M7 over the spine-side
+logic strips of its own column, about 1,060 tracks wide, and drops into the
+spine at each row stage. Top signals route up to M7, and M8 and M9 carry the
+supply grid.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner from the chip's clock generator.
+A buffered trunk runs east on M6 along the south band to the spine, then
+north on M7 up the spine to the root. The root is placed where the branches
+to the north and south row pairs are of equal length. From there the H-tree
+branches north and south to the middle of each row pair, again to the
+middle of each row, and east and west on M6 to the ``clk`` pin of each
+partition. Every branch has the same length and load.
+
+The trunk and the tree use SLVT ``BUFx12f`` repeaters, a few dozen cells.
+LVT repeaters would spend about 25 ps more on the trunk alone, most of the
+margin in the budget below. The top's own registers in each row hang from
+that row's tap through a local tree matched to the partition's internal
+latency. The tree is placed and routed by a script that reads the
+floorplan, and make rebuilds it.
+
+.. list-table:: Insertion delay budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Delay
+   * - port driver (the SDC's driving cell)
+     -
+     - 25 ps
+   * - trunk, pin to root
+     - about 590 um
+     - 200 ps
+   * - H-tree, root to partition pin, three branch points
+     - about 310 um
+     - 120 ps
+   * - partition, pin to register
+     -
+     - 210 ps
+   * - margin
+     -
+     - 40 ps
+   * - limit
+     -
+     - 595 ps
+
+Tap arrivals must lie within 25 ps of each other at SS and FF, and the skew
+must be within 100 ps. Ring hops, spine-to-partition paths and request
+paths launch and capture on different branches. Their hold is closed with
+the OCV applied to the branches below the common point, at both corners.
+
+Budgets
+-------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Item
+     - Top
+     - Partition
+   * - Cells, estimate
+     - 14,000
+     - 27,000
+   * - Cells, limit (twice the estimate)
+     - 28,000
+     - 54,000
+   * - Static IR drop per rail
+     - 1.0%
+     - 2.0%
+   * - Top routing layer
+     - M7
+     - M5
+   * - Supply layers
+     - M8, M9
+     - up to M5
+   * - SLVT share of cells
+     - at most 32%
+     - at most 32%
+   * - Hold buffers, share of standard-cell area
+     - under 10%
+     - under 10%
+
+The two IR-drop shares add up to the 3% allowed per rail, because the drops
+of the two levels add. In the IR analysis each SRAM is taken at 3 mW.
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, which leaves a path
+911 ps of the 941 ps period.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered next to its pin. A path between the
+levels, or between neighbors, has a register close to each end. The first
+cut of the partition budgets is below. The MAC budgets are the top's plus
+about 20 ps of wire to the die edge. The budgets are refined in
+``signoff/frp_port.toml``.
+
+.. list-table:: First-cut partition budgets (func)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left to the partition
+   * - ``request_``, ``ring_out_`` (out)
+     - 650 ps output delay
+     - 261 ps, clock to pin
+   * - ``spine_``, ``time_``, ``ring_in_``, request ready (in)
+     - 300 ps input delay
+     - 611 ps, pin to register
+   * - ``mac_`` data, keep, last, valid (out)
+     - 350 ps output delay
+     - 561 ps, clock to pin
+   * - ``mac_tready`` (in)
+     - 395 ps input delay
+     - 516 ps, pin to register
+
+A ring hop sums to 261 ps + 20 ps of wire + 611 ps = 892 ps against the
+911 ps available, which leaves 19 ps. The clock terms below the common
+point are not in that sum. For a hop between row pairs (``u_port1`` to
+``u_port2``) the common point is the root, and 5% OCV on the 330 ps below it
+on each side is about 33 ps. The first cut is therefore an upper bound on
+each side, not a closure. The real hop paths run from a register next to one
+pin to a register next to the other and use far less than the budget. The
+flat timing run holds each neighbor pair to the sum with the clock terms in.
+
+Throughput
+----------
+
+The workload run measures two figures, each the minimum over the eight
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Traffic
+     - Target
+   * - ``port_beats_per_kcycle``
+     - 64-byte packets on all ports, each ``tready`` high three cycles of
+       four, MAC beats accepted per 1,000 cycles
+     - at least 750
+   * - ``decisions_per_kcycle``
+     - 64-byte packets prefilled while paused, ``tready`` high, packets
+       released per 1,000 cycles
+     - at least 250
+
+A 64-byte packet is one header lane and four payload lanes, five lanes for
+four MAC beats. Three MAC beats every four cycles on a port need
+0.75 x 5 / 4 = 0.94 lanes a cycle, and four ports of a half need 3.75 of
+the spine's four lanes, a load of 94%. The remainder pays for split beats,
+config records and bare grant markers, which the 32-line minimum request
+keeps rare. The workload run reports the spine load with the figures.
+
+Test
+----
+
+The design has full scan with 18 chains, two through each partition
+(``scan_in[2p+1:2p]`` for port p) and two in the top (bits 17:16). Shift
+runs at 100 MHz in the ``shift`` mode. Every clock gate is an integrated
+clock gate whose test enable is tied to ``scan_en``, and shift reaches all
+registers. A scan load leaves an arbitrary state. Before functional operation
+you hold ``rst_n`` low for at least 16 cycles.
