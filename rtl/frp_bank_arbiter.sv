@@ -1,0 +1,91 @@
+// Bank arbiter
+module frp_bank_arbiter
+  import frp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // spine writes
+  input  logic [BANKS-1:0]       write_valid,
+  input  logic [BANKS*8-1:0]     write_address,
+
+  // payload reads, already kept off written banks
+  input  logic                   stream_valid0,
+  input  logic [10:0]            stream_address0,
+  input  logic                   stream_valid1,
+  input  logic [10:0]            stream_address1,
+
+  // header reads
+  input  logic                   header_read_valid,
+  input  logic [10:0]            header_read_addr,
+  output logic                   header_read_grant,
+  output logic                   header_data_valid,
+  output logic [127:0]           header_data,
+
+  // banks
+  output logic [BANKS-1:0]       bank_access,
+  output logic [BANKS-1:0]       bank_write,
+  output logic [BANKS*8-1:0]     bank_address,
+  input  logic [BANKS*128-1:0]   bank_read_data
+);
+
+  logic [2:0]       stream_bank0;
+  logic [2:0]       stream_bank1;
+  logic [2:0]       header_bank;
+  logic [BANKS-1:0] stream_hit0;
+  logic [BANKS-1:0] stream_hit1;
+  logic [BANKS-1:0] header_hit;
+  logic [READ_LATENCY-1:0] header_pending;
+  logic [2:0]       header_pending_bank [READ_LATENCY];
+
+  assign stream_bank0 = stream_address0[2:0];
+  assign stream_bank1 = stream_address1[2:0];
+  assign header_bank = header_read_addr[2:0];
+
+  // Give the header read a bank that neither a write nor the streamer takes
+  always_comb begin
+    header_read_grant = header_read_valid && !write_valid[header_bank];
+    if (stream_valid0 && (stream_bank0 == header_bank)) begin
+      header_read_grant = 1'b0;
+    end
+    if (stream_valid1 && (stream_bank1 == header_bank)) begin
+      header_read_grant = 1'b0;
+    end
+  end
+
+  // Drive each bank
+  always_comb begin
+    bank_address = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      stream_hit0[b] = stream_valid0 && (stream_bank0 == 3'(b));
+      stream_hit1[b] = stream_valid1 && (stream_bank1 == 3'(b));
+      header_hit[b] = header_read_grant && (header_bank == 3'(b));
+      bank_access[b] = write_valid[b] | stream_hit0[b] | stream_hit1[b] | header_hit[b];
+      bank_write[b] = write_valid[b];
+      bank_address[8*b +: 8] = {8{write_valid[b]}} & write_address[8*b +: 8];
+      bank_address[8*b +: 8] |= {8{stream_hit0[b]}} & stream_address0[10:3];
+      bank_address[8*b +: 8] |= {8{stream_hit1[b]}} & stream_address1[10:3];
+      bank_address[8*b +: 8] |= {8{header_hit[b]}} & header_read_addr[10:3];
+    end
+  end
+
+  // Follow each header read to its data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_pending <= '0;
+    end else begin
+      header_pending <= {header_pending[READ_LATENCY-2:0], header_read_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_pending_bank[0] <= header_bank;
+    for (int s = 1; s < READ_LATENCY; s++) begin
+      header_pending_bank[s] <= header_pending_bank[s-1];
+    end
+  end
+
+  assign header_data_valid = header_pending[READ_LATENCY-1];
+  assign header_data = bank_read_data[128*header_pending_bank[READ_LATENCY-1] +: 128];
+
+endmodule
