@@ -12,6 +12,7 @@ package frp_pkg;
   localparam int LINE_BITS = 12;
   localparam int TIME_BITS = 48;
   localparam int VENUE_BITS = 5;
+  localparam int VENUES_DEFAULT = 8;
   localparam int MIN_VENUES = 8;
   localparam int MAX_VENUES = 21;
   localparam int MIN_REQUEST_LINES = 32;

@@ -2,7 +2,7 @@
 module frp_port
   import frp_pkg::*;
 #(
-  parameter int VENUES = 16
+  parameter int VENUES = VENUES_DEFAULT
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,9 +1,7 @@
 // Bungalow-FRP top level
 module frp_top
   import frp_pkg::*;
-#(
-  parameter int VENUES = 16
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -44,10 +42,8 @@ module frp_top
 
   localparam int ROWS = 4;
 
-  // The ring size must hold the largest record.
-  if (VENUES < MIN_VENUES || VENUES > MAX_VENUES) begin : g_venues_check
-    $error("VENUES must lie between %0d and %0d", MIN_VENUES, MAX_VENUES);
-  end
+  // Size the top as the partitions, which take the package's default
+  localparam int VENUES = VENUES_DEFAULT;
 
   // ---------------------------------------------------------------
   // reset pipeline
@@ -489,9 +485,7 @@ module frp_top
   // ---------------------------------------------------------------
   // partitions
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port0 (
+  frp_port u_port0 (
     .clk               (clk),
     .rst_n             (port_reset[0]),
     .spine_valid       (port_spine_valid[0]),
@@ -532,9 +526,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port1 (
+  frp_port u_port1 (
     .clk               (clk),
     .rst_n             (port_reset[1]),
     .spine_valid       (port_spine_valid[1]),
@@ -575,9 +567,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port2 (
+  frp_port u_port2 (
     .clk               (clk),
     .rst_n             (port_reset[2]),
     .spine_valid       (port_spine_valid[2]),
@@ -618,9 +608,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port3 (
+  frp_port u_port3 (
     .clk               (clk),
     .rst_n             (port_reset[3]),
     .spine_valid       (port_spine_valid[3]),
@@ -661,9 +649,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port4 (
+  frp_port u_port4 (
     .clk               (clk),
     .rst_n             (port_reset[4]),
     .spine_valid       (port_spine_valid[4]),
@@ -704,9 +690,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port5 (
+  frp_port u_port5 (
     .clk               (clk),
     .rst_n             (port_reset[5]),
     .spine_valid       (port_spine_valid[5]),
@@ -747,9 +731,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port6 (
+  frp_port u_port6 (
     .clk               (clk),
     .rst_n             (port_reset[6]),
     .spine_valid       (port_spine_valid[6]),
@@ -790,9 +772,7 @@ module frp_top
     .test_mode         (test_mode)
   );
 
-  frp_port #(
-    .VENUES (VENUES)
-  ) u_port7 (
+  frp_port u_port7 (
     .clk               (clk),
     .rst_n             (port_reset[7]),
     .spine_valid       (port_spine_valid[7]),
