@@ -1,0 +1,280 @@
+// DMA engine model for one ingest stream
+package frp_dma_pkg;
+  import frp_pkg::*;
+  import frp_model_pkg::*;
+  import frp_record_pkg::*;
+
+  localparam int TAG_DATA = -1;
+  localparam int TAG_FLUSH = -2;
+  localparam int TAG_HEADER = -3;
+
+  class frp_record_list;
+    frp_record items[$];
+  endclass
+
+  class frp_dma_model;
+    int half;
+    frp_record_list queues[4][32];
+    frp_record_list injected[4][32];
+    frp_record configs[$];
+
+    int grant_port[$];
+    int grant_venue[$];
+    int grant_lines[$];
+    longint grant_ready[$];
+
+    logic [127:0] lane_data[$];
+    int lane_tag[$];
+    bit lane_config_end[$];
+    int configs_in_flight;
+    bit freeze;
+
+    // beat on the pins
+    bit valid;
+    logic [511:0] data;
+    logic [63:0] keep;
+    bit last;
+    bit mid_record;
+    int beat_config_ends;
+
+    // behaviour
+    int latency;
+    int lanes_low;
+    int lanes_high;
+    int bubble_percent;
+    int empty_beat_percent;
+    int config_inside_percent;
+    int extra_after_flush;
+    frp_random random;
+
+    // statistics
+    int records_sent;
+    int markers_sent;
+    int adjacent_markers;
+    int beats_sent;
+    int lanes_sent;
+    int lanes_cut;
+
+    function new(int half_index, longint unsigned seed);
+      half = half_index;
+      foreach (queues[p, v]) begin
+        queues[p][v] = new();
+        injected[p][v] = new();
+      end
+      valid = 0;
+      data = '0;
+      keep = '0;
+      last = 0;
+      mid_record = 0;
+      beat_config_ends = 0;
+      configs_in_flight = 0;
+      freeze = 0;
+      latency = 4;
+      lanes_low = 4;
+      lanes_high = 4;
+      bubble_percent = 0;
+      empty_beat_percent = 0;
+      config_inside_percent = 0;
+      extra_after_flush = 0;
+      random = new(seed);
+      records_sent = 0;
+      markers_sent = 0;
+      adjacent_markers = 0;
+      beats_sent = 0;
+      lanes_sent = 0;
+      lanes_cut = 0;
+    endfunction
+
+    // capture data of one venue
+    function void add(frp_record record);
+      frp_record_list list = queues[record.port % 4][record.venue];
+      list.items.push_back(record);
+    endfunction
+
+    // record put into the next grant of its venue, whether it fits or not
+    function void inject(frp_record record, int grant_port_index, int grant_venue_index);
+      frp_record_list list = injected[grant_port_index % 4][grant_venue_index];
+      list.items.push_back(record);
+    endfunction
+
+    function void add_config(frp_record record);
+      configs.push_back(record);
+    endfunction
+
+    function int queued();
+      int total = 0;
+      foreach (queues[p, v])
+        total += queues[p][v].items.size();
+      return total;
+    endfunction
+
+    function int queued_venue(int port, int venue);
+      return queues[port % 4][venue].items.size();
+    endfunction
+
+    function bit idle();
+      return !valid && lane_data.size() == 0 && configs.size() == 0;
+    endfunction
+
+    function bit config_pending();
+      return configs.size() > 0 || configs_in_flight > 0;
+    endfunction
+
+    // request forwarded to this half
+    function void request(int port, int venue, int lines);
+      grant_port.push_back(port);
+      grant_venue.push_back(venue);
+      grant_lines.push_back(lines);
+      grant_ready.push_back(longint'(cycle) + latency);
+    endfunction
+
+    // flush request: forget every grant, then the marker alone in a beat
+    function void flush();
+      int keep_lanes = extra_after_flush;
+      grant_port.delete();
+      grant_venue.delete();
+      grant_lines.delete();
+      grant_ready.delete();
+      while (lane_data.size() > keep_lanes) begin
+        void'(lane_data.pop_back());
+        void'(lane_tag.pop_back());
+        if (lane_config_end.pop_back())
+          configs_in_flight--;
+        lanes_cut++;
+      end
+      lane_data.push_back('0);
+      lane_tag.push_back(TAG_FLUSH);
+      lane_config_end.push_back(0);
+    endfunction
+
+    function void emit(frp_record record);
+      int tag = (record.kind == TYPE_MARKER) ? record.port : TAG_HEADER;
+      for (int j = 0; j < record.lanes(); j++) begin
+        lane_data.push_back(record.lane(j));
+        lane_tag.push_back(j == 0 ? tag : TAG_DATA);
+        lane_config_end.push_back(record.kind == TYPE_CONFIG && j == record.lanes() - 1);
+      end
+      if (record.kind == TYPE_CONFIG)
+        configs_in_flight++;
+      if (record.kind == TYPE_MARKER)
+        markers_sent++;
+      else
+        records_sent++;
+    endfunction
+
+    function void emit_configs();
+      while (configs.size() > 0)
+        emit(configs.pop_front());
+    endfunction
+
+    // answer the grant at the head with the whole records that fit
+    function void answer();
+      int port = grant_port.pop_front();
+      int venue = grant_venue.pop_front();
+      int remaining = grant_lines.pop_front();
+      frp_record chosen[$];
+      frp_record extra[$];
+      frp_record_list list = queues[port % 4][venue];
+      frp_record_list extra_list;
+      void'(grant_ready.pop_front());
+      while (list.items.size() > 0 && list.items[0].lanes() <= remaining) begin
+        remaining -= list.items[0].lanes();
+        chosen.push_back(list.items.pop_front());
+      end
+      extra_list = injected[port % 4][venue];
+      extra = extra_list.items;
+      extra_list.items.delete();
+      if (chosen.size() == 0) begin
+        frp_record marker = new(TYPE_MARKER, port, venue, 0, '0);
+        marker.end_of_grant = 1;
+        foreach (extra[i])
+          emit(extra[i]);
+        emit(marker);
+        return;
+      end
+      foreach (chosen[i])
+        chosen[i].end_of_grant = (i == chosen.size() - 1);
+      foreach (chosen[i]) begin
+        emit(chosen[i]);
+        if (i == 0)
+          foreach (extra[k])
+            emit(extra[k]);
+        if (configs.size() > 0 && random.chance(config_inside_percent))
+          emit(configs.pop_front());
+      end
+    endfunction
+
+    // one clock edge; accepted tells whether the beat on the pins was taken
+    function void step(bit accepted);
+      if (accepted) begin
+        valid = 0;
+        beats_sent++;
+        configs_in_flight -= beat_config_ends;
+        beat_config_ends = 0;
+      end
+
+      // keep the lane stream topped up
+      while (lane_data.size() < 16 && (configs.size() > 0
+             || (grant_ready.size() > 0 && grant_ready[0] <= longint'(cycle)))) begin
+        emit_configs();
+        if (grant_ready.size() > 0 && grant_ready[0] <= longint'(cycle))
+          answer();
+      end
+
+      if (valid || freeze)
+        return;
+      if (random.chance(bubble_percent))
+        return;
+      if (lane_data.size() == 0)
+        return;
+      if (random.chance(empty_beat_percent)) begin
+        valid = 1;
+        data = {16{32'hDEAD_BEEF}};
+        keep = '0;
+        last = 0;
+        return;
+      end
+
+      // flush marker alone, lane 0, with tlast
+      data = '0;
+      keep = '0;
+      last = 0;
+      valid = 1;
+      mid_record = 0;
+      if (lane_tag[0] == TAG_FLUSH) begin
+        void'(lane_data.pop_front());
+        void'(lane_tag.pop_front());
+        void'(lane_config_end.pop_front());
+        data[HDR_TYPE_LSB +: 4] = TYPE_FLUSH;
+        keep[15:0] = 16'hFFFF;
+        last = 1;
+        return;
+      end
+      mid_record = (lane_tag[0] == TAG_DATA);
+      begin
+        int count = random.span(lanes_low, lanes_high);
+        int previous_marker = TAG_DATA;
+        for (int j = 0; j < count; j++) begin
+          if (lane_data.size() == 0 || lane_tag[0] == TAG_FLUSH)
+            break;
+          if (lane_tag[0] >= 0 && lane_tag[0] == previous_marker)
+            adjacent_markers++;
+          previous_marker = lane_tag[0];
+          data[128*j +: 128] = lane_data.pop_front();
+          void'(lane_tag.pop_front());
+          if (lane_config_end.pop_front())
+            beat_config_ends++;
+          keep[16*j +: 16] = 16'hFFFF;
+          lanes_sent++;
+        end
+        // junk in the unused lanes, which the block must ignore
+        for (int j = 0; j < LANES; j++)
+          if (keep[16*j +: 16] == 0) begin
+            logic [63:0] junk = random.next();
+            data[128*j +: 128] = {junk, ~junk};
+          end
+      end
+    endfunction
+  endclass
+
+endpackage
