@@ -15,6 +15,10 @@ name = "shift"
 sdc = ["constraints/frp_top_shift.sdc"]
 
 [[macro]]
+name = "frp_port"
+lef = "build/top/frp_port.lef"
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 

@@ -1,0 +1,95 @@
+# Bungalow-FRP build
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+SLOW_LIBS := $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Cells left out: the platform's congested small cells, the flop without a
+# scan twin, scan flops (swapped in after the floorplan), and every flop,
+# latch and clock gate off the first threshold.
+PRIMARY_VT := $(call vt_tag,$(firstword $(VT_LIST)))
+OTHER_VT_TAGS := $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)),$(call vt_tag,$(vt)))
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* \
+  $(foreach tag,$(OTHER_VT_TAGS),*DFF*_ASAP7_75t_$(tag) DHL*_ASAP7_75t_$(tag) DLL*_ASAP7_75t_$(tag))
+export DONT_USE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS PRIMARY_VT
+
+SHELL := /bin/bash
+BUILD := build
+OPENROAD ?= openroad -no_splash -exit
+THREADS ?= 4
+
+# Port partition, at the package's default venue count, which sign-off
+# elaborates too. VENUES=N is for trial synthesis only.
+VENUES ?=
+port_TOP := frp_port
+port_RTL := $(addprefix rtl/,frp_pkg.sv frp_port.sv frp_clock_gate.sv frp_sram_bank.sv \
+  frp_spine_writer.sv frp_bank_arbiter.sv frp_release.sv frp_header_fetch.sv \
+  frp_rescale.sv frp_lookahead.sv frp_tree.sv frp_earliest.sv frp_pacer.sv \
+  frp_streamer.sv frp_mac_stage.sv frp_request.sv frp_ring_node.sv)
+port_RESETS := rst_n
+port_BLACKBOXES :=
+port_PARAMETERS := $(if $(VENUES),VENUES=$(VENUES))
+port_SDC := constraints/frp_port_func.sdc
+port_SDC_ALL := constraints/frp_port.sdc constraints/frp_port_func.sdc constraints/frp_port_shift.sdc
+port_FLOW := flow/frp_port
+port_SCAN_REMOVED := scan_out
+
+include tools/tools.mk
+-include tools/top.mk
+
+# Function checks of both levels: design description, testbench, mutants
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+.PHONY: ci function-top function-port
+
+function-top:
+	$(SIGNOFF) run signoff/frp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_top
+
+function-port:
+	$(SIGNOFF) run signoff/frp_port.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_port
+
+# Continuous integration: the function checks, the partition's flow through
+# global placement with its equivalence, floorplan and early checks, and
+# the top's early check on its synthesized netlist
+ci: function-top function-port ci-port ci-top
+
+.PHONY: synth-port floorplan-port place-port equiv-port early-port check-floorplan-port ci-port
+
+synth-port: $(BUILD)/port/synth/synth.v
+floorplan-port: $(BUILD)/port/floorplan.def
+place-port: $(BUILD)/port/placed.def
+equiv-port: $(BUILD)/port/eqcheck/passed
+early-port: $(BUILD)/port/early.passed
+check-floorplan-port: $(BUILD)/port/check_floorplan.passed
+
+# Continuous integration of the partition
+ci-port:
+	$(MAKE) place-port
+	$(MAKE) equiv-port
+	$(MAKE) check-floorplan-port
+	$(MAKE) early-port
+
+# Floorplan check on the placed design
+$(BUILD)/port/check_floorplan.passed: $(BUILD)/port/placed.def scripts/check_floorplan_port.tcl $(port_FLOW)/settings.tcl
+	PLACED_DEF=$(BUILD)/port/placed.def $(OPENROAD) scripts/check_floorplan_port.tcl 2>&1 | \
+	  tee $(BUILD)/port/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# Early sign-off on the placed design
+$(BUILD)/port/early.passed: $(BUILD)/port/placed.def signoff/frp_port.toml $(port_SDC_ALL)
+	signoff run signoff/frp_port.toml --early $(BUILD)/port/placed.def
+	touch $@

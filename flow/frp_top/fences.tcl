@@ -1,0 +1,83 @@
+# frp_top unit regions
+
+# Outline the bands and the spine from the placed partitions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set north_bottom [[[$block findInst u_port0] getBBox] yMax]
+set spine_left [[[$block findInst u_port0] getBBox] xMax]
+set spine_right [[[$block findInst u_port4] getBBox] xMin]
+set middle [expr {($spine_left + $spine_right) / 2}]
+set centre_half [expr {40 * $dbu}]
+
+# Collect registers of units into a region
+# Only registers carry their unit's name in the flat netlist, so the logic between them is left to follow.
+# Names are matched without the escapes that the database keeps before brackets.
+proc fence {name patterns box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $plain]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "fences: $name holds $count registers"
+}
+
+# Ingest units over their own halves of the north band
+fence ingest_west {u_ingest_west.*} \
+    [list [$core xMin] $north_bottom [expr {$middle - $centre_half}] [$core yMax]]
+fence ingest_east {u_ingest_east.*} \
+    [list [expr {$middle + $centre_half}] $north_bottom [$core xMax] [$core yMax]]
+
+# Prefetch arbiter, config decoder and time base at the head of the spine
+fence north_centre {u_prefetch_arbiter.* u_config_decoder.* u_time_base.* band_*} \
+    [list [expr {$middle - $centre_half}] $north_bottom [expr {$middle + $centre_half}] [$core yMax]]
+
+# Row stages in the spine beside their row
+foreach row {0 1 2 3} {
+    set box [[$block findInst u_port$row] getBBox]
+    fence spine_row$row [list "g_row\\\[$row\\\].*"] [list $spine_left [$box yMin] $spine_right [$box yMax]]
+}
+
+# Extend each region over the logic between its registers
+# A cell joins the unit that holds at least two thirds of the grouped cells on its signal nets, which
+# leaves shared and long-haul logic free.
+set grouped 0
+foreach pass {1 2 3 4 5 6} {
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set votes {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set terms [$net getITerms]
+            if {[llength $terms] > 24} continue
+            foreach other $terms {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL"} { dict incr votes [$group getName] }
+            }
+        }
+        if {![dict size $votes]} continue
+        set total [tcl::mathop::+ {*}[dict values $votes]]
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        if {3 * [dict get $votes $best] >= 2 * $total} {
+            [$block findGroup $best] addInst $inst
+            incr added
+        }
+    }
+    incr grouped $added
+    puts "fences: pass $pass groups $added more cells"
+    if {!$added} break
+}
+puts "fences: $grouped cells joined their unit's region"

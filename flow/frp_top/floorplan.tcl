@@ -1,0 +1,96 @@
+# frp_top floorplan
+
+set flow $::env(LEVEL_FLOW)
+set build $::env(LEVEL_BUILD)
+set_thread_count $::env(THREADS)
+
+# Read technology, cells and the partition abstract
+read_lef $::env(TECH_LEF)
+foreach lef [list {*}$::env(CELL_LEFS) $::env(PORT_LEF)] {
+    read_lef $lef
+}
+source $flow/libraries.tcl
+
+# Read the netlist and the functional constraints
+read_verilog $build/synth/layout.v
+link_design $::env(LEVEL_TOP)
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the partitions
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_port(\d+)$} [$inst getName] -> index]} {
+        dict set partitions $index $inst
+    }
+}
+if {[dict size $partitions] != 8} {
+    error "expected eight partitions u_port0 to u_port7, found [dict size $partitions]"
+}
+set master [[dict get $partitions 0] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+puts "floorplan: partition [$master getName] is $width x $height um"
+
+# Size the die from the partition outline
+set site_width 0.054
+set row_height 0.27
+set margin 6.0
+set spine 12.0
+set channel 6.0
+set south_band 10.0
+set north_band 24.0
+set north_margin 10.0
+set die_width [expr {ceil((2 * $margin + 2 * $width + $spine) / $site_width) * $site_width}]
+set die_height [expr {ceil(($south_band + 4 * $height + 3 * $channel + $north_band + $north_margin) / $row_height) * $row_height}]
+puts "floorplan: die is $die_width x $die_height um"
+
+# Keep the core a few rows inside the die
+set inset [expr {4 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list [expr {20 * $site_width}] $inset \
+                     [expr {$die_width - 20 * $site_width}] [expr {$die_height - $inset}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the partitions
+# The west column runs u_port0 to u_port3 from north to south, and the east column is the same mirrored about the spine.
+set west_x $margin
+set east_x [expr {$margin + $width + $spine}]
+dict for {index inst} $partitions {
+    set row [expr {$index % 4}]
+    set y [expr {$south_band + (3 - $row) * ($height + $channel)}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY
+    }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Unit regions
+source $flow/fences.tcl
+
+# Cut rows and place taps
+# Row pieces under 6 um are dropped, which leaves the outer margins beside the columns without rows, so only
+# MAC wires cross them and top cells stay in the spine, the bands and the row channels.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.08 -halo_width_y 0.54 \
+    -row_min_width 6
+
+# Power grid
+source $flow/pdn.tcl
+
+# Top pins
+source $flow/pins.tcl
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+puts "floorplan: done"
