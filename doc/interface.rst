@@ -9,7 +9,7 @@ drives the block from a DMA engine or a MAC. Everything runs on one clock,
 
 Units: a *line* (or word) is 16 bytes. Times in headers are nanoseconds.
 Replay time is counted in ``clk`` cycles. ``VENUES`` is the number of venues
-per port (16 in this design, 8 to 21 accepted).
+per port (8 in this design, chosen by trial synthesis from the 8 to 21 that the ring size allows).
 
 Normal operation
 ----------------
@@ -256,7 +256,7 @@ where it would otherwise carry two writes to one bank of one port, or the
 ends of two grants. Both outcomes are then taken in stream order.
 
 Each venue's ring is ``RING_WORDS = floor(2048 / VENUES / 8) * 8`` words of
-the port's memory (128 at 16 venues), from word ``venue * RING_WORDS``.
+the port's memory (256 at 8 venues), from word ``venue * RING_WORDS``.
 Records are written at consecutive words and wrap within the ring. Word W is
 held in bank ``W mod 8``.
 
@@ -314,7 +314,7 @@ through ports 0, 1, 2 and 3 and back, and the east ring through ports 4 to 7.
 A node takes a message with ``valid`` set, ``response`` clear and ``hop``
 equal to 0. It performs a write and removes the message, or turns a read into
 a response with its data. Every other message passes with ``hop`` reduced by
-one (responses unchanged). Each node adds one cycle.
+one (responses unchanged). Each node adds two cycles, one at its input pins and one at its output.
 
 Port registers
 --------------
@@ -479,7 +479,9 @@ from 0, and is ignored otherwise. Pause holds it, resume from paused lets it
 run on, and stop returns it to 0. Where a control write and a
 ``replay_start`` edge meet in one cycle, the write is taken. Its value and
 state reach all eight ports through exactly three registers, so every port
-sees the same time in the same cycle.
+sees the same time in the same cycle. A ``TB_CONTROL`` write reaches the
+time base through the config decoder, so ``TB_STATUS`` shows its effect
+within 16 cycles of the write's lane being accepted.
 
 Release and pacing
 ------------------
@@ -528,9 +530,12 @@ Resets
 
 ``rst_n`` is the only reset and ``clk`` the only clock. Hold it low for at
 least 16 cycles, which clears the reset pipeline to the ports (three stages)
-and the longest pipeline behind it. While it is low, and until the flush
-starts, ``ingest_*_tready``, ``prefetch_tvalid`` and every ``macN_tvalid``
-are 0, so no port accepts or offers a transfer. A reset clears every grant,
+and the longest pipeline behind it. The reset reaches every unit through
+its pipeline within 4 cycles of ``rst_n`` falling. From then, while it is
+low, and until the flush starts, ``ingest_*_tready``, ``prefetch_tvalid``
+and every ``macN_tvalid`` are 0, so no port accepts or offers a transfer
+while the logic behind it is in reset. ``replay_start`` is first taken in
+the second cycle after ``rst_n`` rises. A reset clears every grant,
 claim, ring, counter and register to its reset value. It does not reach the
 DMA, which is why the flush follows it.
 

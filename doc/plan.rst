@@ -33,7 +33,7 @@ memories, the floorplan, the clock and the budgets.
    * - Scan shift mode
      - ``shift`` (10 ns, ``scan_en`` = 1, ``test_mode`` = 1)
    * - Venues per port
-     - ``VENUES`` (16 in this design, 8 to 21 accepted)
+     - ``VENUES`` (8 in this design, from trial synthesis; 8 to 21 accepted)
    * - SRAM wrapper
      - ``frp_sram_bank``
    * - Sign-off configurations

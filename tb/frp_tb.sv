@@ -92,6 +92,24 @@ module frp_tb;
   int window_end = 0;
   longint next_timestamp[8][VENUES];
 
+  // Inputs change just after the falling edge, half a cycle away from every
+  // register, so an output that moves while the clock is low follows an input.
+  realtime input_delay = 0.5;
+  bit pins_judged = 0;
+  wire [1279:0] output_word = {ingest_tready[1], ingest_tready[0], prefetch_tvalid, prefetch_tdata,
+                               mac_tvalid[7], mac_tlast[7], mac_tkeep[7], mac_tdata[7],
+                               mac_tvalid[6], mac_tlast[6], mac_tkeep[6], mac_tdata[6],
+                               mac_tvalid[5], mac_tlast[5], mac_tkeep[5], mac_tdata[5],
+                               mac_tvalid[4], mac_tlast[4], mac_tkeep[4], mac_tdata[4],
+                               mac_tvalid[3], mac_tlast[3], mac_tkeep[3], mac_tdata[3],
+                               mac_tvalid[2], mac_tlast[2], mac_tkeep[2], mac_tdata[2],
+                               mac_tvalid[1], mac_tlast[1], mac_tkeep[1], mac_tdata[1],
+                               mac_tvalid[0], mac_tlast[0], mac_tkeep[0], mac_tdata[0]};
+
+  always @(output_word)
+    if (pins_judged && clk === 1'b0)
+      fail("an output changed while the clock was low, after an input did");
+
   // clock from +period_ns
   initial begin
     longint period_ps;
@@ -100,6 +118,7 @@ module frp_tb;
       period_ns = 0.941;
     period_ps = longint'(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
+    input_delay = real'(high_ps + 10) / 1000.0;
     forever begin
       #(real'(period_ps - high_ps) / 1000.0) clk = 1;
       #(real'(high_ps) / 1000.0) clk = 0;
@@ -216,16 +235,26 @@ module frp_tb;
     foreach (sinks[p])
       sinks[p].in_window = (cycle >= window_start) && (cycle < window_end);
 
-    // next values
-    foreach (dma[h]) begin
-      ingest_tvalid[h] <= dma[h].valid;
-      ingest_tdata[h] <= dma[h].data;
-      ingest_tkeep[h] <= dma[h].keep;
-      ingest_tlast[h] <= dma[h].last;
-    end
-    prefetch_tready <= random.chance(prefetch_ready_percent);
-    foreach (sinks[p])
-      mac_tready[p] <= sinks[p].next_ready();
+    // next values, applied after the falling edge; the indices are constants
+    // because the simulator takes a delayed assignment's index late
+    ingest_tvalid[0] <= #(input_delay) dma[0].valid;
+    ingest_tdata[0] <= #(input_delay) dma[0].data;
+    ingest_tkeep[0] <= #(input_delay) dma[0].keep;
+    ingest_tlast[0] <= #(input_delay) dma[0].last;
+    ingest_tvalid[1] <= #(input_delay) dma[1].valid;
+    ingest_tdata[1] <= #(input_delay) dma[1].data;
+    ingest_tkeep[1] <= #(input_delay) dma[1].keep;
+    ingest_tlast[1] <= #(input_delay) dma[1].last;
+    prefetch_tready <= #(input_delay) random.chance(prefetch_ready_percent);
+    mac_tready[0] <= #(input_delay) sinks[0].next_ready();
+    mac_tready[1] <= #(input_delay) sinks[1].next_ready();
+    mac_tready[2] <= #(input_delay) sinks[2].next_ready();
+    mac_tready[3] <= #(input_delay) sinks[3].next_ready();
+    mac_tready[4] <= #(input_delay) sinks[4].next_ready();
+    mac_tready[5] <= #(input_delay) sinks[5].next_ready();
+    mac_tready[6] <= #(input_delay) sinks[6].next_ready();
+    mac_tready[7] <= #(input_delay) sinks[7].next_ready();
+    pins_judged = checks && rst_n === 1'b1;
 
     if (max_cycles_override > 0 && cycle >= max_cycles_override) begin
       note("stopping at the requested cycle");
@@ -262,7 +291,7 @@ module frp_tb;
     $finish;
   endfunction
 
-  // wall-clock watchdog behind the cycle watchdog
+  // simulated-time watchdog behind the cycle watchdog
   initial begin
     #(2_000_000);
     fail("watchdog: simulated time ran out");
