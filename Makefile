@@ -48,8 +48,13 @@ port_SDC_ALL := constraints/frp_port.sdc constraints/frp_port_func.sdc constrain
 port_FLOW := flow/frp_port
 port_SCAN_REMOVED := scan_out
 
+# The banks are turned, and the kit's abstract blocks their pins (run
+# port_channel_trial), so the layout uses a copy made at build time.
+port_MACRO_LEFS := $(BUILD)/port/sram/fakeram_256x128.lef
+
 include tools/tools.mk
 -include tools/top.mk
+-include scripts/checks.mk
 
 # Function checks of both levels: design description, testbench, mutants
 SIGNOFF ?= signoff
@@ -83,9 +88,13 @@ ci-port:
 	$(MAKE) check-floorplan-port
 	$(MAKE) early-port
 
+# SRAM view with the M4 obstruction and stripes set back from the pins
+$(port_MACRO_LEFS): $(MACRO_LEFS) $(port_FLOW)/sram_view.tcl
+	tclsh $(port_FLOW)/sram_view.tcl $< $@
+
 # Floorplan check on the placed design
 $(BUILD)/port/check_floorplan.passed: $(BUILD)/port/placed.def scripts/check_floorplan_port.tcl $(port_FLOW)/settings.tcl
-	PLACED_DEF=$(BUILD)/port/placed.def $(OPENROAD) scripts/check_floorplan_port.tcl 2>&1 | \
+	PLACED_DEF=$(BUILD)/port/placed.def MACRO_LEFS=$(port_MACRO_LEFS) $(OPENROAD) scripts/check_floorplan_port.tcl 2>&1 | \
 	  tee $(BUILD)/port/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
