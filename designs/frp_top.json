@@ -68,7 +68,8 @@
  "spec": "doc/interface.rst",
  "model": "model/frp_model_pkg.sv",
  "macros": [
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "frp_port"
  ],
  "platform": "asap7",
  "flow": {
