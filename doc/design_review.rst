@@ -7,7 +7,7 @@ its budgets. Every finding below is a case that fails under the plan as it
 was then, with the fix that the specification now contains and the run that
 is meant to cover it. Rows R1 to R10 come from that review. Rows R11 to R15
 come from a second review of the specification with those fixes in. A run
-marked *planned* does not exist yet.
+still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,8 @@ marked *planned* does not exist yet.
      - The head stays in the tree until it is released, and the pacer
        compares the root with the time base in every cycle. The release
        loop is release, refill and two tree stages.
-     - bench run ``overtake``, a late venue with earlier due times
-       (planned)
+     - bench run ``overtake``, a late venue with earlier due times;
+       release order and ``LATE`` checked, passes
    * - R2
      - A reset in mid-grant clears the claims while the DMA finishes the
        old grant and then sends the new one, 210 lines into a 128-line
@@ -41,7 +41,7 @@ marked *planned* does not exist yet.
        ingest is discarded until the flush marker returns.
      - bench runs ``reset`` (mid-grant with the DMA model still sending,
        first access after reset) and ``bad_records`` (bad type and wrong
-       venue inside a grant) (planned)
+       venue inside a grant), both pass
    * - R3
      - At 24 venues a ring is 80 words and a 1,518-byte record needs 96, so
        the venue stalls for good. Above 16 venues a tree of five levels in
@@ -50,9 +50,10 @@ marked *planned* does not exist yet.
      - ``VENUES`` is held to 8 to 21 by an elaboration check, with the
        reason in the specification. The tree has two stages at every
        ``VENUES``.
-     - elaboration check seen to fail at 22, trial synthesis and placed
-       timing at the chosen ``VENUES``, 1,518-byte records in ``workload``
-       (planned)
+     - ``make venues-check`` (7 and 22 refused, run ``venues_check``),
+       trial synthesis at 8 to 21 venues (run ``port_venues``), placed
+       timing at 8 venues (run ``port_place``), 1,518-byte records in
+       ``workload``
    * - R4
      - With writes winning the bank and one read a cycle, the streamer
        loses about one read in eight while the spine writes into its port.
@@ -62,7 +63,7 @@ marked *planned* does not exist yet.
      - The streamer reads two adjacent words a cycle when neither bank is
        written, into a 16-entry FIFO.
      - bench run ``workload``, both throughput figures with full-rate
-       spine writes into the same ports (planned)
+       spine writes into the same ports: 750 and 250
    * - R5
      - With one small grant per freed packet, every 5-lane record is
        followed by a 1-lane marker. The spine then needs 4.5 lanes a cycle
@@ -71,8 +72,8 @@ marked *planned* does not exist yet.
      - The grant's last header carries the end-of-grant flag, a bare marker
        answers only an empty grant, and a request asks for at least 32
        lines.
-     - bench run ``workload`` at 64-byte packets on every port, spine load
-       and ``port_beats_per_kcycle`` (planned)
+     - bench run ``workload`` at 64-byte packets on every port: spine busy
+       in 995 of 1,000 cycles, ``port_beats_per_kcycle`` 750
    * - R6
      - Rings and headers fill while stopped at a ratio of 1.0625. The ratio
        is then changed and replay starts. The first 48 packets of each port
@@ -81,8 +82,7 @@ marked *planned* does not exist yet.
      - A ratio or origin write while stopped empties the leaves, the waiting
        headers and the rescale pipeline, and header fetch restarts from the
        read pointers. A status bit shows when the refill is done.
-     - bench run ``ratio_change``, every due time checked by the model
-       (planned)
+     - bench run ``ratio``, every due time checked by the model, passes
    * - R7
      - The kit's macro model ORs a write into the old word. At the first
        ring wrap a length of 60 ORed with 64 reads as 124, and header fetch
@@ -90,8 +90,8 @@ marked *planned* does not exist yet.
      - medium
      - The project's simulations use a plain-write model of the macro, and
        the sign-off configurations name it as the macro's model.
-     - bench run ``workload``, long enough to wrap every ring several times
-       (planned)
+     - bench run ``workload``, every ring wrapped at least three times,
+       passes
    * - R8
      - In an unrotated 4 x 2 SRAM array the 1,602 pins of the inner columns
        and the 147 MAC wires must cross east to west in the 29 um between
@@ -100,8 +100,10 @@ marked *planned* does not exist yet.
      - The SRAMs are turned R90 in four facing pairs along the outer edge.
        Each pair's pin channel opens onto the logic strip and holds the
        bank registers, and the MAC pins sit at a channel.
-     - routed trial of one pin channel, partition global route with no
-       overflow, floorplan check in CI (planned)
+     - routed trial of one pin channel (run ``port_channel_trial``: clean
+       only with the macro's M4 obstruction pulled back from its pin edge),
+       floorplan check in CI (run ``port_floorplan_check``); partition
+       global route with no overflow still open
    * - R9
      - With ``ring_out_`` at 400 ps out and ``ring_in_`` at 350 ps in, the
        two partitions may spend 511 + 561 ps on a hop that has 911 ps,
@@ -111,7 +113,8 @@ marked *planned* does not exist yet.
        650 ps out and inputs 300 ps in, and a hop sums to 892 ps before the
        clock terms.
      - flat timing run per neighbor pair at SS and FF, for ring hops, spine
-       to partition and requests (planned)
+       to partition and requests (script written, not yet run on a routed
+       layout)
    * - R10
      - The die is 858 um tall with the bands as drawn and the trunk is
        590 um. With LVT repeaters, driver, trunk, tree and partition add up
@@ -122,7 +125,7 @@ marked *planned* does not exist yet.
        ``BUFx12f``, the root sits at the equal-branch point and the
        partition tree has 210 ps.
      - insertion, skew and tap-spread script on the routed top at SS and
-       FF, SLVT share script (planned)
+       FF, SLVT share script (written, not yet run on a routed layout)
    * - R11
      - Split claims on one venue lock a 1,518-byte record out for good.
        Four 32-line claims are each answered by an empty marker and sent
@@ -131,15 +134,15 @@ marked *planned* does not exist yet.
      - A venue has at most one open request, which asks for all of its free
        lines. After an empty grant the next request waits for at least 96
        free lines.
-     - bench run ``review_cases``, a 1,518-byte record behind drained small
-       packets (planned)
+     - bench run ``review``, a 1,518-byte record behind drained small
+       packets, passes
    * - R12
      - A beat holds two grant ends (two adjacent markers, or the last lane
        of a grant and a marker) while the spine has one grant-end field.
        One end is lost and its claim is never released.
      - high
      - The ingest unit splits such a beat, one grant end per spine beat.
-     - bench run ``review_cases``, adjacent markers for one port (planned)
+     - bench run ``review``, two markers of one port in one beat, passes
    * - R13
      - After a reset in mid-record the ingest unit parses payload as a
        header and can step over the flush marker.
@@ -147,15 +150,16 @@ marked *planned* does not exist yet.
      - ``tlast`` is reserved for the flush marker, which travels alone in
        its beat. After reset every beat is discarded unparsed until
        ``tlast``.
-     - bench run ``reset``, reset in mid-record (planned)
+     - bench run ``reset``, reset in mid-record with the beat held across
+       it, passes
    * - R14
      - Due times in ns are compared with a time base in cycles, so a ratio
        of 1.0 replays 6.25% fast.
      - medium
      - ``RATIO`` counts replay cycles per captured ns (8.8). 0x0110
        (1.0625) is real time, and a larger value is slower.
-     - bench run ``review_cases``, replay speed against elapsed ns
-       (planned)
+     - bench run ``overtake``, the gap for 1,000 ns at 0x0110 lies within
+       1,059 to 1,066 cycles, passes
    * - R15
      - The port budgets do not say which clock phase the outside registers
        use.
@@ -164,7 +168,9 @@ marked *planned* does not exist yet.
        registers, which the SDC takes as a reference pin after the tree
        (``at_mean_arrival``). The integration notes require the outside
        clocks to be aligned to it at each corner.
-     - port-budget check of sign-off, flat timing run (planned)
+     - budgets written with ``at_mean_arrival`` (sign-off's early sdc check
+       passes at both levels); the whole run and the flat timing run are
+       still open
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it
