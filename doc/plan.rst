@@ -265,11 +265,11 @@ Word W is held in bank ``W mod 8``. Because each ring size is a multiple of
    * - 8
      - 256
      - 4,096
-     - yes
+     - yes, this design
    * - 16
      - 128
      - 2,048
-     - yes, this design
+     - yes
    * - 21
      - 96
      - 1,536
@@ -322,14 +322,21 @@ macros with the cells.
    * - Height, 29,900 / 152
      - 197 um (152 x 197 = 29,944 um2)
 
+At 8 venues synthesis gave 31,659 cells, or about 5,250 um2 of standard
+cells with the macros' 11,008 um2 (run ``port_venues``), so the outline of
+152.064 x 197.1 um starts at 54% and stays at the planned 1.3:1.
+
 The SRAMs are turned R90, which makes each macro 84 um wide and 16.72 um
 tall with its pins on a long edge. They are stacked in four facing pairs
-against the outer edge, and each pair shares one horizontal pin channel of
-about 13 um. The stack takes 8 x 16.72 + 4 x 13 = 186 um of the 197 um
+against the outer edge, and each pair shares one horizontal pin channel.
+The plan's 13 um channel did not route globally in the routed trial (540
+nets on 572 tracks), so the channels are 15.70 um and the pairs stand back
+to back. The stack takes 8 x 16.72 + 4 x 15.70 = 196.6 um of the 197.1 um
 height. The logic strip on the spine side is 152 - 84 = 68 um wide, and
 each channel opens straight onto it. Each bank's registers are placed in its
-channel. A 13 um channel gives about 630 horizontal tracks (361 on M2 at
-36 nm, 270 on M4 at 48 nm) for the 534 pins of its pair.
+channel. Each pair sends 532 nets (128 write data, 128 read data, address and
+controls for each bank) across the channel's mouth, where only M2 and M4
+run east to west.
 
 An unrotated array does not route. With the macros upright in a 4 x 2
 array, the pins of the six inner macros (6 x 267 = 1,602) and the 147 MAC
@@ -337,8 +344,13 @@ wires would have to cross east to west in the 29 um between SRAM rows. M2
 and M4 give about 1,409 tracks there for about 1,750 wires.
 
 After the turn, the M4 pins face the channel across their preferred
-direction. Pin access is proved by a routed trial of one channel before the
-rest of the floorplan is fixed.
+direction. The routed trial of one channel showed that the kit's abstract of
+the macro obstructs M4 flush with the pin ends, so the via and minimum-area
+metal at each pin touch the obstruction. The layout therefore uses a view of
+the macro, derived at run time from the kit's, with the M4 obstruction
+pulled back 0.12 um and the supply stripes 0.10 um from the pin edge. The
+macro has no layout in the kit, so the obstruction is the abstract's
+convention only.
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -388,9 +400,11 @@ its partition's outer edge.
 
 The north band holds the ingest units, the config decoder, the time base
 and the prefetch arbiter. The south band carries the clock trunk and the
-scan pins. At about 0.16 um2 a cell, as in the partition, the top's 14,000
-cells take about 2,200 um2 of the roughly 17,000 um2 of spine and north band.
-The bands are sized for wiring and the clock, not for cells.
+scan pins. Synthesis gave the top 37,715 cells of its own (6,933 um2),
+against the estimate of 14,000, because every spine row stage registers
+four 147-bit lanes for each half. They take about a quarter of the roughly
+26,600 um2 of spine, bands and channels. The bands are sized for wiring and
+the clock, not for cells.
 
 The two spine buses have about 1,160 wires, and a 12 um spine has about 190
 M7 tracks at 64 nm. Each half's bus therefore runs on M7 over the spine-side
@@ -458,6 +472,9 @@ Budgets
    * - Cells, estimate
      - 14,000
      - 27,000
+   * - Cells after synthesis (8 venues)
+     - 37,715
+     - 31,659
    * - Cells, limit (twice the estimate)
      - 28,000
      - 54,000
