@@ -63,9 +63,19 @@ module frp_mac_stage (
     end
   end
 
+  // Load the output only with a beat, and reset the controls, so that
+  // tkeep and tlast are never unknown after reset
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (out_free && (skid_valid || take)) begin
       mac_tdata <= next_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_tkeep <= '0;
+      mac_tlast <= 1'b0;
+    end else if (out_free && (skid_valid || take)) begin
       mac_tkeep <= next_keep;
       mac_tlast <= next_last;
     end
