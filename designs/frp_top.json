@@ -61,7 +61,9 @@
    "+test=pause",
    "+test=review",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=due",
+   "+test=edges"
   ],
   "timescale": "1ns/1ps"
  },

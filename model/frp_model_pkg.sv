@@ -19,6 +19,10 @@ package frp_model_pkg;
   localparam int RESET_SETTLE = 8;
   localparam int REQUEST_STARVE = 3000;
 
+  // A TB_CONTROL write reaches the time base within this many cycles of its
+  // lane being accepted, so a replay_start edge inside the window may meet it.
+  localparam int CONTROL_REACH = 24;
+
   localparam int NONE = -1;
   localparam longint FOREVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
@@ -151,6 +155,7 @@ package frp_model_pkg;
     longint first_start_high;
     bit started;
     bit steady;
+    bit uncertain;
 
     function new();
       clear();
@@ -164,6 +169,7 @@ package frp_model_pkg;
       state = TB_STOPPED;
       started = 0;
       steady = 1;
+      uncertain = 0;
     endfunction
 
     // start from stopped, resume from paused
@@ -195,6 +201,8 @@ package frp_model_pkg;
       end
       steady = 0;
       state = to_zero ? TB_STOPPED : TB_PAUSED;
+      if (to_zero)
+        uncertain = 0;
     endfunction
 
     function longint upper(longint when);
@@ -331,6 +339,7 @@ package frp_model_pkg;
     bit refill_known;
     logic [47:0] origin[VENUES];
     longint last_protected_write;
+    longint last_pacing_write;
 
     frp_history released;
     frp_history late;
@@ -349,6 +358,8 @@ package frp_model_pkg;
     int lost;
     int delivered;
     longint bytes_delivered;
+    longint last_beat_cycle;
+    int back_to_back;
 
     frp_time_base time_base;
 
@@ -357,6 +368,7 @@ package frp_model_pkg;
     longint log_offered[$];
     int log_length[$];
     longint log_due[$];
+    logic [47:0] log_timestamp[$];
     bit log_on_time[$];
     longint counted_start;
     int releases_since_start;
@@ -374,6 +386,7 @@ package frp_model_pkg;
       lost = 0;
       delivered = 0;
       bytes_delivered = 0;
+      back_to_back = 0;
       reset();
     endfunction
 
@@ -393,6 +406,8 @@ package frp_model_pkg;
       foreach (origin[v])
         origin[v] = 0;
       last_protected_write = -100000;
+      last_pacing_write = -100000;
+      last_beat_cycle = -100000;
       released.reset_to(0);
       late.reset_to(0);
       beats.reset_to(0);
@@ -551,6 +566,7 @@ package frp_model_pkg;
           state.idle_since = cycle;
         delivered++;
         bytes_delivered += current.length;
+        last_beat_cycle = cycle;
         current = null;
       end
     endfunction
@@ -562,6 +578,7 @@ package frp_model_pkg;
       logic [47:0] due;
       longint release_low;
       longint gap_needed;
+      longint venue_previous;
       bit on_time;
       foreach (venues[v])
         if (packet == null && venues[v].pending.size() > 0 && venues[v].pending[0].offered < 0
@@ -588,6 +605,7 @@ package frp_model_pkg;
       log_offered.push_back(offered);
       log_length.push_back(packet.length);
       log_due.push_back(longint'(due));
+      log_timestamp.push_back(packet.timestamp);
 
       // replay must have run and reached the due time
       if (!time_base.started)
@@ -615,6 +633,7 @@ package frp_model_pkg;
                            index, packet.venue, due, v, due_of(other), other.landed));
         end
       end
+      venue_previous = venues[packet.venue].last_offered;
       venues[packet.venue].last_offered = offered;
 
       // lateness and the upper bound of the first beat
@@ -650,6 +669,24 @@ package frp_model_pkg;
         if (offered > time_base.first_start_high + longint'(due) + FIRST_BEAT_SLACK)
           fail($sformatf("port %0d venue %0d: first beat at %0d, due %0d from start %0d, more than %0d late",
                          index, packet.venue, offered, due, time_base.first_start_high, FIRST_BEAT_SLACK));
+      end
+      // A packet that was due and in the tree well before the previous packet
+      // of its port started follows that packet with no idle beat, unless a
+      // pacing limit or a low tready holds it. The same venue is left out,
+      // because its next head may take part only after the previous first beat.
+      if (previous != null && previous.venue != packet.venue && previous.offered >= 0
+          && min_gap == 0 && burst_window == 0 && control[0] == 0
+          && last_pacing_write + 64 <= previous.offered
+          && last_protected_write + 400 <= previous.offered
+          && tready_low_last < previous.offered
+          && packet.landed >= 0 && packet.landed + TREE_SLACK + 32 <= previous.offered
+          && venue_previous + TREE_SLACK <= previous.offered
+          && time_base.state == TB_RUNNING && !time_base.uncertain
+          && longint'(due) <= time_base.lower(previous.offered)) begin
+        back_to_back++;
+        if (offered != last_beat_cycle + 1)
+          fail($sformatf("port %0d venue %0d: first beat at %0d, %0d idle cycles after the last beat of venue %0d with tready high",
+                         index, packet.venue, offered, offered - last_beat_cycle - 1, previous.venue));
       end
       previous = packet;
       return packet;
@@ -926,8 +963,21 @@ package frp_model_pkg;
     endfunction
 
     // replay_start rising at the pin
+    // An edge in the first cycle after reset is not taken, and one that may
+    // meet a TB_CONTROL write leaves the state open until the next stop.
     function void replay_start();
-      if (time_base.state == TB_STOPPED && !in_reset)
+      if (in_reset)
+        return;
+      if (longint'(cycle) == reset_rose) begin
+        note("replay_start edge in the first cycle after reset, not taken");
+        return;
+      end
+      if (longint'(cycle) - control_written <= CONTROL_REACH) begin
+        time_base.uncertain = 1;
+        if (trace)
+          $display("[%0d] replay_start edge %0d cycles after a TB_CONTROL write", cycle, longint'(cycle) - control_written);
+      end
+      if (time_base.state == TB_STOPPED)
         time_base.run(cycle, cycle, 1);
     endfunction
 
@@ -1071,7 +1121,7 @@ package frp_model_pkg;
         TREG_TB_STATUS: begin
           logic [31:0] value = {29'd0, flushed(), 2'(time_base.state)};
           logic [31:0] mask = 32'h7;
-          if (longint'(cycle) - control_written < 64)
+          if (longint'(cycle) - control_written < 64 || time_base.uncertain)
             mask = 32'h4;
           result = exact(8, address, value, mask, "TB_STATUS");
         end
@@ -1111,6 +1161,8 @@ package frp_model_pkg;
         port.refill_known = 0;
         port.last_protected_write = cycle;
       end
+      if (address >= PREG_MIN_GAP && address <= PREG_CONTROL)
+        port.last_pacing_write = cycle;
       if (address == PREG_RATIO)
         port.ratio = data[15:0];
       else if (address == PREG_MIN_GAP)
@@ -1222,6 +1274,10 @@ package frp_model_pkg;
           end
           if (time_low < 0)
             time_low = 0;
+          if (time_base.uncertain) begin
+            time_low = 0;
+            time_high = 64'hFFFF_FFFF_FFFF;
+          end
           if (address == TREG_TIME_HI) begin
             time_high = time_high >> 32;
             time_low = time_low >> 32;

@@ -16,6 +16,7 @@ package frp_dma_pkg;
     int half;
     frp_record_list queues[4][32];
     frp_record_list injected[4][32];
+    frp_record_list leading[4][32];
     frp_record configs[$];
 
     int grant_port[$];
@@ -60,6 +61,7 @@ package frp_dma_pkg;
       foreach (queues[p, v]) begin
         queues[p][v] = new();
         injected[p][v] = new();
+        leading[p][v] = new();
       end
       valid = 0;
       data = '0;
@@ -95,6 +97,19 @@ package frp_dma_pkg;
     function void inject(frp_record record, int grant_port_index, int grant_venue_index);
       frp_record_list list = injected[grant_port_index % 4][grant_venue_index];
       list.items.push_back(record);
+    endfunction
+
+    // record put first into the next grant of its venue
+    function void inject_lead(frp_record record, int grant_port_index, int grant_venue_index);
+      frp_record_list list = leading[grant_port_index % 4][grant_venue_index];
+      list.items.push_back(record);
+    endfunction
+
+    function int injections_waiting();
+      int total = 0;
+      foreach (injected[p, v])
+        total += injected[p][v].items.size() + leading[p][v].items.size();
+      return total;
     endfunction
 
     function void add_config(frp_record record);
@@ -176,7 +191,11 @@ package frp_dma_pkg;
       frp_record extra[$];
       frp_record_list list = queues[port % 4][venue];
       frp_record_list extra_list;
+      frp_record_list lead_list = leading[port % 4][venue];
       void'(grant_ready.pop_front());
+      foreach (lead_list.items[i])
+        emit(lead_list.items[i]);
+      lead_list.items.delete();
       while (list.items.size() > 0 && list.items[0].lanes() <= remaining) begin
         remaining -= list.items[0].lanes();
         chosen.push_back(list.items.pop_front());

@@ -92,6 +92,15 @@ module frp_tb;
   int window_end = 0;
   longint next_timestamp[8][VENUES];
 
+  // prefetch stall and message log
+  bit prefetch_hold = 0;
+  bit prefetch_logging = 0;
+  logic [3:0] prefetch_log[$];
+
+  // replay_start pulse after a TB_CONTROL lane
+  int start_offset = -1;
+  longint start_at = -1;
+
   // Inputs change just after the falling edge, half a cycle away from every
   // register, so an output that moves while the clock is low follows an input.
   realtime input_delay = 0.5;
@@ -129,6 +138,7 @@ module frp_tb;
   always @(posedge clk) begin
     bit checks;
     bit accepted;
+    bit pulse_level;
     logic [63:0] message;
 
     cycle++;
@@ -202,6 +212,8 @@ module frp_tb;
       message = prefetch_tdata;
       if (checks && rst_n === 1'b1)
         void'(model.prefetch(message));
+      if (prefetch_logging)
+        prefetch_log.push_back(message[63:60]);
       if (message[63:60] == KIND_REQUEST)
         dma[message[58:56] / 4].request(int'(message[58:56]), int'(message[52:48]), int'(message[11:0]));
       else if (message[63:60] == KIND_FLUSH) begin
@@ -227,6 +239,18 @@ module frp_tb;
       model.replay_start();
     replay_start_sampled = replay_start;
 
+    // pulse replay_start for three cycles from start_at
+    if (start_offset >= 0 && model.control_written == longint'(cycle)) begin
+      start_at = longint'(cycle) + start_offset;
+      start_offset = -1;
+    end
+    if (start_at >= 0) begin
+      pulse_level = (longint'(cycle) + 1 >= start_at) && (longint'(cycle) + 1 < start_at + 3);
+      replay_start <= #(input_delay) pulse_level;
+      if (!pulse_level && longint'(cycle) + 1 >= start_at)
+        start_at = -1;
+    end
+
     if (cycle % 256 == 0 && rst_n === 1'b1 && model.flushed())
       foreach (model.ports[p])
         model.ports[p].check_starvation();
@@ -245,7 +269,7 @@ module frp_tb;
     ingest_tdata[1] <= #(input_delay) dma[1].data;
     ingest_tkeep[1] <= #(input_delay) dma[1].keep;
     ingest_tlast[1] <= #(input_delay) dma[1].last;
-    prefetch_tready <= #(input_delay) random.chance(prefetch_ready_percent);
+    prefetch_tready <= #(input_delay) prefetch_hold ? 1'b0 : random.chance(prefetch_ready_percent);
     mac_tready[0] <= #(input_delay) sinks[0].next_ready();
     mac_tready[1] <= #(input_delay) sinks[1].next_ready();
     mac_tready[2] <= #(input_delay) sinks[2].next_ready();
@@ -276,8 +300,8 @@ module frp_tb;
       note($sformatf("stream %0d: %0d records, %0d markers, %0d beats, %0d lanes cut by flushes",
                      h, dma[h].records_sent, dma[h].markers_sent, dma[h].beats_sent, dma[h].lanes_cut));
     foreach (sinks[p])
-      note($sformatf("mac%0d: %0d packets, %0d beats, %0d packets lost to resets",
-                     p, sinks[p].packets, sinks[p].accepted, model.ports[p].lost));
+      note($sformatf("mac%0d: %0d packets, %0d beats, %0d packets lost to resets, %0d back-to-back pairs checked",
+                     p, sinks[p].packets, sinks[p].accepted, model.ports[p].lost, model.ports[p].back_to_back));
   endfunction
 
   // end of a run
@@ -703,15 +727,18 @@ module frp_tb;
     begin
       // a read waiting on the west stream across the end of the reset is
       // discarded with everything ahead of the flush marker
-      frp_config config_set = new();
-      config_set.read(TARGET_TOP, TREG_TB_STATUS);
-      config_set.send(dma[0]);
+      frp_config west = new();
+      frp_config east = new();
+      west.read(TARGET_TOP, TREG_TB_STATUS);
+      east.read(4, PREG_INFO);
+      west.send(dma[0]);
+      east.send(dma[1]);
     end
     tick(8);
     rst_n <= 1;
     @(posedge clk);
-    if (!dma[0].valid)
-      fail("bench: no beat offered in the first cycle after the reset");
+    if (!dma[0].valid || !dma[1].valid)
+      fail("bench: no beat offered on a stream in the first cycle after the reset");
     foreach (sinks[p])
       sinks[p].pattern = READY_ALWAYS;
     wait_flush();
@@ -764,8 +791,19 @@ module frp_tb;
         add_data(west, 3, 64, 48'(2000 + 100 * round + k));
         add_data(east, 7, 64, 48'(2000 + 100 * round + k));
       end
+
+      // put a wrong record first in a grant
+      for (int p = 0; p < 8; p++) begin
+        int venue = (p + round) % VENUES;
+        dma[p / 4].inject_lead(bad(TYPE_DATA, p, (venue + 1 + round) % VENUES, 64 + 32 * round, p % 2), p, venue);
+        dma[p / 4].inject_lead(bad(TYPE_DATA, p ^ 1, venue, 80, 0), p, venue);
+        for (int k = 0; k < 4; k++)
+          add_data(p, venue, 64 + 16 * k, 48'(2000 + 100 * round + k));
+      end
       tick(1500);
     end
+    if (dma[0].injections_waiting() + dma[1].injections_waiting() != 0)
+      fail("bench: injected records were never sent");
 
     // accesses with no target
     config_set = new();
@@ -779,7 +817,7 @@ module frp_tb;
     wait_drained("bad records", 20000);
     read_counters();
     note($sformatf("bad records: drops west %0d east %0d", model.halves[0].drops.value, model.halves[1].drops.value));
-    if (model.halves[0].drops.value < 21 || model.halves[1].drops.value < 15)
+    if (model.halves[0].drops.value < 21 + 24 || model.halves[1].drops.value < 15 + 24)
       fail("bench: fewer drops than injected");
   endtask
 
@@ -866,6 +904,13 @@ module frp_tb;
   endtask
 
   // ---------------------------------------------------------------- config
+  // register value per port and pattern
+  function automatic logic [31:0] register_pattern(int port, int address, int pattern);
+    logic [31:0] mix = 32'(port + 1) * 32'h9E37_79B1 ^ 32'(address) * 32'h85EB_CA77;
+    mix = mix ^ (mix >> 13);
+    return pattern ? ~mix : mix;
+  endfunction
+
   task automatic test_config();
     frp_config config_set;
     bring_up();
@@ -922,6 +967,43 @@ module frp_tb;
     config_set.read(TARGET_TOP, 8'h40);
     wait_reads();
     send_config(config_set, 0);
+
+    // write and read back every register
+    note("config: distinct values in every register of every port");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      config_set = new();
+      for (int i = 0; i < 8; i++) begin
+        int p = pattern ? i : 7 - i;
+        for (int a = PREG_RATIO; a <= PREG_CONTROL; a++)
+          config_set.write(p, a, register_pattern(p, a, pattern));
+        for (int v = 0; v < VENUES; v++) begin
+          config_set.write(p, PREG_ORIGIN_LO + v, register_pattern(p, PREG_ORIGIN_LO + v, pattern));
+          config_set.write(p, PREG_ORIGIN_HI + v, register_pattern(p, PREG_ORIGIN_HI + v, pattern));
+        end
+      end
+      send_config(config_set, pattern);
+      config_set = new();
+      for (int p = 0; p < 8; p++) begin
+        for (int a = PREG_INFO; a <= PREG_CONTROL; a++)
+          config_set.read(p, a);
+        for (int v = 0; v < VENUES; v++) begin
+          config_set.read(p, PREG_ORIGIN_LO + v);
+          config_set.read(p, PREG_ORIGIN_HI + v);
+        end
+      end
+      send_config(config_set, 1 - pattern);
+    end
+    config_set = new();
+    config_set.write_all_ports(PREG_MIN_GAP, 0);
+    config_set.write_all_ports(PREG_BURST_WINDOW, 0);
+    config_set.write_all_ports(PREG_BUCKET_RATE, 32'h1000);
+    config_set.write_all_ports(PREG_BUCKET_DEPTH, 32'h04000);
+    config_set.write_all_ports(PREG_CONTROL, 0);
+    for (int v = 0; v < VENUES; v++) begin
+      config_set.write_all_ports(PREG_ORIGIN_LO + v, 0);
+      config_set.write_all_ports(PREG_ORIGIN_HI + v, 0);
+    end
+    send_config(config_set);
 
     // reads from both streams at once: order per target
     note("config: reads from both streams");
@@ -1097,6 +1179,32 @@ module frp_tb;
         fail($sformatf("port 1: only %0d packets went early in the burst window", early));
     end
 
+    // The bucket, shallower than a packet, is switched off for one cycle at a
+    // time, so a release made in that cycle takes more than the bucket holds.
+    note("pause: bucket off for single cycles on port 6");
+    config_set = new();
+    config_set.write(6, PREG_BUCKET_DEPTH, 16);
+    config_set.write(6, PREG_BUCKET_RATE, 32'h0001);
+    config_set.write(6, PREG_CONTROL, 1);
+    send_config(config_set);
+    for (int k = 0; k < 6; k++)
+      add_data(6, k, 64, 48'(1));
+    tick(600);
+    for (int k = 0; k < 6; k++) begin
+      config_set = new();
+      config_set.write(6, PREG_CONTROL, 0);
+      config_set.write(6, PREG_CONTROL, 1);
+      config_set.read(6, PREG_CONTROL);
+      send_config(config_set);
+      tick(40);
+    end
+    config_set = new();
+    config_set.write(6, PREG_CONTROL, 0);
+    config_set.write(6, PREG_BUCKET_DEPTH, 32'h04000);
+    config_set.write(6, PREG_BUCKET_RATE, 32'h1000);
+    send_config(config_set);
+    wait_drained("bucket off for single cycles", 5000);
+
     // token bucket: bytes over any span stay within depth plus rate
     begin
       frp_port_model port = model.ports[2];
@@ -1209,6 +1317,455 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- due times
+  localparam int DUE_PAIRS = 20;
+  localparam int DUE_FIRST = 500;
+  localparam int DUE_SPACING = 100;
+
+  // Last records end at these words past the ring end or past its middle,
+  // which give every bit of the word both values.
+  int wrap_offsets[8] = '{0, 85, 42, 51, 76, 15, 48, 90};
+
+  // ring pointer per venue after landing
+  int due_pointer[8][VENUES];
+
+  // expected order of each pair
+  int pair_port[$];
+  int pair_first_venue[$];
+  logic [47:0] pair_first_stamp[$];
+  int pair_second_venue[$];
+  logic [47:0] pair_second_stamp[$];
+
+  function automatic void due_record(int port, int venue, int lines, logic [47:0] timestamp);
+    int length = (lines - 1) * 16;
+    if (length > MAX_DATA_BYTES)
+      length = MAX_DATA_BYTES;
+    add_data(port, venue, length, timestamp);
+    due_pointer[port][venue] = (due_pointer[port][venue] + lanes_of(length)) % RING;
+  endfunction
+
+  function automatic logic [47:0] ceil_elapsed(longint target, logic [15:0] ratio);
+    return 48'((target * 256 + longint'(ratio) - 1) / longint'(ratio));
+  endfunction
+
+  // pick an elapsed time near a cycle boundary
+  function automatic logic [47:0] edge_elapsed(longint target, logic [15:0] ratio, bit high);
+    logic [47:0] base = ceil_elapsed(target, ratio);
+    logic [47:0] best = base;
+    int best_score = -1;
+    int spread = 4096 / int'(ratio);
+    for (int t = 0; t < 24; t++) begin
+      logic [47:0] elapsed = base + 48'(random.below(spread > 1 ? spread : 1));
+      logic [63:0] product = 64'(elapsed) * 64'(ratio);
+      int fraction = int'(product[7:0]);
+      int score = high ? fraction : 255 - fraction;
+      if (score > best_score) begin
+        best_score = score;
+        best = elapsed;
+      end
+    end
+    return best;
+  endfunction
+
+  // Ratio shapes: just above 1 with the low bits set, below 1 where dues can
+  // tie, dense bit patterns of growing size, and anything up to the largest.
+  function automatic logic [15:0] due_ratio(int round);
+    logic [15:0] dense = 16'(random.next()) | 16'(random.next());
+    logic [15:0] value;
+    case (round % 6)
+      0: value = 16'h0103 | 16'(random.below(256));
+      1: value = 16'h0080 | 16'(random.below(128));
+      2: value = dense & 16'h03FF | 16'h0100;
+      3: value = dense & 16'h00FF | 16'h0040;
+      4: value = dense & 16'h0FFF | 16'h0400;
+      default: value = dense | 16'(random.next()) | 16'h0100;
+    endcase
+    return value;
+  endfunction
+
+  task automatic due_round(int round);
+    frp_config config_set = new();
+    logic [15:0] ratio[8];
+    logic [47:0] origin[8][VENUES];
+    int pair_start = pair_port.size();
+    int early[8][VENUES];
+    int log_start[8];
+    int order_list[8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+    longint tail_due;
+
+    note($sformatf("due: round %0d", round));
+    for (int p = 0; p < 8; p++) begin
+      log_start[p] = model.ports[p].log_venue.size();
+      ratio[p] = due_ratio(round);
+      if (trace)
+        note($sformatf("due: port %0d ratio %04h", p, ratio[p]));
+      for (int v = 0; v < VENUES; v++) begin
+        logic [63:0] bits = random.next();
+        origin[p][v] = {2'b01, bits[45:0]};
+        early[p][v] = 0;
+      end
+
+      // add a record ahead of its origin
+      due_record(p, 0, 5, origin[p][0] - 48'(1 + random.below(1000)));
+      early[p][0]++;
+
+      // Pairs of venues due within three cycles of each other where the ratio
+      // allows it. Each pair is due after the last, so every venue stays in due order.
+      tail_due = DUE_FIRST;
+      for (int k = 0; k < DUE_PAIRS && tail_due < DUE_FIRST + DUE_SPACING * DUE_PAIRS; k++) begin
+        longint target = tail_due;
+        logic [47:0] elapsed_x = edge_elapsed(target, ratio[p], k % 2);
+        logic [47:0] due_x = due_time(elapsed_x, 48'd0, ratio[p]);
+        logic [47:0] elapsed_y = elapsed_x;
+        logic [47:0] due_y = due_x;
+        int venue_x;
+        int venue_y;
+        bit found = 0;
+        for (int t = 0; t < 40 && !found; t++) begin
+          longint want = longint'(due_x) + random.span(-3, 3);
+          logic [47:0] candidate = ceil_elapsed(want, ratio[p]) + 48'(random.below(ratio[p] < 16'h0100 ? 3 : 1));
+          if (candidate != elapsed_x && due_time(candidate, 48'd0, ratio[p]) == 48'(want)) begin
+            elapsed_y = candidate;
+            due_y = 48'(want);
+            found = 1;
+          end
+        end
+        if (!found) begin
+          elapsed_y = elapsed_x + 48'd1;
+          due_y = due_time(elapsed_y, 48'd0, ratio[p]);
+        end
+        venue_x = int'(random.below(VENUES));
+        venue_y = (venue_x + 1 + int'(random.below(VENUES - 1))) % VENUES;
+        due_record(p, venue_x, 5 + int'(random.below(14)), origin[p][venue_x] + elapsed_x);
+        due_record(p, venue_y, 5 + int'(random.below(14)), origin[p][venue_y] + elapsed_y);
+        early[p][venue_x]++;
+        early[p][venue_y]++;
+        tail_due = longint'((due_x > due_y) ? due_x : due_y) + DUE_SPACING;
+        pair_port.push_back(p);
+        if (due_x < due_y || (due_x == due_y && venue_x < venue_y)) begin
+          pair_first_venue.push_back(venue_x);
+          pair_first_stamp.push_back(origin[p][venue_x] + elapsed_x);
+          pair_second_venue.push_back(venue_y);
+          pair_second_stamp.push_back(origin[p][venue_y] + elapsed_y);
+        end else begin
+          pair_first_venue.push_back(venue_y);
+          pair_first_stamp.push_back(origin[p][venue_y] + elapsed_y);
+          pair_second_venue.push_back(venue_x);
+          pair_second_stamp.push_back(origin[p][venue_x] + elapsed_x);
+        end
+      end
+
+      // End each ring's last record at a chosen word, for half of the venues
+      // past the ring end and for the others inside the ring, so that the
+      // pointer that header fetch restarts from takes every bit pattern.
+      for (int v = 0; v < VENUES; v++) begin
+        bit crossing = (v + round) % 2 == 0;
+        int target = wrap_offsets[(v + p + round) % 8] + (crossing ? 0 : RING / 2);
+        int distance;
+        int least;
+        int most;
+        int last_lines;
+        int gap;
+        int fillers;
+        distance = crossing ? RING + target - due_pointer[p][v] : target - due_pointer[p][v];
+        least = (crossing && target >= 5) ? target + 1 : 5;
+        most = crossing ? MAX_RECORD_LINES : target;
+        if (distance < least)
+          distance += RING;
+        if (most > distance)
+          most = distance;
+        if (most > MAX_RECORD_LINES)
+          most = MAX_RECORD_LINES;
+        do begin
+          last_lines = least + int'(random.below(most - least + 1));
+          gap = distance - last_lines;
+        end while (gap != 0 && gap < 5);
+        fillers = (gap + MAX_RECORD_LINES - 1) / MAX_RECORD_LINES;
+        for (int f = 0; f < fillers; f++) begin
+          int lines = gap / (fillers - f);
+          gap -= lines;
+          due_record(p, v, lines, origin[p][v] + ceil_elapsed(tail_due + 10 * f, ratio[p]));
+        end
+        due_record(p, v, last_lines, origin[p][v] + ceil_elapsed(tail_due + 40 + 5 * v, ratio[p]));
+        if (due_pointer[p][v] != target)
+          fail($sformatf("bench: port %0d venue %0d ring pointer %0d after its last record, expected %0d",
+                         p, v, due_pointer[p][v], target));
+      end
+    end
+
+    // Protected writes while the records land, one port in eight in turn,
+    // so that each flush meets the header reads started by the one before.
+    tick(150);
+    for (int j = 0; j <= 2 * VENUES; j++)
+      foreach (order_list[i]) begin
+        int p = order_list[i];
+        if (j == 0)
+          config_set.write(p, PREG_RATIO, 32'(ratio[p]));
+        else if (j <= VENUES)
+          config_set.write(p, PREG_ORIGIN_LO + j - 1, origin[p][j - 1][31:0]);
+        else
+          config_set.write(p, PREG_ORIGIN_HI + j - 1 - VENUES, 32'(origin[p][j - 1 - VENUES][47:32]));
+      end
+    send_config(config_set, round % 2);
+
+    // wait for the pairs to land
+    begin
+      int waited = 0;
+      bit landed = 0;
+      while (!landed && waited < 6000) begin
+        tick(50);
+        waited += 50;
+        landed = 1;
+        foreach (early[p, v])
+          if (model.ports[p].venues[v].pending.size() < early[p][v])
+            landed = 0;
+      end
+      if (!landed)
+        fail("due: the pairs did not land before the start");
+    end
+    wait_refill();
+    pulse_start();
+    wait_drained($sformatf("due round %0d", round), 30000);
+    control(8);
+
+    // check the order of each pair
+    for (int i = pair_start; i < pair_port.size(); i++) begin
+      frp_port_model port = model.ports[pair_port[i]];
+      int first = -1;
+      int second = -1;
+      for (int n = log_start[pair_port[i]]; n < port.log_venue.size(); n++) begin
+        if (port.log_venue[n] == pair_first_venue[i] && port.log_timestamp[n] == pair_first_stamp[i])
+          first = n;
+        if (port.log_venue[n] == pair_second_venue[i] && port.log_timestamp[n] == pair_second_stamp[i])
+          second = n;
+      end
+      if (first < 0 || second < 0)
+        fail($sformatf("due: port %0d pair %0d was not delivered", pair_port[i], i - pair_start));
+      else if (second < first)
+        fail($sformatf("due: port %0d venue %0d (due %0d) left before venue %0d (due %0d)", pair_port[i],
+                       port.log_venue[second], port.log_due[second], port.log_venue[first], port.log_due[first]));
+    end
+  endtask
+
+  task automatic test_due();
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 1;
+      dma[h].lanes_high = 4;
+    end
+    bring_up();
+    foreach (due_pointer[p, v])
+      due_pointer[p][v] = 0;
+    for (int round = 0; round < 6; round++)
+      due_round(round);
+    note($sformatf("due: %0d pairs checked for their order", pair_port.size()));
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------- edges
+  task automatic check_state(string where, logic [1:0] want);
+    frp_config config_set = new();
+    config_set.read(TARGET_TOP, TREG_TB_STATUS);
+    send_config(config_set);
+    if (model.last_response[8][TREG_TB_STATUS][1:0] != want)
+      fail($sformatf("%s: TB_STATUS state %0d, expected %0d", where, model.last_response[8][TREG_TB_STATUS][1:0], want));
+  endtask
+
+  // reset with busy inputs after it
+  task automatic edge_reset(bit start_first, bit start_second);
+    frp_config west = new();
+    frp_config east = new();
+    @(posedge clk);
+    rst_n <= 0;
+    tick(8);
+    west.read(TARGET_TOP, TREG_TB_STATUS);
+    east.read(TARGET_TOP, TREG_INFO);
+    west.send(dma[0]);
+    east.send(dma[1]);
+    tick(8);
+    rst_n <= 1;
+    replay_start <= start_first;
+    @(posedge clk);
+    if (!dma[0].valid || !dma[1].valid || prefetch_tready !== 1'b1)
+      fail("bench: an input was idle in the first cycle after the reset");
+    foreach (mac_tready[p])
+      if (mac_tready[p] !== 1'b1)
+        fail($sformatf("bench: mac%0d_tready low in the first cycle after the reset", p));
+    if (start_second)
+      replay_start <= 1;
+    wait_flush();
+    tick(100);
+  endtask
+
+  task automatic test_edges();
+    frp_config config_set;
+    int stopped_offsets = 0;
+    int meeting = -1;
+    bring_up();
+
+    // hold responses with data requests
+    note("edges: read responses and data requests held behind prefetch_tready");
+    tick(300);
+    prefetch_hold = 1;
+    tick(60);
+    config_set = new();
+    config_set.read(0, PREG_INFO);
+    config_set.read(3, PREG_RATIO);
+    config_set.read(4, PREG_STATUS);
+    config_set.read(7, PREG_BUCKET_RATE);
+    config_set.read(TARGET_TOP, TREG_INFO);
+    config_set.read(TARGET_TOP, TREG_TB_STATUS);
+    config_set.send(dma[0]);
+    tick(240);
+    prefetch_log.delete();
+    prefetch_logging = 1;
+    prefetch_hold = 0;
+    begin
+      int waited = 0;
+      int responses = 0;
+      int requests_ahead = 0;
+      int requests_after = 0;
+      while (prefetch_log.size() < 24 && waited < 400) begin
+        tick();
+        waited++;
+      end
+      prefetch_logging = 0;
+      foreach (prefetch_log[i])
+        if (prefetch_log[i] == KIND_RESPONSE)
+          responses++;
+        else if (prefetch_log[i] == KIND_REQUEST && responses < 6)
+          requests_ahead++;
+        else if (prefetch_log[i] == KIND_REQUEST)
+          requests_after++;
+      note($sformatf("edges: %0d requests ahead of the 6 responses (two held in the output buffer at most), %0d after",
+                     requests_ahead, requests_after));
+      if (responses != 6)
+        fail($sformatf("edges: %0d of 6 read responses among the first messages after the stall", responses));
+      if (requests_ahead > 2)
+        fail($sformatf("edges: %0d data requests went ahead of waiting read responses", requests_ahead));
+      if (requests_after == 0)
+        fail("bench: no data request waited behind the read responses");
+    end
+    wait_reads();
+
+    // stop and pause with the strobe held
+    note("edges: replay_start held high");
+    @(posedge clk);
+    replay_start <= 1;
+    tick(100);
+    check_state("replay_start rising", TB_RUNNING);
+    control(8);
+    tick(100);
+    check_state("stop with replay_start held high", TB_STOPPED);
+    control(1);
+    control(2);
+    tick(50);
+    check_state("pause with replay_start held high", TB_PAUSED);
+    control(4);
+    control(8);
+    tick(100);
+    check_state("stop after resume with replay_start held high", TB_STOPPED);
+    @(posedge clk);
+    replay_start <= 0;
+    tick(20);
+    pulse_start();
+    tick(80);
+    check_state("replay_start rising again", TB_RUNNING);
+    control(8);
+
+    // Sweep the edge across the arrival of an empty TB_CONTROL write. The
+    // write is taken in the cycle they meet, so exactly one offset stays stopped.
+    note("edges: TB_CONTROL write and replay_start edge in one cycle");
+    for (int offset = 1; offset <= 24; offset++) begin
+      logic [1:0] state;
+      int waited = 0;
+      config_set = new();
+      config_set.write(TARGET_TOP, TREG_TB_CONTROL, 32'h0);
+      start_offset = offset;
+      config_set.send(dma[offset % 2]);
+      while ((start_offset >= 0 || start_at >= 0) && waited < 500) begin
+        tick();
+        waited++;
+      end
+      if (waited >= 500)
+        fail("bench: the TB_CONTROL write was never taken");
+      tick(40);
+      config_set = new();
+      config_set.read(TARGET_TOP, TREG_TB_STATUS);
+      send_config(config_set);
+      state = model.last_response[8][TREG_TB_STATUS][1:0];
+      if (trace)
+        note($sformatf("edges: edge %0d cycles after the write, state %0d", offset, state));
+      if (state == TB_STOPPED) begin
+        stopped_offsets++;
+        meeting = offset;
+      end else if (state != TB_RUNNING)
+        fail($sformatf("edges: state %0d after an edge %0d cycles after the write", state, offset));
+      control(8);
+    end
+    note($sformatf("edges: the write met the edge %0d cycles after its lane was taken", meeting));
+    if (stopped_offsets != 1)
+      fail($sformatf("edges: %0d of 24 edge offsets left replay stopped, expected exactly one", stopped_offsets));
+
+    // raise replay_start as reset ends
+    note("edges: replay_start rising with the end of reset");
+    set_ready(READY_ALWAYS);
+    edge_reset(1, 0);
+    check_state("replay_start rising in the first cycle after reset", TB_STOPPED);
+    @(posedge clk);
+    replay_start <= 0;
+    tick(4);
+    edge_reset(0, 1);
+    check_state("replay_start rising in the second cycle after reset", TB_RUNNING);
+    config_set = new();
+    config_set.read(TARGET_TOP, TREG_TIME_LO);
+    send_config(config_set);
+    @(posedge clk);
+    replay_start <= 0;
+    control(8);
+
+    // stream back to back, then stall every port
+    note("edges: back-to-back packets with spine writes into the same rings");
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 4;
+      dma[h].lanes_high = 4;
+    end
+    config_set = new();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 180; k++)
+        add_data(p, k % VENUES, 64 + 16 * int'(random.below(28)), 48'(k));
+    tick(400);
+    pulse_start();
+    tick(1500);
+    note("edges: every MAC port stalled for 1500 cycles");
+    set_ready(READY_LOW);
+    tick(1500);
+    set_ready(READY_ALWAYS);
+    wait_drained("back-to-back", 30000);
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("edges: port %0d, %0d back-to-back pairs checked for idle beats", p, model.ports[p].back_to_back));
+      if (model.ports[p].back_to_back < 50)
+        fail($sformatf("bench: port %0d had only %0d back-to-back pairs", p, model.ports[p].back_to_back));
+    end
+
+    // One port of each half takes the whole stream in turn, so its banks are
+    // written in every cycle of a grant while it streams long packets.
+    for (int q = 0; q < 4; q++) begin
+      note($sformatf("edges: ports %0d and %0d alone, spine writes at the full rate", q, q + 4));
+      control(8);
+      for (int k = 0; k < 30; k++)
+        for (int h = 0; h < 2; h++)
+          add_data(q + 4 * h, k % VENUES, (k % 3 == 0) ? 1518 : 256 + 16 * int'(random.below(60)), 48'(k));
+      pulse_start();
+      wait_drained($sformatf("ports %0d and %0d alone", q, q + 4), 20000);
+    end
+    for (int p = 0; p < 8; p++)
+      note($sformatf("edges: port %0d, %0d back-to-back pairs checked in all", p, model.ports[p].back_to_back));
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1237,6 +1794,8 @@ module frp_tb;
       "pause": begin max_cycles = 30000; test_pause(); end
       "review": begin max_cycles = 30000; test_review(); end
       "random": begin max_cycles = 60000; test_random(); end
+      "due": begin max_cycles = 100000; test_due(); end
+      "edges": begin max_cycles = 40000; test_edges(); end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();
