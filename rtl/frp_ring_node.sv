@@ -65,8 +65,8 @@ module frp_ring_node
   logic [31:0] beat_count;
   logic [31:0] request_count;
   logic [31:0] empty_grant_count;
-  logic [31:0] origin_low [VENUES];
-  logic [15:0] origin_high [VENUES];
+  logic [32*VENUES-1:0] origin_low;
+  logic [16*VENUES-1:0] origin_high;
 
   // Decode the message addressed to this node
   always_comb begin
@@ -120,10 +120,14 @@ module frp_ring_node
     end
   end
 
-  // Give each origin half its own gated clock, so it needs no hold mux
+  // Give each origin half its own gated clock, so it needs no hold mux.
+  // Each half is a register of its own block, because one array written
+  // on several gated clocks is read as a memory by some tools.
   for (genvar v = 0; v < VENUES; v++) begin : g_origin
-    logic low_clk;
-    logic high_clk;
+    logic        low_clk;
+    logic        high_clk;
+    logic [31:0] low_value;
+    logic [15:0] high_value;
 
     frp_clock_gate u_low_gate (
       .clk       (clk),
@@ -141,21 +145,23 @@ module frp_ring_node
 
     always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        origin_low[v] <= '0;
+        low_value <= '0;
       end else begin
-        origin_low[v] <= in_data;
+        low_value <= in_data;
       end
     end
 
     always_ff @(posedge high_clk) begin
       if (!rst_n) begin
-        origin_high[v] <= '0;
+        high_value <= '0;
       end else begin
-        origin_high[v] <= in_data[15:0];
+        high_value <= in_data[15:0];
       end
     end
 
-    assign cfg_origin[48*v +: 48] = {origin_high[v], origin_low[v]};
+    assign origin_low[32*v +: 32] = low_value;
+    assign origin_high[16*v +: 16] = high_value;
+    assign cfg_origin[48*v +: 48] = {high_value, low_value};
   end
 
   // Restart the release path after an accepted protected write
@@ -214,8 +220,8 @@ module frp_ring_node
       default: read_data = '0;
     endcase
     for (int v = 0; v < VENUES; v++) begin
-      read_data |= {32{origin_low_address && (origin_venue == 5'(v))}} & origin_low[v];
-      read_data |= {32{origin_high_address && (origin_venue == 5'(v))}} & {16'd0, origin_high[v]};
+      read_data |= {32{origin_low_address && (origin_venue == 5'(v))}} & origin_low[32*v +: 32];
+      read_data |= {32{origin_high_address && (origin_venue == 5'(v))}} & {16'd0, origin_high[16*v +: 16]};
     end
   end
 
