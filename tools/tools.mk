@@ -5,6 +5,7 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 EQCHECK_WALL_S ?= 1800
+EQUIV_STAMP := eqcheck/passed
 
 # Names in the constraints that match nothing, and whatever else the tool
 # would drop or guess, stop the layout steps. The warning that turned
@@ -25,15 +26,51 @@ $(BUILD)/%/synth/synth.v: $$($$*_RTL) $$($$*_SDC_ALL) tools/synth.tcl
 
 # Layout steps, each a script of the level's flow folder
 layout_env = LEVEL=$* LEVEL_BUILD=$(BUILD)/$* LEVEL_TOP=$($*_TOP) LEVEL_FLOW=$($*_FLOW) \
-  LEVEL_SDC=$($*_SDC) THREADS=$(THREADS) LAYOUT_HOOK=tools/laypnr_checks.tcl
+  LEVEL_SDC=$($*_SDC) THREADS=$(THREADS) LAYOUT_HOOK=tools/laypnr_checks.tcl \
+  MACRO_LEFS="$(or $($*_MACRO_LEFS),$(MACRO_LEFS))" FAST_MACRO_LIBS="$(or $($*_FAST_MACRO_LIBS),$(MACRO_LIBS))"
 
-$(BUILD)/%/floorplan.def: $(BUILD)/%/synth/synth.v $$(wildcard $$($$*_FLOW)/*.tcl) $$($$*_SDC_ALL)
+# Scripts of the steps after placement, which the floorplan does not read
+LATE_SCRIPTS := clock.tcl global_route.tcl detailed_route.tcl eco.tcl final.tcl views.tcl \
+  corners.tcl open.tcl report.tcl
+
+$(BUILD)/%/floorplan.def: $(BUILD)/%/synth/synth.v \
+  $$(filter-out $$(addprefix $$($$*_FLOW)/,$(LATE_SCRIPTS)),$$(wildcard $$($$*_FLOW)/*.tcl)) $$($$*_SDC_ALL) $$($$*_MACRO_LEFS)
 	$(layout_env) LEVEL_STEP=floorplan $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/floorplan.tcl 2>&1 | tee $(BUILD)/$*/floorplan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/%/placed.def: $(BUILD)/%/floorplan.def
 	$(layout_env) LEVEL_STEP=place $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/place.tcl 2>&1 | tee $(BUILD)/$*/place.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/clocked.odb: $(BUILD)/%/placed.def $$($$*_FLOW)/clock.tcl $$($$*_FAST_MACRO_LIBS)
+	$(layout_env) LEVEL_STEP=clock $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/clock.tcl 2>&1 | tee $(BUILD)/$*/clock.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/clocked.odb $$($$*_FLOW)/global_route.tcl
+	$(layout_env) LEVEL_STEP=global_route $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/global_route.tcl 2>&1 | tee $(BUILD)/$*/global_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/detailed_route.odb: $(BUILD)/%/global_route.odb $$($$*_FLOW)/detailed_route.tcl
+	$(layout_env) LEVEL_STEP=detailed_route $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/detailed_route.tcl 2>&1 | tee $(BUILD)/$*/detailed_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The ECO step repairs in the layout tool's own routed repair
+$(BUILD)/%/eco.odb: $(BUILD)/%/detailed_route.odb $$($$*_FLOW)/eco.tcl tools/laypnr_eco.tcl
+	$(layout_env) LEVEL_STEP=eco ECO_HOOK=tools/laypnr_eco.tcl $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/eco.tcl 2>&1 | tee $(BUILD)/$*/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/final.def: $(BUILD)/%/eco.odb $$($$*_FLOW)/final.tcl
+	$(layout_env) LEVEL_STEP=final $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/final.tcl 2>&1 | tee $(BUILD)/$*/final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Timing views, one corner a session, and the abstract with the slow one
+$(BUILD)/%/views/slow.lib: $(BUILD)/%/final.def $$($$*_FLOW)/views.tcl $$($$*_VIEW_SDC)
+	$(layout_env) LEVEL_STEP=views CORNER=slow VIEW_SDC=$($*_VIEW_SDC) $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/views.tcl 2>&1 | \
+	  tee $(BUILD)/$*/views_slow.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/%/views/fast.lib: $(BUILD)/%/final.def $$($$*_FLOW)/views.tcl $$($$*_VIEW_SDC)
+	$(layout_env) LEVEL_STEP=views CORNER=fast VIEW_SDC=$($*_VIEW_SDC) $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/views.tcl 2>&1 | \
+	  tee $(BUILD)/$*/views_fast.log; test $${PIPESTATUS[0]} -eq 0
 
 # Equivalence of the placed netlist with the RTL. The checker refuses links
 # and inputs in its own folder, so it runs in the real folder with the

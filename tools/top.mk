@@ -11,13 +11,22 @@ top_SDC_ALL := constraints/frp_top_func.sdc constraints/frp_top_shift.sdc
 top_FLOW := flow/frp_top
 top_SCAN_REMOVED := scan_out
 
-# Partition views: the abstract of its placed layout, and no timing view until one is written
+# Partition views: those that its flow writes once it is routed, else the
+# abstract of its placed layout and no timing view
+PORT_VIEWS := $(BUILD)/port/views
 PORT_DEF ?= $(BUILD)/port/placed.def
+ifneq ($(wildcard $(PORT_VIEWS)/slow.lib),)
+PORT_LEF ?= $(PORT_VIEWS)/frp_port.lef
+PORT_LIB_SLOW ?= $(PORT_VIEWS)/slow.lib
+PORT_LIB_FAST ?= $(PORT_VIEWS)/fast.lib
+else
 PORT_LEF ?= $(BUILD)/top/frp_port.lef
-PORT_LIB ?=
-export PORT_LEF PORT_LIB
+endif
+PORT_GDS ?= $(wildcard $(BUILD)/port/final.gds)
+export PORT_LEF PORT_LIB_SLOW PORT_LIB_FAST
 
-.PHONY: synth-top floorplan-top place-top picture-top htree-top clock-top early-top ci-top
+.PHONY: synth-top floorplan-top place-top picture-top htree-top clock-top global-route-top detailed-route-top \
+  eco-top final-top gds-top route-top early-top ci-top
 
 synth-top: $(BUILD)/top/synth/synth.v
 floorplan-top: $(BUILD)/top/floorplan.def
@@ -25,6 +34,12 @@ place-top: $(BUILD)/top/placed.def
 picture-top: $(BUILD)/top/layout.png
 htree-top: $(BUILD)/top/htree.def
 clock-top: $(BUILD)/top/clock_slow.rpt $(BUILD)/top/clock_fast.rpt
+global-route-top: $(BUILD)/top/global_route.odb
+detailed-route-top: $(BUILD)/top/detailed_route.odb
+eco-top: $(BUILD)/top/eco.odb
+final-top: $(BUILD)/top/final.def
+gds-top: $(BUILD)/top/final.gds
+route-top: clock-top gds-top $(BUILD)/top/final_clock_slow.rpt $(BUILD)/top/final_clock_fast.rpt
 early-top: $(BUILD)/top/early.passed
 
 # Continuous integration of the top, on its synthesized netlist
@@ -45,6 +60,19 @@ $(BUILD)/top/synth/layout.v: $(BUILD)/top/synth/synth.v
 
 $(BUILD)/top/floorplan.def: $(BUILD)/top/synth/layout.v $(PORT_LEF)
 
+# Until the partition has a timing view, the top is linked from its abstract
+# alone, and the checks that end placement cannot time it, so these two
+# steps run without them
+ifeq ($(PORT_LIB_SLOW),)
+$(BUILD)/top/floorplan.def $(BUILD)/top/placed.def: LAYPNR_FLAGS :=
+else
+# The partition view warns where one net drives several of its pins (address
+# bits that synthesis drives from one register, and the first ring node's
+# response tied low): its arcs hold for each pin alone, so these pass.
+$(BUILD)/top/floorplan.def $(BUILD)/top/placed.def: LAYPNR_FLAGS += --allow STA-3792,STA-3793
+endif
+$(BUILD)/top/placed.def: $(top_FLOW)/stages.tcl $(top_FLOW)/fences.tcl
+
 # Layout picture, drawn by OpenROAD because the layout tool draws none
 PICTURE_TOOL ?= openroad
 $(BUILD)/top/layout.png: $(BUILD)/top/placed.def $(top_FLOW)/picture.tcl
@@ -52,13 +80,37 @@ $(BUILD)/top/layout.png: $(BUILD)/top/placed.def $(top_FLOW)/picture.tcl
 
 # Clock trunk and H-tree, then its arrivals at each corner in a session of its own
 top_env = LEVEL=top LEVEL_BUILD=$(BUILD)/top LEVEL_TOP=$(top_TOP) LEVEL_FLOW=$(top_FLOW) LEVEL_SDC=$(top_SDC) THREADS=$(THREADS)
+top_stage_files := $(addprefix $(top_FLOW)/,libraries.tcl corners.tcl open.tcl report.tcl)
 
-$(BUILD)/top/htree.def: $(BUILD)/top/placed.def $(top_FLOW)/htree.tcl $(top_FLOW)/clock_report.tcl
+$(BUILD)/top/htree.def: $(BUILD)/top/placed.def $(top_FLOW)/htree.tcl $(top_FLOW)/clock_report.tcl $(top_stage_files)
 	$(top_env) $(LAYPNR) -exit $(top_FLOW)/htree.tcl 2>&1 | tee $(BUILD)/top/htree.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# Repair and routing, each step from the database of the one before
+$(BUILD)/top/global_route.odb: $(BUILD)/top/htree.def $(top_FLOW)/global_route.tcl $(top_stage_files) $(top_SDC)
+$(BUILD)/top/detailed_route.odb: $(BUILD)/top/global_route.odb $(top_FLOW)/detailed_route.tcl
+$(BUILD)/top/eco.odb: $(BUILD)/top/detailed_route.odb $(top_FLOW)/eco.tcl
+$(BUILD)/top/global_route.odb $(BUILD)/top/detailed_route.odb $(BUILD)/top/eco.odb:
+	$(top_env) $(LAYPNR) -exit $(top_FLOW)/$(basename $(@F)).tcl 2>&1 | tee $(BUILD)/top/$(basename $(@F)).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Fill, the final views, and the GDS merged with the partitions' and the SRAMs'
+$(BUILD)/top/final.def: $(BUILD)/top/eco.odb $(top_FLOW)/final.tcl
+	$(top_env) $(LAYPNR) -exit $(top_FLOW)/final.tcl 2>&1 | tee $(BUILD)/top/final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+GDS_TOOL ?= klayout
+$(BUILD)/top/final.gds: $(BUILD)/top/final.def $(top_FLOW)/merge_gds.py $(PORT_GDS)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_GDS=$@ PORT_LEF=$(PORT_LEF) PORT_GDS="$(PORT_GDS)" \
+	  $(GDS_TOOL) -zz -r $(top_FLOW)/merge_gds.py 2>&1 | tee $(BUILD)/top/merge_gds.log; test $${PIPESTATUS[0]} -eq 0
+
 $(BUILD)/top/clock_%.rpt: $(BUILD)/top/htree.def $(top_FLOW)/clock_corner.tcl $(top_FLOW)/clock_report.tcl
 	$(top_env) CORNER=$* $(LAYPNR) -exit $(top_FLOW)/clock_corner.tcl > $@.log 2>&1
+	grep '^clock:' $@.log > $@
+
+# The same on the final layout, with extracted wires
+$(BUILD)/top/final_clock_%.rpt: $(BUILD)/top/final.def $(top_FLOW)/clock_corner.tcl $(top_FLOW)/clock_report.tcl
+	$(top_env) STAGE=final CORNER=$* $(LAYPNR) -exit $(top_FLOW)/clock_corner.tcl > $@.log 2>&1
 	grep '^clock:' $@.log > $@
 
 # Early sign-off on the synthesized netlist as layout reads it
