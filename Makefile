@@ -59,25 +59,29 @@ include tools/tools.mk
 # Function checks of both levels: design description, testbench, mutants
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-.PHONY: ci function-top function-port
+.PHONY: ci function-top function-port venues-check
+
+# Elaboration check of the venue count: 7 and 22 refused, 8 and 21 accepted
+venues-check:
+	scripts/venues_check.sh
 
 function-top:
 	$(SIGNOFF) run signoff/frp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_top
 
 function-port:
-	$(SIGNOFF) run signoff/frp_port.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_port
+	$(SIGNOFF) run signoff/frp_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_port
 
 # Continuous integration: the function checks, the partition's flow through
 # global placement with its equivalence, floorplan and early checks, and
 # the top's early check on its synthesized netlist
-ci: function-top function-port ci-port ci-top
+ci: venues-check function-top function-port ci-port ci-top
 
 .PHONY: synth-port floorplan-port place-port equiv-port early-port check-floorplan-port ci-port
 
 synth-port: $(BUILD)/port/synth/synth.v
 floorplan-port: $(BUILD)/port/floorplan.def
 place-port: $(BUILD)/port/placed.def
-equiv-port: $(BUILD)/port/eqcheck/passed
+equiv-port: $(BUILD)/port/$(EQUIV_STAMP)
 early-port: $(BUILD)/port/early.passed
 check-floorplan-port: $(BUILD)/port/check_floorplan.passed
 
@@ -91,6 +95,65 @@ ci-port:
 # SRAM view with the M4 obstruction and stripes set back from the pins
 $(port_MACRO_LEFS): $(MACRO_LEFS) $(port_FLOW)/sram_view.tcl
 	tclsh $(port_FLOW)/sram_view.tcl $< $@
+
+# The SRAM's one typical view serves both corners. A session reads a
+# library name once, so the fast corner reads a renamed copy.
+port_FAST_MACRO_LIBS := $(BUILD)/port/sram/fakeram_256x128_fast.lib
+$(port_FAST_MACRO_LIBS): $(MACRO_LIBS)
+	mkdir -p $(@D)
+	sed '1s/^library(fakeram_256x128)/library(fakeram_256x128_fast)/' $< > $@
+	grep -q '^library(fakeram_256x128_fast)' $@
+
+# Layout of the partition after placement, its GDS and the views for the top
+.PHONY: clock-port route-port gds-port views-port
+clock-port: $(BUILD)/port/clocked.odb
+route-port: $(BUILD)/port/final.def
+gds-port: $(BUILD)/port/final.gds
+views-port: $(BUILD)/port/views/slow.lib $(BUILD)/port/views/fast.lib
+
+# The top drives the partition's pins with its own cells, so the timing
+# views are written from a copy of the constraints without the port
+# drivers, which a model would otherwise count into every arc.
+port_VIEW_SDC := $(BUILD)/port/views/sdc/frp_port_func.sdc
+$(port_VIEW_SDC): constraints/frp_port.sdc constraints/frp_port_func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/frp_port.sdc > $(@D)/frp_port.sdc
+	cp constraints/frp_port_func.sdc $@
+	! grep -q set_driving_cell $(@D)/frp_port.sdc $@
+
+# GDS: the final DEF merged with the kit's cell layouts by KLayout. The SRAM
+# has no layout in the kit, so it stays an empty cell, a black box to the
+# decks.
+port_CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(BUILD)/port/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(port_MACRO_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(port_MACRO_LEFS) --reference-dir $(BUILD)/port
+
+$(BUILD)/port/final.gds: $(BUILD)/port/final.def $(BUILD)/port/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=$(port_TOP) -rd in_def=$< \
+	  -rd in_files="$(port_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/port/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/port/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off of the partition: the quick groups between layouts, and the whole run
+.PHONY: signoff-port-quick signoff-port
+signoff-port-quick: $(BUILD)/port/final.gds
+	$(SIGNOFF) run signoff/frp_port.toml --only slack,electrical,clocks -j $(SIGNOFF_CORES) --out $(BUILD)/port_so_quick
+
+signoff-port: $(BUILD)/port/final.gds $(BUILD)/port/views/slow.lib $(BUILD)/port/views/fast.lib
+	$(SIGNOFF) run signoff/frp_port.toml -j $(SIGNOFF_CORES)
+
+# Sign-off of the top after the partition's, then the own checks. make
+# signoff rebuilds every level from a clean checkout; it runs outside CI.
+.PHONY: signoff-top signoff
+signoff-top: $(BUILD)/top/final.gds
+	$(SIGNOFF) run signoff/frp_top.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	$(MAKE) signoff-port
+	$(MAKE) route-top
+	$(MAKE) signoff-top
+	$(MAKE) signoff-own
 
 # Floorplan check on the placed design
 $(BUILD)/port/check_floorplan.passed: $(BUILD)/port/placed.def scripts/check_floorplan_port.tcl $(port_FLOW)/settings.tcl

@@ -115,13 +115,46 @@ are now limited to 8 by 8 cuts in the middle of each overlap.
 Outcome
 -------
 
-The channel height is fixed at 15.70 um with the pairs back to back. Pin
-access to the turned macros is not proved with the kit's view: the channel
-keeps about 1,100 violations, and no setting of the floorplan removes them.
-It closes only with a view whose M4 obstruction and supply stripes stand
-back from the pin edge, which is a change to the macro's abstract and not
-a layout setting. This goes back to the architecture as a fault of the
-turned arrangement (design review R8): either such a view is adopted for
-the SRAM and named in the sign-off configuration, or the arrangement
-changes. The partition flow goes on with the turned floorplan and the kit's
-view through global placement, where pin access is not judged.
+The channel height is fixed at 15.70 um with the pairs back to back. With
+the kit's view the channel keeps about 1,100 violations, and no setting of
+the floorplan removes them. It closes only with a view whose M4 obstruction
+and supply stripes stand back from the pin edge, which is a change to the
+macro's abstract and not a layout setting.
+
+The macro has no layout in the kit. Detailed routing, DRC and LVS all treat
+it as a black box, so its M4 obstruction is only the abstract's convention
+and no drawn shape stands behind it. The partition therefore adopts the
+derived view (design review R8). ``flow/frp_port/sram_view.tcl`` writes it
+at build time from the kit's LEF into ``build/port/sram/``, and it changes
+two things only:
+
+.. list-table:: Derived SRAM view
+   :header-rows: 1
+
+   * - Shape
+     - Kit's view
+     - Derived view
+   * - M4 obstruction, west end
+     - 0 um (flush with the pin ends)
+     - 0.120 um from the pin edge
+   * - M4 supply stripes, west end
+     - 0.048 um
+     - 0.100 um
+   * - Pins, size, M1 to M3 obstructions
+     - as drawn
+     - unchanged
+
+The floorplan, the grid and every later layout step read the derived view,
+and ``signoff/frp_port.toml`` names it as the macro's LEF, so sign-off's
+routing and short checks hold the layout to the same obstruction. The kit's
+file is never copied into the project.
+
+.. list-table:: Channel trial, 15.70 um, before and after
+   :header-rows: 1
+
+   * - View
+     - Violations after detailed route
+   * - kit LEF, short supply vias
+     - 1,099
+   * - derived view, obstruction 0.12 um and stripes 0.10 um back
+     - 0

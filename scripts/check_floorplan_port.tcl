@@ -188,6 +188,38 @@ if {$pin_faults == 0} {
   fail "$pin_faults pins misplaced"
 }
 
+# Spine side: spread over the edge, each bus in bit order from south to north
+set spine_low ""
+set spine_high ""
+set order_faults 0
+foreach bus {spine_data spine_addr spine_venue spine_valid time_now request_lines} {
+  set last ""
+  for {set bit 0} {[set bterm [$block findBTerm "$bus\[$bit\]"]] ne "NULL"} {incr bit} {
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$last ne "" && $y <= $last} {
+      incr order_faults
+    }
+    set last $y
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![regexp {^(spine_|time_|request_)} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $units}]
+  if {$spine_low eq "" || $y < $spine_low} { set spine_low $y }
+  if {$spine_high eq "" || $y > $spine_high} { set spine_high $y }
+}
+set spread [expr {($spine_high - $spine_low) / $height}]
+if {$order_faults} {
+  fail "$order_faults spine-side bus bits out of order"
+} elseif {$spread < 0.9} {
+  fail "spine-side pins span [format %.1f [expr {$spine_high - $spine_low}]] um, under 90% of the edge"
+} else {
+  pass "spine-side pins from [format %.1f $spine_low] to [format %.1f $spine_high] um, buses in bit order"
+}
+
 # Routing layers: supply and pins at most M5, supply pins on M5
 set top_level [[[$block getTech] findLayer $max_routing_layer] getRoutingLevel]
 set layer_faults 0
@@ -284,7 +316,7 @@ proc next_nets {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend work [$out getNet]

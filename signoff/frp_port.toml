@@ -14,9 +14,20 @@ sdc = ["constraints/frp_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/frp_port_shift.sdc"]
 
+# The banks stand turned, and the kit's abstract obstructs M4 flush to the
+# pin ends, so the layout is made with a copy whose M4 obstruction and
+# supply stripes stand back from the pin edge (run port_channel_trial).
+# make writes it from the kit's view.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lef = "build/port/sram/fakeram_256x128.lef"
+
+# Ports of the shared interface that the partition has no use for
+[[allow]]
+what = "unread_input"
+names = ["spine_start", "test_mode"]
+reason = "spine_start marks header lanes for the top's ingest, and the partition finds each header from its venue ring's read pointer and the record lengths; test_mode has no function in the partition, whose clock gates take their test enable from scan_en"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

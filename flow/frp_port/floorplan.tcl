@@ -78,6 +78,25 @@ foreach entry $banks {
   incr index
 }
 
+# Thin out the cells at the east end of each bank channel. Every wire of a
+# pair of banks leaves through that mouth, and the address and control pins
+# sit there, so at full density the router is left with spacing faults
+# there that it cannot clear.
+set units [$block getDefUnits]
+set bank_boxes [lsort -integer -index 1 [lmap entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+foreach {lower upper} $bank_boxes {
+  set mouth [lindex $lower 2]
+  set x0 [expr {$mouth - int($mouth_depth * $units)}]
+  set x1 [expr {$mouth + int($mouth_reach * $units)}]
+  set blockage [odb::dbBlockage_create $block $x0 [lindex $lower 3] $x1 [lindex $upper 1]]
+  $blockage setSoft
+  $blockage setMaxDensity $mouth_density
+  puts "floorplan: channel mouth [expr {$x0 / double($units)}] to [expr {$x1 / double($units)}] um at $mouth_density% density"
+}
+
 # Cut rows around the banks and place taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$::env(PRIMARY_VT) \
   -endcap_master TAPCELL_ASAP7_75t_$::env(PRIMARY_VT) \

@@ -68,7 +68,12 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $summary
 
-# Write the placed design
+# Write the placed design. The DEF goes without the density limits at the
+# channel mouths, because a DEF reader refuses a blockage that is both soft
+# and partial, and the database keeps them for the later steps.
 write_db $build/placed.odb
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 write_def $build/placed.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_*} $build/placed.v

@@ -12,6 +12,9 @@ set channel_height 15.70
 set pair_pitch 49.22
 set macro_halo 1.08
 set mac_channel 1
+set mouth_depth 20
+set mouth_reach 8
+set mouth_density 40
 
 # Routing and supply
 set min_routing_layer M1
@@ -33,7 +36,34 @@ set scan_master_map {
 # Placement
 set place_density 0.62
 
-# Draw 4 was the best of eight on the same netlist. Any change of the
-# netlist or the floorplan draws anew, so compare draws before keeping one.
-set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 4}]
+# Draw 2 was the one of four on this netlist and floorplan that routed
+# without a marker. Any change of the netlist or the floorplan draws anew,
+# so compare draws before keeping one.
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 2}]
 set tap_distance 25
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_slew 60
+set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
+# Timing repair
+set setup_margin 10
+set slew_margin 20
+set hold_margin 12
+set hold_buffer_percent 30
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set clock_min_routing_layer M4
+set routing_adjustment 0.25
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
