@@ -88,3 +88,147 @@ view are estimates.
      - 
      - 
      - 
+   * - ``port_pins``, spine side spread, draw 4
+     - global placement with scan, legalized
+     - 0.3
+     - 0
+     - not judged
+     - 
+     - 
+     - 17,529
+   * - ``port_clock``, first tree, buffers for hold
+     - clock tree, hold repair stopped at its buffer limit
+     - 
+     - 
+     - -36.8
+     - 
+     - 
+     - 
+   * - ``port_clock``, kept tree, delay cells for hold
+     - clock tree and repair (estimates)
+     - 46.3
+     - 0
+     - 19.4 (SS), 12.0 (FF)
+     - 
+     - 
+     - 17,943
+   * - ``port_route``, no density limit at the channel mouths
+     - detailed route, not closed
+     - -58.5 (global route)
+     - -468.8 (global route)
+     - 24.8 (SS), 6.5 (FF)
+     - 0 edges short
+     - 809
+     - 
+   * - ``port_route``, 40% at the mouths, earlier MAC stage RTL
+     - routed, ECO, quick sign-off
+     - 25.2 (sign-off)
+     - 0
+     - 8.9 (sign-off)
+     - 0 edges short
+     - 0
+     - 
+   * - ``port_route``, current RTL, draws 4, 5 and 3
+     - global route failed (draw 4, and draw 5 with every input buffered), detailed route not closed (draw 5, draw 3 stopped)
+     - 
+     - 
+     - 
+     - 229 edges short (draw 5, every input buffered)
+     - 3,704 (draw 5), 1,313 (draw 3)
+     - 
+   * - ``port_route``, current RTL, draw 2 (kept)
+     - routed, ECO, fill, GDS, views
+     - 35.6
+     - 0
+     - 24.2 (SS), 7.3 (FF)
+     - 0 edges short
+     - 0
+     - 18,039
+   * - ``port_signoff``, whole run on draw 2
+     - sign-off, failed on IR drop, rtl, structure and record
+     - 43.3
+     - 0
+     - 21.8 (SS), 4.4 (FF)
+     - 
+     - 0
+     - 17,964 (cells and macros)
+   * - ``top_synth_blackbox``
+     - synthesis, partition as a black box
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,933
+   * - ``top_place_regions``, last run
+     - global placement, unit regions, ideal clock
+     - +21.7
+     - 0
+     - not judged
+     - 
+     - 
+     - 
+   * - ``top_global_route_trial``, first trials
+     - global route, failed
+     - -386.9 to +43.1 (placed)
+     - 
+     - 
+     - 43,183 to 226,777
+     - 
+     - 
+   * - ``top_htree_first``
+     - clock tree on placement estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top_global_route_trial``, current flow
+     - global route, failed
+     - +29.6 (placed)
+     - 
+     - 
+     - 70,749
+     - 
+     - 
+   * - ``top_global_route_trial``, stages placed by script, hops kept from repair
+     - global route, packed partition pins
+     - +41.9 to +48.0 (placed)
+     - 
+     - 
+     - 37 to 52
+     - 
+     - 
+   * - ``top_global_route_trial``, the same, partition pins spread
+     - global route
+     - +25.0 to +33.5 (placed)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - ``top_htree_scripted``
+     - clock tree on placement estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top_route``, clocked top with the partition's views
+     - global route and repair
+     - -53.2
+     - -932
+     - not repaired (-108.1 on estimates)
+     - 0 short of real tracks (5,569 over the cut capacity)
+     - 
+     - 
+   * - ``top_route``, the same
+     - detailed route, failed
+     - 
+     - 
+     - 
+     - 
+     - 57,303
+     - 

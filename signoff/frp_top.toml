@@ -14,9 +14,13 @@ sdc = ["constraints/frp_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/frp_top_shift.sdc"]
 
+# The partition as its own flow writes it: abstract, layout and a timing
+# view for each corner
 [[macro]]
 name = "frp_port"
-lef = "build/top/frp_port.lef"
+lef = "build/port/views/frp_port.lef"
+gds = "build/port/final.gds"
+lib = { slow = "build/port/views/slow.lib", fast = "build/port/views/fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

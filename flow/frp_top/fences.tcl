@@ -40,13 +40,19 @@ fence ingest_east {u_ingest_east.*} \
     [list [expr {$middle + $centre_half}] $north_bottom [$core xMax] [$core yMax]]
 
 # Prefetch arbiter, config decoder and time base at the head of the spine
-fence north_centre {u_prefetch_arbiter.* u_config_decoder.* u_time_base.* band_*} \
+fence north_centre {u_prefetch_arbiter.* u_config_decoder.* u_time_base.* band_* reset_*} \
     [list [expr {$middle - $centre_half}] $north_bottom [expr {$middle + $centre_half}] [$core yMax]]
 
-# Row stages in the spine beside their row
+# Row stages in strips beside their partitions
+# The placement script deals each stage's registers out over its row, and the strip keeps the stage's own logic
+# beside them. The middle of the spine stays free for the clock tree and the logic that no unit holds.
+set strip [expr {round(4.5 * $dbu)}]
 foreach row {0 1 2 3} {
     set box [[$block findInst u_port$row] getBBox]
-    fence spine_row$row [list "g_row\\\[$row\\\].*"] [list $spine_left [$box yMin] $spine_right [$box yMax]]
+    fence stage_row${row}_west [list "g_row\\\[$row\\\].u_west_stage.*"] \
+        [list $spine_left [$box yMin] [expr {$spine_left + $strip}] [$box yMax]]
+    fence stage_row${row}_east [list "g_row\\\[$row\\\].u_east_stage.*"] \
+        [list [expr {$spine_right - $strip}] [$box yMin] $spine_right [$box yMax]]
 }
 
 # Extend each region over the logic between its registers
@@ -81,3 +87,22 @@ foreach pass {1 2 3 4 5 6} {
     if {!$added} break
 }
 puts "fences: $grouped cells joined their unit's region"
+
+# Keep global placement out of the south band and the row channels
+# Global placement keeps the cells of no region out of every region, and spread such logic into these, up to 800 um
+# from its registers. Soft blockages bar only global placement, so the clock trunk and repair buffers can still be
+# legalized there.
+set south_top [[[$block findInst u_port3] getBBox] yMin]
+set blocked [list [list [$core xMin] [$core yMin] [$core xMax] $south_top]]
+foreach row {0 1 2} {
+    set upper [[$block findInst u_port$row] getBBox]
+    set lower [[$block findInst u_port[expr {$row + 1}]] getBBox]
+    lappend blocked [list [$core xMin] [$lower yMax] $spine_left [$upper yMin]]
+    lappend blocked [list $spine_right [$lower yMax] [$core xMax] [$upper yMin]]
+}
+foreach box $blocked {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+}
+puts "fences: [llength $blocked] soft blockages over the south band and the channels"
+

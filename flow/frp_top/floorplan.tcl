@@ -4,6 +4,11 @@ set flow $::env(LEVEL_FLOW)
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
+# Source the layout tool's own checks, where the make include names them
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # Read technology, cells and the partition abstract
 read_lef $::env(TECH_LEF)
 foreach lef [list {*}$::env(CELL_LEFS) $::env(PORT_LEF)] {

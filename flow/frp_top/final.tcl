@@ -1,0 +1,26 @@
+# frp_top fill and final views
+
+set flow $::env(LEVEL_FLOW)
+set build $::env(LEVEL_BUILD)
+source $flow/open.tcl
+source $flow/report.tcl
+set_thread_count $::env(THREADS)
+open_stage eco
+
+# Fill every free site, so that each row is whole for the deck
+# The top holds cells of all three thresholds, and a gap beside each takes fill of its own implant.
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Write the final layout
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER* DECAP*} $build/final.v
+
+# Time it once more, as written
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage final
+source $flow/clock_report.tcl
+write_spef $build/final.spef
+puts "final: done"

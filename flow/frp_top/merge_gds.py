@@ -1,0 +1,72 @@
+# frp_top GDS merge
+
+import os
+import sys
+import klayout.db as db
+
+platform = os.environ["PLATFORM_DIR"]
+layout_def = os.environ["LAYOUT_DEF"]
+layout_gds = os.environ["LAYOUT_GDS"]
+port_gds = os.environ.get("PORT_GDS", "").split()
+
+# Take the kit's layer map and reader settings
+tech = db.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+config = options.lefdef_config
+
+# Read the routed top with every abstract that it places
+lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+lefs.append(os.environ["PORT_LEF"])
+config.lef_files = [os.path.abspath(lef) for lef in lefs]
+config.read_lef_with_def = False
+
+# Draw each placed cell from its layout: the kit's cells, and the partitions' own GDS where it exists
+# A cell without a layout, as the SRAM where the partition has none, is drawn from its LEF.
+cell_gds = [os.path.join(platform, "gds", name) for name in sorted(os.listdir(os.path.join(platform, "gds")))
+            if name.startswith("asap7sc7p5t_28_") and not name.startswith("asap7sc7p5t_28_SRAM")]
+config.macro_layout_files = cell_gds + port_gds
+config.macro_resolution_mode = 0
+options.lefdef_config = config
+
+print(f"merge: reading {layout_def}")
+layout = db.Layout()
+layout.read(layout_def, options)
+top = layout.top_cell()
+
+# Fill each partition from its own GDS, whose cells take the place of the abstract's
+for path in port_gds:
+    port_options = db.LoadLayoutOptions()
+    port_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    layout.read(path, port_options)
+    print(f"merge: read {path}")
+
+# Draw the SRAM, which the kit ships as an abstract only, from its LEF: pins and obstructions
+sram_options = tech.load_layout_options.dup()
+sram_config = sram_options.lefdef_config.dup()
+sram_config.lef_files = []
+sram_config.macro_layout_files = []
+sram_config.produce_obstructions = True
+sram_options.lefdef_config = sram_config
+for lef in os.environ["MACRO_LEFS"].split():
+    sram = db.Layout()
+    sram.read(os.path.abspath(lef), sram_options)
+    for source in sram.each_cell():
+        for target in layout.each_cell():
+            if target.name == source.name and target.is_empty():
+                target.copy_tree(source)
+                print(f"merge: {source.name} drawn from {lef}")
+
+# Report what is left as an abstract
+missing = []
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.cell_index() != top.cell_index():
+        missing.append(cell.name)
+print(f"merge: top cell {top.name}, {layout.cells()} cells, from {len(cell_gds)} kit files and {len(port_gds)} partition files")
+if missing:
+    print(f"merge: {len(missing)} cells without a layout: {' '.join(sorted(missing)[:20])}")
+if not port_gds:
+    print("merge: the partitions are drawn from their abstract, which has pins and obstructions only")
+
+layout.write(layout_gds)
+print(f"merge: wrote {layout_gds}")
