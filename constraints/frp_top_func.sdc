@@ -71,6 +71,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Scan enable is held low, so no register takes its scan input and nothing samples a scan output. A partition's
 # timing view cannot see its scan enable and times its chain pins as data, 800 um from the scan pins for the
 # first row. They are given two cycles here, so that every end stays timed, and the shift mode times them in full.
+# The equivalence proof of each level, run with scan_en held at 0, shows that no register or output depends on a
+# scan input in this mode.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]

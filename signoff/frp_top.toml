@@ -1,6 +1,14 @@
 include = "signoff/frp_top.limits.toml"
 design = "designs/frp_top.json"
 
+# The partition's views: its routed ones by default; CI points the abstract
+# at the one made from the placed partition before it is routed
+[vars]
+port_lef = "build/port/views/frp_port.lef"
+port_gds = "build/port/final.gds"
+port_lib_slow = "build/port/views/slow.lib"
+port_lib_fast = "build/port/views/fast.lib"
+
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/final.def"
@@ -18,9 +26,9 @@ sdc = ["constraints/frp_top_shift.sdc"]
 # view for each corner
 [[macro]]
 name = "frp_port"
-lef = "build/port/views/frp_port.lef"
-gds = "build/port/final.gds"
-lib = { slow = "build/port/views/slow.lib", fast = "build/port/views/fast.lib" }
+lef = "$port_lef"
+gds = "$port_gds"
+lib = { slow = "$port_lib_slow", fast = "$port_lib_fast" }
 
 [[macro]]
 name = "fakeram_256x128"
