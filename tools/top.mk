@@ -115,5 +115,5 @@ $(BUILD)/top/final_clock_%.rpt: $(BUILD)/top/final.def $(top_FLOW)/clock_corner.
 
 # Early sign-off on the synthesized netlist as layout reads it
 $(BUILD)/top/early.passed: $(BUILD)/top/synth/layout.v $(PORT_LEF) signoff/frp_top.toml $(top_SDC_ALL)
-	signoff run signoff/frp_top.toml --early $(BUILD)/top/synth/layout.v
+	signoff run signoff/frp_top.toml --early $(BUILD)/top/synth/layout.v -D port_lef=$(PORT_LEF)
 	touch $@
