@@ -74,7 +74,17 @@ function-port:
 # Continuous integration: the function checks, the partition's flow through
 # global placement with its equivalence, floorplan and early checks, and
 # the top's early check on its synthesized netlist
-ci: venues-check function-top function-port ci-port ci-top
+# The top's mutants take most of the time (their survivors are proved one
+# by one), so they run beside the rest, which shares no file with them.
+.PHONY: ci-rest
+ci:
+	$(MAKE) venues-check
+	$(MAKE) -j 2 function-top ci-rest
+
+ci-rest:
+	$(MAKE) function-port
+	$(MAKE) ci-port
+	$(MAKE) ci-top
 
 .PHONY: synth-port floorplan-port place-port equiv-port early-port check-floorplan-port ci-port
 

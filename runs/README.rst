@@ -232,3 +232,19 @@ view are estimates.
      - 
      - 57,303
      - 
+   * - ``venues_check``
+     - elaboration at 7, 8, 21 and 22 venues
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``own_checks``, placed databases
+     - own checks, shown failing on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
