@@ -576,6 +576,11 @@ module frp_ingest
   assign load_row = queue_row[queue_read];
   assign load_venue = queue_venue[queue_read];
 
+  // Keep venue numbers of VENUES and up off the pointer array. They name no
+  // entry, and a wider index would otherwise alias into the next row.
+  logic load_known;
+  assign load_known = 32'(load_venue) < VENUES;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flushed <= 1'b0;
@@ -645,7 +650,7 @@ module frp_ingest
       next_row <= load_row;
       next_venue <= load_venue;
       next_lines <= queue_lines[queue_read];
-      next_offset <= ring_pointer[32'(load_row) * VENUES + 32'(load_venue)];
+      next_offset <= load_known ? ring_pointer[32'(load_row) * VENUES + 32'(load_venue)] : '0;
       next_base <= ADDR_BITS'(load_venue) * ADDR_BITS'(RING_WORDS);
     end
   end
@@ -672,12 +677,15 @@ module frp_ingest
     store_offset <= head_step[tail_written];
   end
 
+  logic store_known;
+  assign store_known = 32'(store_venue) < VENUES;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < ROWS * VENUES; index++) begin
         ring_pointer[index] <= '0;
       end
-    end else if (store_valid) begin
+    end else if (store_valid && store_known) begin
       ring_pointer[32'(store_row) * VENUES + 32'(store_venue)] <= store_offset;
     end
   end
