@@ -521,7 +521,10 @@ pacing constraints' delay after its due time, and never before
 ``min(due, last_release + BURST_WINDOW)``.
 
 The payload leaves on the MAC port in order, 16 bytes a beat, with
-``tkeep`` set for the bytes of the last beat and ``tlast`` on it. Back-to-back
+``tkeep`` set for the bytes of the last beat and ``tlast`` on it. Once the
+first beat of a packet has been taken, every later beat of that packet is
+offered in the cycle after the one before it was taken, whatever ``tready``
+does, because a MAC client cannot stall a frame on the wire. Back-to-back
 packets leave with no idle beat while ``tready`` is high. A packet's ring
 space is freed once it has been read.
 

@@ -15,6 +15,7 @@ package frp_mac_pkg;
 
     // previous cycle on the pins
     bit held;
+    bit in_packet;
     logic [127:0] held_data;
     logic [15:0] held_keep;
     logic held_last;
@@ -35,6 +36,7 @@ package frp_mac_pkg;
       random_percent = 70;
       ready = 1;
       held = 0;
+      in_packet = 0;
       offered = 0;
       accepted = 0;
       packets = 0;
@@ -47,6 +49,7 @@ package frp_mac_pkg;
     function void sample(logic valid, logic [127:0] data, logic [15:0] keep, logic last, bit checks);
       if (!checks) begin
         held = 0;
+        in_packet = 0;
         return;
       end
       if (valid !== 1'b0 && valid !== 1'b1)
@@ -59,6 +62,9 @@ package frp_mac_pkg;
         else if (data !== held_data || keep !== held_keep || last !== held_last)
           fail($sformatf("mac%0d: beat changed while tready was low", port));
       end
+      // a beat taken inside a packet is followed straight away by the next
+      if (in_packet && valid !== 1'b1)
+        fail($sformatf("mac%0d: idle cycle inside a packet, after a beat was taken", port));
       if (valid === 1'b1 && !held)
         offered = cycle;
       if (valid === 1'b1 && ready) begin
@@ -72,6 +78,7 @@ package frp_mac_pkg;
         end
         model.mac_beat(port, data, keep, last, offered);
         held = 0;
+        in_packet = (last !== 1'b1);
       end else begin
         held = (valid === 1'b1);
         held_data = data;
@@ -85,6 +92,7 @@ package frp_mac_pkg;
     // reset cut the stream
     function void cut();
       held = 0;
+      in_packet = 0;
     endfunction
 
     // tready for the next cycle

@@ -97,6 +97,11 @@ module frp_tb;
   bit prefetch_logging = 0;
   logic [3:0] prefetch_log[$];
 
+  // tkeep and tlast of each MAC port while it is quiet after a reset
+  bit mac_quiet[8];
+  bit reset_controls_known[8];
+  logic [16:0] reset_controls[8];
+
   // replay_start pulse after a TB_CONTROL lane
   int start_offset = -1;
   longint start_at = -1;
@@ -151,6 +156,7 @@ module frp_tb;
         foreach (sinks[p]) begin
           model.ports[p].mac_reset();
           sinks[p].cut();
+          mac_quiet[p] = 1;
         end
         prefetch_held = 0;
         flush_offered = 0;
@@ -183,6 +189,23 @@ module frp_tb;
       foreach (mac_tvalid[p])
         if (mac_tvalid[p] !== 1'b0)
           fail($sformatf("mac%0d_tvalid is %b in reset or before the flush", p, mac_tvalid[p]));
+
+    // A reset returns every register to its reset value, so tkeep and tlast
+    // show the same value after every reset until the port's first beat.
+    foreach (mac_tvalid[p]) begin
+      if (checks && mac_tvalid[p] === 1'b1)
+        mac_quiet[p] = 0;
+      if (checks && mac_quiet[p]) begin
+        if (!reset_controls_known[p]) begin
+          reset_controls[p] = {mac_tlast[p], mac_tkeep[p]};
+          reset_controls_known[p] = 1;
+        end else if ({mac_tlast[p], mac_tkeep[p]} !== reset_controls[p]) begin
+          fail($sformatf("mac%0d: tkeep %04h and tlast %b after a reset, %04h and %b after the first one",
+                         p, mac_tkeep[p], mac_tlast[p], reset_controls[p][15:0], reset_controls[p][16]));
+          mac_quiet[p] = 0;
+        end
+      end
+    end
     if (checks && rst_n === 1'b1) begin
       if (prefetch_tvalid !== 1'b0 && prefetch_tvalid !== 1'b1)
         fail("prefetch_tvalid is unknown");
