@@ -445,6 +445,20 @@ full-height straps the stacks stand only every 10.8 um, because each stack
 blocks M6 and M7 where the spine buses and the hops cross the partition
 edges.
 
+A hop leaves the spine on M6 for a free M7 track over the partition strip,
+crosses the row channel and comes back on M6 to the next row stage. With
+1,160 wires fanning out over the strip, the routes of the hops between rows
+are 350 to 700 um long, and held whole they reached up to 890 ps of slew at
+the slow corner against the library's 320 ps. Each row hop whose global route
+is longer than 300 um therefore gets a repeater (``BUFx6f``) in the row
+channel, where its route crosses it, since the channels are the only rows
+along its way. Both pieces stay held on M6 and M7.
+
+The outer margins keep rows 3.9 um wide, fed by a pair of M5 straps of their
+own. They hold the buffers of the MAC ports, which otherwise meet their
+partition's pins with no cell between. Every other port also gets a buffer
+right inside its pin.
+
 Clock
 -----
 

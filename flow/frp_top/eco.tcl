@@ -94,12 +94,26 @@ if {$added} {
     global_route -end_incremental
 }
 
+# Aim the repair of the outside inputs' hold 20 ps further over
+# Sign-off picks the reference register of the outside clock at each corner in a session of its own. At FF the ingest
+# inputs came out 20.5 ps short there (run top_signoff), where this two-corner session had found them met. For the
+# repair only, their minimum input delay stands 20 ps below the SDC's. The final step reads the SDC as it is. The
+# MAC ready inputs keep theirs, because their setup at SS has only about 15 ps to give.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_west_tlast ingest_west_tvalid
+                               ingest_east_tdata[*] ingest_east_tkeep[*] ingest_east_tlast ingest_east_tvalid
+                               prefetch_tready replay_start rst_n}]
+set_input_delay {*}$outside -min -20 $outside_inputs
+puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [lindex $outside end]"
+
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
 # repairs in the layout tool's own commands, else one plain round runs here.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Sign-off's extraction read hold at FF up to 5 ps worse than the repair's own, so the repair aims 10 ps over.
-set hold_margin 20
+# Sign-off's extraction read hold at FF up to 10 ps worse than the repair's own (run top_hops_ports), so the repair
+# aims 15 ps over.
+set hold_margin 30
 set slew_margin 20
 set min_routing_layer M2
 set max_routing_layer M7

@@ -130,6 +130,14 @@ foreach row {0 1 2} {
     lappend blocked [list $spine_right [$lower yMax] [$core xMax] [$upper yMin]]
 }
 
+# Keep global placement out of the outer margins
+# Their rows are for the MAC ports' buffers, which are placed by hand.
+set north_box [[$block findInst u_port0] getBBox]
+set south_box [[$block findInst u_port3] getBBox]
+lappend blocked [list [$core xMin] [$south_box yMin] [$north_box xMin] [$north_box yMax]]
+set north_box [[$block findInst u_port4] getBBox]
+lappend blocked [list [$north_box xMax] [$south_box yMin] [$core xMax] [$north_box yMax]]
+
 # Keep the band's logic out of the head of the spine
 # The band's units spilled into the middle of the spine beside the first row, where the band's buses turn down.
 lappend blocked [list [expr {$spine_left + $strip}] [expr {$north_bottom - 60 * $dbu}] \

@@ -119,13 +119,16 @@ source $flow/scan_swap.tcl
 source $flow/fences.tcl
 
 # Cut rows and place taps
-# Row pieces under 6 um are dropped, which leaves the outer margins beside the columns without rows, so only
-# MAC wires cross them and top cells stay in the spine, the bands and the row channels.
+# The outer margins beside the columns keep rows 3.9 um wide for the MAC ports' buffers. A soft blockage keeps
+# other logic out of them.
+# The taps are the partition's own cell, in the first threshold. Sign-off counts as taps only the cells that the
+# top places, so with the RVT tap here every well inside the partitions read as untapped (run top_lvs_wells).
+set tap_cell TAPCELL_ASAP7_75t_$::env(PRIMARY_VT)
 tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_R \
-    -endcap_master TAPCELL_ASAP7_75t_R \
+    -tapcell_master $tap_cell \
+    -endcap_master $tap_cell \
     -halo_width_x 1.08 -halo_width_y 0.54 \
-    -row_min_width 6
+    -row_min_width 3
 
 # Power grid
 source $flow/pdn.tcl

@@ -51,6 +51,7 @@ report_stage route_estimate
 # The clock is timed on its extraction from the tree step, because the estimate from the grid prices the routed
 # 0.16 um trunk at the least width and put the north band about 85 ps behind the rows. Hold waits for the ECO.
 global_route -start_incremental
+source $flow/hop_repeaters.tcl
 repair_design
 repair_timing -setup -setup_margin 10
 detailed_placement

@@ -13,6 +13,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
+# Feed the rows in the outer margins
+# Those rows end 1.08 um short of the partitions, between the straps above, so each margin gets a pair of its own.
+set pdn_block [ord::get_db_block]
+set pdn_dbu [$pdn_block getDbUnitsPerMicron]
+set core_left [expr {[[$pdn_block getCoreArea] xMin] / double($pdn_dbu)}]
+set west_margin [expr {[[[$pdn_block findInst u_port0] getBBox] xMin] / double($pdn_dbu)}]
+set east_margin [expr {[[[$pdn_block findInst u_port4] getBBox] xMax] / double($pdn_dbu)}]
+set core_right [expr {[[$pdn_block getCoreArea] xMax] / double($pdn_dbu)}]
+foreach middle [list [expr {($core_left + $west_margin - 1.08) / 2.0}] [expr {($east_margin + 1.08 + $core_right) / 2.0}]] {
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+        -offset [expr {$middle - $core_left - 0.156}]
+}
+
 # Run M8 at 5.4 um for each net
 # The partition's supply pins include short M5 pieces, 8 to 10 um tall, in its bank channels. Straps 10.8 um apart
 # could pass over such a piece without touching it, and at 5.4 um every piece meets a strap of its own net.

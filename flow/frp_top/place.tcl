@@ -29,6 +29,30 @@ foreach inst $stage_cells {
 # Stitch the top's two chains
 source $flow/scan_stitch.tcl
 
+# Buffer the ports beside their pins
+# The MAC ports meet their partition's pins across the outer margin with no cell between, and sign-off wants a
+# buffer at every port that switches. Each buffer goes to the core's edge right inside its pin, the margin's rows
+# for the MAC ports.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set moved_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer_cell} continue
+    set box [$port getBBox]
+    set edge [expr {2 * [[$inst getMaster] getHeight]}]
+    set x [expr {max([$core xMin] + $edge, min([$core xMax] - $edge - [[$inst getMaster] getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin] + $edge, min([$core yMax] - $edge, [$box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved_buffers
+}
+puts "place: $moved_buffers port buffers placed inside their pins"
+
 # Release the unit regions
 # They only steer global placement, because repair buffers join no region and would be legalized outside.
 set block [ord::get_db_block]
