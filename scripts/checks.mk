@@ -15,8 +15,16 @@ CHANNEL_LIMIT_UM := 12
 # Databases under check
 # OWN_VIEWS=signoff reads what the sign-off runs wrote of each level (final netlist and extracted parasitics).
 # OWN_VIEWS=placed reads the placed databases, with parasitics estimated from the placement.
+# OWN_VIEWS=flow reads the final netlists and parasitics that the layout flow wrote. Its extraction takes the
+# clock trunk's wide wires at their drawn width, where sign-off's takes them at the layer's default width.
 OWN_VIEWS ?= signoff
-ifeq ($(OWN_VIEWS),placed)
+ifeq ($(OWN_VIEWS),flow)
+OWN_PORT_DEF ?= $(BUILD)/port/final.def
+OWN_TOP_DEF ?= $(BUILD)/top/final.def
+OWN_PORT_NETLIST ?= $(BUILD)/port/final.v
+OWN_TOP_NETLIST ?= $(BUILD)/top/final.v
+own_spef = $(BUILD)/$(1)/final.spef
+else ifeq ($(OWN_VIEWS),placed)
 OWN_PORT_DEF ?= $(or $(OWN_PORT_LAYOUT_DEF),$(BUILD)/port/placed.def)
 OWN_TOP_DEF ?= $(or $(OWN_TOP_LAYOUT_DEF),$(BUILD)/top/htree.def)
 OWN_PORT_NETLIST ?= $(CHECKS)/views/port.v
