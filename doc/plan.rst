@@ -440,10 +440,19 @@ logic strips of its own column, about 1,060 tracks wide, and drops into the
 spine at each row stage. Top signals route up to M7, and M8 and M9 carry the
 supply grid. The M8 straps run every 5.4 um for each net, so that each of
 the partition's supply pieces in its bank channels (about 14.6 um tall)
-meets a strap of each net and gets a stack down to it. Over the partitions'
-full-height straps the stacks stand only every 10.8 um, because each stack
-blocks M6 and M7 where the spine buses and the hops cross the partition
-edges.
+meets a strap of each net and gets a stack down to it. Over the spine-side
+half of each partition, where the spine buses and the hops run on M6 and
+M7, the stacks on the partitions' full-height straps stand only every
+10.8 um, because each stack blocks M6 and M7 there. The band, the spine and
+the outer halves keep every stack.
+
+The row stages draw up to 40 uA/um2 across the spine, so a wide M5 pair
+(0.408 um, five columns of cuts in each stack) runs down the spine 1.5 um
+west of its middle, clear of the clock trunk on M7. The top's M5 straps
+stand back 1 um from each ring crossing at the partitions' north and south
+edges, and the rows are cut out of the crossings (in the band up to one M8
+pitch above them), since rows there would be fed only from the straps
+21.6 um apart on either side.
 
 A hop leaves the spine on M6 for a free M7 track over the partition strip,
 crosses the row channel and comes back on M6 to the next row stage. With

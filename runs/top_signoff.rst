@@ -85,3 +85,15 @@ The DRC group was still running (the deck had written 644 window files)
 when this record was committed, so the run has no verdict line yet and no
 DRC count for the top. The run has no ``--record`` row, since the top does not
 pass.
+
+Later findings
+--------------
+
+Three of the diagnoses above were wrong, as later runs showed. The untapped
+wells lie in all eight partitions alike, and every one of them holds the
+partition's own LVT taps, which sign-off does not count because the top
+placed the RVT tap (run ``top_lvs_wells``). The ring pointer bits differ
+because synthesis wraps a write index past the array's end into another
+row where the RTL drops the write; the RTL now guards the index. The trunk
+reads slower in sign-off because its extraction takes the tree's 0.16 um
+wires at the layer's default width (run ``top_hops_ports``).

@@ -107,6 +107,16 @@ set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_
 set_input_delay {*}$outside -min -20 $outside_inputs
 puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [lindex $outside end]"
 
+# Aim the repair of the spine stages and the prefetch arbiter's queue 20 ps further over
+# Requests climb from the partitions through the row stages to the queue in the north band, across the tree's
+# branch points. Sign-off's extraction reads the tree's wide wires at the layer's default width, which puts the
+# band's branch later against the rows' than the flow's extraction does. The queue missed hold at FF by 13.1 ps on
+# 174 ends there, and with its own margin the first row's request registers in the band by 7.6 ps on 12 (run
+# top_hops_ports). For the repair only, the hold uncertainty at these registers' clock pins is 20 ps higher.
+set margin_clocks [get_pins {u_prefetch_arbiter.queue*/CLK g_row*/CLK}]
+set_clock_uncertainty -hold 28 $margin_clocks
+puts "eco: [llength $margin_clocks] spine stage and arbiter queue registers repaired for hold with 20 ps more"
+
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
 # repairs in the layout tool's own commands, else one plain round runs here.

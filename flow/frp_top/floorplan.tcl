@@ -118,6 +118,46 @@ source $flow/scan_swap.tcl
 # Unit regions
 source $flow/fences.tcl
 
+# Cut the rows out of the ring crossings
+# The grid's M5 straps stand back from each crossing, so rows there would be fed only from the straps beside it,
+# 21.6 um apart. Ingest cells placed there in the band dropped 15 mV, and hop repeaters in a row channel 41 mV
+# (run top_ir). In the band the cut reaches one M8 pitch above the crossing, so that the cut straps feed no row
+# below their first stack. The taps then end each row piece as they do beside a partition.
+source $flow/ring_windows.tcl
+set rows_top 0
+dict for {index inst} $partitions {
+    set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}]
+}
+set site_width_dbu [expr {round($site_width * $dbu)}]
+set cut_rows 0
+foreach window [ring_windows 1.0 8.0] {
+    lassign $window x0 y0 x1 y1
+    if {$y0 >= $rows_top} {
+        set y1 [expr {$y1 + round(5.4 * $dbu)}]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set left_sites [expr {($x0 - [$box xMin]) / $site_width_dbu}]
+        set right_start [expr {[$box xMin] + (($x1 - [$box xMin] + $site_width_dbu - 1) / $site_width_dbu) * $site_width_dbu}]
+        set right_sites [expr {([$box xMax] - $right_start) / $site_width_dbu}]
+        set row_y [$box yMin]
+        set row_x [$box xMin]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width_dbu
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width_dbu
+        }
+        incr cut_rows
+    }
+}
+puts "floorplan: $cut_rows rows cut at the ring crossings"
+
 # Cut rows and place taps
 # The outer margins beside the columns keep rows 3.9 um wide for the MAC ports' buffers. A soft blockage keeps
 # other logic out of them.

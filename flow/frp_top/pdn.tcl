@@ -13,14 +13,26 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
+# Add a wide pair down the middle of the spine
+# The row stages draw up to 40 uA/um2 across the spine, whose 9.7 um rows the pattern leaves 5.4 um between straps.
+# At the top row's stage the rails and their vias alone dropped 4.6 mV there, and the two straps with their
+# single-column stacks 15 mV. The pair is 0.408 um wide, for five columns of cuts in each stack, and is cut back to
+# the spine's rows once the grid is built. It stands 1.5 um west of the middle, because the clock trunk runs up the
+# middle on M7, and with the pair's stacks there the trunk and the tree reached the row taps 54 ps later.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_left [[[$block findInst u_port0] getBBox] xMax]
+set spine_right [[[$block findInst u_port4] getBBox] xMin]
+set spine_middle [expr {($spine_left + $spine_right) / 2 - round(1.5 * $dbu)}]
+add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+    -offset [expr {double($spine_middle - [[$block getCoreArea] xMin]) / $dbu - (0.408 + 0.072) / 2}]
+
 # Feed the rows in the outer margins
 # Those rows end 1.08 um short of the partitions, between the straps above, so each margin gets a pair of its own.
-set pdn_block [ord::get_db_block]
-set pdn_dbu [$pdn_block getDbUnitsPerMicron]
-set core_left [expr {[[$pdn_block getCoreArea] xMin] / double($pdn_dbu)}]
-set west_margin [expr {[[[$pdn_block findInst u_port0] getBBox] xMin] / double($pdn_dbu)}]
-set east_margin [expr {[[[$pdn_block findInst u_port4] getBBox] xMax] / double($pdn_dbu)}]
-set core_right [expr {[[$pdn_block getCoreArea] xMax] / double($pdn_dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set west_margin [expr {[[[$block findInst u_port0] getBBox] xMin] / double($dbu)}]
+set east_margin [expr {[[[$block findInst u_port4] getBBox] xMax] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 foreach middle [list [expr {($core_left + $west_margin - 1.08) / 2.0}] [expr {($east_margin + 1.08 + $core_right) / 2.0}]] {
     add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
         -offset [expr {$middle - $core_left - 0.156}]
@@ -49,22 +61,12 @@ add_pdn_connect -grid partitions -layers {M5 M8} {*}$stack_options
 
 pdngen
 
-# Thin the stacks on long M5 straps back to 10.8 um
-# M8 at 5.4 um doubles the stacks, and each blocks M6 and M7 beside it, where the spine buses cross the
-# partitions' edges. A strap longer than 20 um, of the top or of a partition, keeps a stack every 10.8 um; shorter
-# pieces keep all of theirs.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# Thin the stacks over the bus strips back to 10.8 um
+# M8 at 5.4 um doubles the stacks, and each blocks M6 and M7 beside it. The spine buses and the hops run on M6 and M7
+# over the spine-side half of each partition only, so a partition's supply piece there that is longer than 20 um
+# keeps a stack every 10.8 um. Shorter pieces and the outer halves keep all of theirs, and so do the top's own
+# straps, because the band and the spine's row stages need every stack.
 set long_pieces {VDD {} VSS {}}
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > 20 * $dbu} {
-                dict lappend long_pieces $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -75,6 +77,8 @@ foreach inst [$block getInsts] {
             foreach shape [$mpin getGeometry] {
                 if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M5"} continue
                 if {[$shape yMax] - [$shape yMin] <= 20 * $dbu} continue
+                # The spine side is the master's east edge in both orientations
+                if {[$shape xMin] < $width / 2} continue
                 if {[$inst getOrient] eq "MY"} {
                     set x0 [expr {[$origin xMin] + $width - [$shape xMax]}]
                     set x1 [expr {[$origin xMin] + $width - [$shape xMin]}]
@@ -153,46 +157,92 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "pdn: $removed stacks taken off long straps"
+puts "pdn: $removed stacks taken off the bus strips"
 
-# Clear the top's M5 straps from the ring crossings
+# Cut an M5 strap out of spans of y, with its vias and via fill there
+# A piece shorter than 5.4 um may meet no M8 strap of its net, and is dropped.
+proc cut_strap {strap spans} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set wire [$strap getSWire]
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    foreach other [[$wire getNet] getSWires] {
+        foreach box [$other getWires] {
+            if {$box eq $strap || !([$box isVia] || [$box getWireShapeType] eq "DRCFILL")} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x < $x0 || $x > $x1} continue
+            foreach span $spans {
+                if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+    set low [$strap yMin]
+    set pieces {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span y0 y1
+        if {$y0 > $low} { lappend pieces [list $low $y0] }
+        set low [expr {max($low, $y1)}]
+    }
+    if {$low < [$strap yMax]} { lappend pieces [list $low [$strap yMax]] }
+    set layer [$strap getTechLayer]
+    odb::dbSBox_destroy $strap
+    foreach piece $pieces {
+        lassign $piece y0 y1
+        if {$y1 - $y0 >= 5.4 * $dbu} { odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE }
+    }
+}
+
+# Cut the top's M5 straps at the ring crossings
 # The partitions' ring pins lie on M5 at their north and south edges, 46 of them within 14 um, and the ring wires
 # jog between the pins of two rows across the 6 um channel. Straps of the top there shorted with them and left
-# their jogs no room, so the straps and their vias stand back from each crossing by 1 um.
+# their jogs no room, so the straps and their vias stand back from each crossing by 1 um. Only the part of a strap
+# inside a crossing goes: the band's straps are 48 um long, and taken whole they left the band's rails over the
+# ingest units 21.6 um without a strap.
 source [file dirname [info script]]/ring_windows.tcl
 set windows [ring_windows 1.0 8.0]
 set cleared 0
 foreach net {VDD VSS} {
-    set straps {}
+    set cuts [dict create]
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set hit 0
             foreach window $windows {
                 lassign $window x0 y0 x1 y1
-                if {$x >= $x0 && $x <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1 }
-            }
-            if {$hit} { lappend straps $box }
-        }
-    }
-    foreach strap $straps {
-        set x0 [$strap xMin]
-        set x1 [$strap xMax]
-        set y0 [$strap yMin]
-        set y1 [$strap yMax]
-        foreach wire [[$block findNet $net] getSWires] {
-            foreach box [$wire getWires] {
-                if {$box eq $strap} continue
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && ([$box isVia] || [$box getWireShapeType] eq "DRCFILL")} {
-                    odb::dbSBox_destroy $box
+                if {$x >= $x0 && $x <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    dict lappend cuts $box [list [expr {max($y0, [$box yMin])}] [expr {min($y1, [$box yMax])}]]
                 }
             }
         }
-        odb::dbSBox_destroy $strap
+    }
+    dict for {strap spans} $cuts {
+        cut_strap $strap $spans
         incr cleared
     }
 }
-puts "pdn: $cleared M5 straps cleared from [llength $windows] ring crossings"
+puts "pdn: $cleared M5 straps cut at [llength $windows] ring crossings"
+
+# Cut the spine's middle pair back to its rows
+set rows_bottom [[$block getDieArea] yMax]
+set rows_top 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set rows_bottom [expr {min($rows_bottom, [[$inst getBBox] yMin])}]
+    set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}]
+}
+set middle_pair {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $spine_middle) < $dbu} { lappend middle_pair $box }
+        }
+    }
+}
+foreach strap $middle_pair {
+    cut_strap $strap [list [list [[$block getDieArea] yMin] $rows_bottom] [list $rows_top [[$block getDieArea] yMax]]]
+}
