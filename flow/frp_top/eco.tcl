@@ -94,6 +94,34 @@ if {$added} {
     global_route -end_incremental
 }
 
+# Split the hops that the routed wires leave over the slew limit
+# See hop_midway.tcl. The limit is 30 ps under the library's 320 ps, and later rounds split what the first left
+# over it. With 20 ps and two rounds, 9 pins stayed over at SS in sign-off, up to 360 ps (run top_midway). Cells that stand are locked while the repeaters are legalized, and only the split nets are routed
+# again.
+source $flow/hop_midway.tcl
+foreach round {1 2 3} {
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
+    }
+    global_route -start_incremental
+    set split_nets [split_slow_hops 290]
+    if {![llength $split_nets]} {
+        global_route -end_incremental
+        break
+    }
+    foreach inst $standing { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+    foreach name $split_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
 # Aim the repair of the outside inputs' hold 20 ps further over
 # Sign-off picks the reference register of the outside clock at each corner in a session of its own. At FF the ingest
 # inputs came out 20.5 ps short there (run top_signoff), where this two-corner session had found them met. For the
@@ -103,9 +131,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_west_tlast ingest_west_tvalid
                                ingest_east_tdata[*] ingest_east_tkeep[*] ingest_east_tlast ingest_east_tvalid
-                               prefetch_tready replay_start rst_n}]
+                               replay_start rst_n}]
 set_input_delay {*}$outside -min -20 $outside_inputs
 puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [lindex $outside end]"
+# The prefetch ready input takes 5 ps: with 20 its hold at FF read +22.8 ps in sign-off and its setup at SS into the
+# arbiter's clock gates -2.0 ps (run top_midway).
+set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
 
 # Aim the repair of the spine stages and the prefetch arbiter's queue 20 ps further over
 # Requests climb from the partitions through the row stages to the queue in the north band, across the tree's
