@@ -144,6 +144,11 @@ own-bad-ir:
 	  signoff/frp_top.limits.toml signoff/frp_port.limits.toml > $(CHECKS)/bad_ir.log 2>&1
 	cat $(CHECKS)/bad_ir.log; grep -q '= 3.100%, over' $(CHECKS)/bad_ir.log
 	@echo "own-bad-ir: 3.1% over both levels failed as it must"
+	! $(PYTHON) scripts/ir_share.py tests/cases/ir_top_report_open.json tests/cases/ir_port_report_open.json \
+	  signoff/frp_top.limits.toml signoff/frp_port.limits.toml > $(CHECKS)/bad_ir_rails.log 2>&1
+	cat $(CHECKS)/bad_ir_rails.log; grep -q '^ir: VDD .*= 3.100%, over' $(CHECKS)/bad_ir_rails.log
+	grep -q '^ir: VSS .*= 1.500%, ok' $(CHECKS)/bad_ir_rails.log
+	@echo "own-bad-ir: 3.1% on VDD over both levels, read from the rails' items of an open check, failed as it must"
 
 own-bad-metrics:
 	mkdir -p $(CHECKS)

@@ -16,15 +16,26 @@ def level_drops(path):
     check = report.get("checks", {}).get("ir")
     if not check:
         sys.exit(f"ir: FAIL, {path} has no ir check (verdict {report.get('verdict')})")
-    if check.get("status") not in ("pass", "fail"):
+    # A failed check whose items stand on the pending list reads "open", and its figures stand
+    if check.get("status") not in ("pass", "fail", "open"):
         sys.exit(f"ir: FAIL, the ir check in {path} is {check.get('status')}")
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
     drops = {}
     for key, value in figures.items():
         match = re.fullmatch(r"ir_drop_pct(?:_(\w+))?", key)
+        # Later reports give each figure as a record with its value
+        if isinstance(value, dict):
+            value = value.get("value")
         if match and isinstance(value, (int, float)):
             drops[match.group(1) or "worst"] = float(value)
+
+    # Take each rail's drop from its item where the figures give the worst alone
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", str(item.get("name", "")))
+        value = re.match(r"\s*([0-9.]+)\s*%", str(item.get("text", "")))
+        if match and value and match.group(1) not in drops:
+            drops[match.group(1)] = float(value.group(1))
     if "worst" not in drops:
         sys.exit(f"ir: FAIL, {path} gives no ir_drop_pct figure")
     return drops
