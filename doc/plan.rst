@@ -454,6 +454,13 @@ edges, and the rows are cut out of the crossings (in the band up to one M8
 pitch above them), since rows there would be fed only from the straps
 21.6 um apart on either side.
 
+The hop repeaters draw about 10 uA/um2 in the row channels between the two
+columns' ring crossings. Each channel therefore has a second M5 pair halfway
+along the 5.4 um pattern and a pair 0.2 um outside each side of every
+crossing, cut back to the channel, and the top row's stage has a pair 1.2 um
+inside the spine's east edge. With these the top's static drop is 0.77% on
+VDD and 0.75% on VSS.
+
 A hop leaves the spine on M6 for a free M7 track over the partition strip,
 crosses the row channel and comes back on M6 to the next row stage. With
 1,160 wires fanning out over the strip, the routes of the hops between rows

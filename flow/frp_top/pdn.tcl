@@ -38,6 +38,54 @@ foreach middle [list [expr {($core_left + $west_margin - 1.08) / 2.0}] [expr {($
         -offset [expr {$middle - $core_left - 0.156}]
 }
 
+# Find the ring crossings, as unions of the crossing boxes in x
+source [file dirname [info script]]/ring_windows.tcl
+set windows [ring_windows 1.0 8.0]
+set crossings {}
+foreach window [lsort -integer -index 0 $windows] {
+    lassign $window x0 y0 x1 y1
+    if {[llength $crossings] && $x0 <= [lindex $crossings end 1]} {
+        lset crossings end 1 [expr {max($x1, [lindex $crossings end 1])}]
+    } else {
+        lappend crossings [list $x0 $x1]
+    }
+}
+
+# Add channel pairs beside the crossings and between them
+# The hop repeaters fill the channel rows between the two columns' crossings at about 10 uA/um2. With one pair
+# every 5.4 um, each single-column stack there carried 0.3 mA, and the rows beside a crossing ran 4.6 um past
+# their last strap, so the channels dropped 14 mV (run top_ir_channels). A pair 0.2 um outside each side of every
+# crossing and a second pair halfway along the pattern between the crossings feed them, cut back to the channels
+# once the grid is built. No pair stands within 2 um of the spine's middle, where the clock trunk runs on M7.
+set channel_pairs {}
+set channel_west 0
+set channel_east [[$block getDieArea] xMax]
+foreach crossing $crossings {
+    lassign $crossing x0 x1
+    lappend channel_pairs [expr {$x0 / double($dbu) - 0.2 - 0.156}] [expr {$x1 / double($dbu) + 0.2 + 0.156}]
+    if {$x1 < $spine_left} { set channel_west [expr {max($channel_west, $x1)}] }
+    if {$x0 > $spine_right} { set channel_east [expr {min($channel_east, $x0)}] }
+}
+set channel_west [expr {$channel_west / double($dbu) + 0.2 + 0.156}]
+set channel_east [expr {$channel_east / double($dbu) - 0.2 - 0.156}]
+set spine_centre [expr {($spine_left + $spine_right) / 2.0 / $dbu}]
+for {set middle [expr {$core_left + 0.3 + 2.7 + 0.156}]} {$middle < $channel_east - 1.0} {set middle [expr {$middle + 5.4}]} {
+    if {$middle > $channel_west + 1.0 && abs($middle - $spine_centre) >= 2.0} { lappend channel_pairs $middle }
+}
+foreach middle $channel_pairs {
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+        -offset [expr {$middle - $core_left - 0.156}]
+}
+
+# Add a pair along the east edge of the top row's stage
+# The top row's stage draws most in its east strip, 3.5 um of rails east of the spine's last strap, and dropped
+# 7.05 mV there once the channels were fed (run top_ir_channels). The pair stands 1.2 um inside the spine's east
+# edge and is cut back to the top row once the grid is built. Its stacks are thinned like the bus strips', since
+# the hops leave the strip eastward on M6.
+set top_row_pair [expr {$spine_right / double($dbu) - 1.2}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+    -offset [expr {$top_row_pair - $core_left - 0.156}]
+
 # Run M8 at 5.4 um for each net
 # The partition's supply pins include short M5 pieces, 8 to 10 um tall, in its bank channels. Straps 10.8 um apart
 # could pass over such a piece without touching it, and at 5.4 um every piece meets a strap of its own net.
@@ -91,6 +139,13 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+
+# Thin the top row's pair the same way
+set top_row [[$block findInst u_port0] getBBox]
+foreach net {VDD VSS} {
+    dict lappend long_pieces $net [list [expr {round(($top_row_pair - 0.2) * $dbu)}] [$top_row yMin] \
+        [expr {round(($top_row_pair + 0.2) * $dbu)}] [$top_row yMax]]
 }
 set removed 0
 foreach net {VDD VSS} {
@@ -202,8 +257,6 @@ proc cut_strap {strap spans} {
 # their jogs no room, so the straps and their vias stand back from each crossing by 1 um. Only the part of a strap
 # inside a crossing goes: the band's straps are 48 um long, and taken whole they left the band's rails over the
 # ingest units 21.6 um without a strap.
-source [file dirname [info script]]/ring_windows.tcl
-set windows [ring_windows 1.0 8.0]
 set cleared 0
 foreach net {VDD VSS} {
     set cuts [dict create]
@@ -245,4 +298,52 @@ foreach net {VDD VSS} {
 }
 foreach strap $middle_pair {
     cut_strap $strap [list [list [[$block getDieArea] yMin] $rows_bottom] [list $rows_top [[$block getDieArea] yMax]]]
+}
+
+# Cut the channel pairs back to the row channels
+set channels {}
+foreach row {1 2 3} {
+    lappend channels [list [[[$block findInst u_port$row] getBBox] yMax] [[[$block findInst u_port[expr {$row - 1}]] getBBox] yMin]]
+}
+set outside {}
+set kept 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set ours 0
+            foreach middle $channel_pairs {
+                if {abs($x - $middle) < 0.2} { set ours 1 }
+            }
+            if {!$ours} continue
+            set inside 0
+            foreach channel $channels {
+                if {[$box yMin] >= [lindex $channel 0] && [$box yMax] <= [lindex $channel 1]} { set inside 1 }
+            }
+            if {$inside} {
+                incr kept
+            } else {
+                lappend outside $box
+            }
+        }
+    }
+}
+foreach strap $outside {
+    cut_strap $strap [list [list [$strap yMin] [$strap yMax]]]
+}
+puts "pdn: [llength $channel_pairs] channel pairs, $kept straps kept in the row channels"
+
+# Cut the top row's pair back to the top row
+set top_row_straps {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $top_row_pair) < 0.2} { lappend top_row_straps $box }
+        }
+    }
+}
+foreach strap $top_row_straps {
+    cut_strap $strap [list [list [[$block getDieArea] yMin] [$top_row yMin]] [list [$top_row yMax] [[$block getDieArea] yMax]]]
 }
