@@ -94,34 +94,6 @@ if {$added} {
     global_route -end_incremental
 }
 
-# Split the hops that the routed wires leave over the slew limit
-# See hop_midway.tcl. The limit is 30 ps under the library's 320 ps, and later rounds split what the first left
-# over it. With 20 ps and two rounds, 9 pins stayed over at SS in sign-off, up to 360 ps (run top_midway). Cells that stand are locked while the repeaters are legalized, and only the split nets are routed
-# again.
-source $flow/hop_midway.tcl
-foreach round {1 2 3} {
-    set standing {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
-    }
-    global_route -start_incremental
-    set split_nets [split_slow_hops 290]
-    if {![llength $split_nets]} {
-        global_route -end_incremental
-        break
-    }
-    foreach inst $standing { $inst setPlacementStatus LOCKED }
-    detailed_placement
-    foreach inst $standing { $inst setPlacementStatus PLACED }
-    foreach name $split_nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-    extract_parasitics -for_timing -ext_model_file $rules
-}
-
 # Aim the repair of the outside inputs' hold 20 ps further over
 # Sign-off picks the reference register of the outside clock at each corner in a session of its own. At FF the ingest
 # inputs came out 20.5 ps short there (run top_signoff), where this two-corner session had found them met. For the
@@ -138,15 +110,25 @@ puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [l
 # arbiter's clock gates -2.0 ps (run top_midway).
 set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
 
-# Aim the repair of the spine stages and the prefetch arbiter's queue 20 ps further over
+# Aim the repair of the band's queue and request registers 10 ps further over
 # Requests climb from the partitions through the row stages to the queue in the north band, across the tree's
 # branch points. Sign-off's extraction reads the tree's wide wires at the layer's default width, which puts the
 # band's branch later against the rows' than the flow's extraction does. The queue missed hold at FF by 13.1 ps on
-# 174 ends there, and with its own margin the first row's request registers in the band by 7.6 ps on 12 (run
-# top_hops_ports). For the repair only, the hold uncertainty at these registers' clock pins is 20 ps higher.
-set margin_clocks [get_pins {u_prefetch_arbiter.queue*/CLK g_row*/CLK}]
-set_clock_uncertainty -hold 28 $margin_clocks
-puts "eco: [llength $margin_clocks] spine stage and arbiter queue registers repaired for hold with 20 ps more"
+# 174 ends there, and with its own margin the first row's request registers on the band's roots by 7.6 ps on 12 (run
+# top_hops_ports). For the repair only, the hold uncertainty is higher at the clock pins of the queue and of the row
+# stage registers that the band's roots clock. With 20 ps more the queue read +20.5 ps at FF in sign-off, and the
+# hold buffers stood at 10.3% of the top's cell area against 10% (run top_midway), so the margin is 10 ps.
+set margin_names {}
+foreach root {clk_local_west clk_local_centre clk_local_east} {
+    foreach name [dict get $roots $root] {
+        if {[string match {u_prefetch_arbiter.queue*} $name] || [string match {g_row*} $name]} {
+            lappend margin_names [string map {[ \\[ ] \\]} $name]
+        }
+    }
+}
+set margin_clocks [get_pins $margin_names]
+set_clock_uncertainty -hold 18 $margin_clocks
+puts "eco: [llength $margin_clocks] queue and row stage registers on the band's roots repaired for hold with 10 ps more"
 
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
@@ -191,6 +173,36 @@ if {[info exists ::env(ECO_HOOK)]} {
     global_route -end_incremental
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer
+}
+
+# Split the hops that the routed wires leave over the slew limit
+# See hop_midway.tcl. Each round reads OpenROAD's extraction, splits the held nets over 300 ps, 20 ps under the
+# library's limit, and routes them again, until a round finds none. With this tool's extraction, three rounds at
+# 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run top_midway), so the rounds now judge the
+# repaired wires. Cells that stand are locked while the repeaters are legalized, and only the split nets are routed
+# again.
+source $flow/hop_midway.tcl
+foreach round {1 2 3 4 5} {
+    read_open_parasitics $build $rules
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
+    }
+    global_route -start_incremental
+    set split_nets [split_slow_hops 300]
+    if {![llength $split_nets]} {
+        global_route -end_incremental
+        break
+    }
+    foreach inst $standing { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $standing { $inst setPlacementStatus PLACED }
+    foreach name $split_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 }
 
 # Trade hold buffers that cost setup for a fast buffer

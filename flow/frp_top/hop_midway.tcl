@@ -6,11 +6,13 @@
 # channel repeater, a hop whose registers lie near one end of their rows keeps about 180 um of its height in one
 # piece, and with its detour out of the spine to an M7 track over the partition such pieces reached 330 to 500 ps of
 # slew at SS against 320 ps (306 pins in run top_signoff_2), within 20 ps of that at FF: the wire limits them, so a
-# stronger driver does not help. A held net whose extracted slew is over the limit gets a repeater halfway
-# between its driver and its far loads, in the row stage strip on that side of the spine, and both pieces stay held
-# on M6 and M7. A net counts when any of its pins is over the given limit or over its own, where that is lower: the
-# partitions' spine inputs allow 267 ps, and the long wire behind them slows the near pin too. Put before routing on every hop of over 180 um of route (4,714 of them), such repeaters doubled the
-# pieces' detours out of the spine and lengthened the routes, so they go only where the routed wires ask for them.
+# stronger driver does not help. A held net whose extracted slew is over the limit gets a repeater halfway between its
+# driver and its far loads, in the row stage strip on that side of the spine, and both pieces stay held on M6 and M7.
+# A net counts when any of its pins is over the given limit or over its own, where that is lower: the partitions'
+# spine inputs allow 267 ps, and the long wire behind them slows the near pin too. Put before routing on every hop of
+# over 180 um of route (4,714 of them), such repeaters doubled the pieces' detours out of the spine and lengthened the
+# routes, so they go only where the routed wires ask for them.
+
 proc split_slow_hops {limit_ps} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -87,3 +89,31 @@ proc split_slow_hops {limit_ps} {
     puts "hop_midway: [llength $repeaters] of [llength $splits] held nets over $limit_ps ps of slew split halfway"
     return $split_nets
 }
+
+# Read parasitics from OpenROAD's extraction of the routed layout
+# Sign-off extracts the routed DEF with OpenROAD's extractor and the platform's cut resistances, which for some long
+# hops gives up to 95 ps more slew at SS than this tool's extraction of the same wires (run top_midway). The split
+# rounds therefore read that extraction.
+proc read_open_parasitics {build rules} {
+    write_def $build/eco_round.def
+    set script [open $build/eco_round_extract.tcl w]
+    puts $script "read_lef $::env(TECH_LEF)"
+    foreach lef [concat $::env(CELL_LEFS) $::env(PORT_LEF)] {
+        puts $script "read_lef $lef"
+    }
+    puts $script "read_def $build/eco_round.def"
+    # Take each cut's resistance from the platform's RC settings, in ohm, as sign-off does
+    set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach line [split [read $settings] "\n"] {
+        if {[regexp {^set_layer_rc -via (V\d) -resistance ([0-9.eE+-]+)} $line -> cut kohm]} {
+            puts $script "\[\[ord::get_db_tech\] findLayer $cut\] setResistance [expr {$kohm * 1000.0}]"
+        }
+    }
+    close $settings
+    puts $script "extract_parasitics -ext_model_file $rules"
+    puts $script "write_spef $build/eco_round.spef"
+    close $script
+    exec openroad -no_splash -exit $build/eco_round_extract.tcl > $build/eco_round_extract.log 2>@1
+    read_spef $build/eco_round.spef
+}
+
