@@ -36,9 +36,12 @@ lef = "$port_lef"
 gds = "$port_gds"
 lib = { slow = "$port_lib_slow", fast = "$port_lib_fast", typical = "$port_lib_typical" }
 
+# The SRAM inside the partitions, a black box with its LEF pins as in the
+# partition's own run
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lef = "build/port/sram/fakeram_256x128.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
