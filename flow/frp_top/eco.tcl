@@ -116,19 +116,22 @@ set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
 # band's branch later against the rows' than the flow's extraction does. The queue missed hold at FF by 13.1 ps on
 # 174 ends there, and with its own margin the first row's request registers on the band's roots by 7.6 ps on 12 (run
 # top_hops_ports). For the repair only, the hold uncertainty is higher at the clock pins of the queue and of the row
-# stage registers that the band's roots clock. With 20 ps more the queue read +20.5 ps at FF in sign-off, and the
-# hold buffers stood at 10.3% of the top's cell area against 10% (run top_midway), so the margin is 10 ps.
+# stage registers that the band's roots clock, and of the config decoder's ring responses, which flat timing on
+# sign-off's extraction found 0.9 ps short at FF (run own_checks_final). With 20 ps more the queue read +20.5 ps at
+# FF in sign-off, and the hold buffers stood at 10.3% of the top's cell area against 10% (run top_midway), so the
+# margin is 10 ps.
 set margin_names {}
 foreach root {clk_local_west clk_local_centre clk_local_east} {
     foreach name [dict get $roots $root] {
-        if {[string match {u_prefetch_arbiter.queue*} $name] || [string match {g_row*} $name]} {
+        if {[string match {u_prefetch_arbiter.queue*} $name] || [string match {g_row*} $name] ||
+            [string match {u_config_decoder.responses*} $name]} {
             lappend margin_names [string map {[ \\[ ] \\]} $name]
         }
     }
 }
 set margin_clocks [get_pins $margin_names]
 set_clock_uncertainty -hold 18 $margin_clocks
-puts "eco: [llength $margin_clocks] queue and row stage registers on the band's roots repaired for hold with 10 ps more"
+puts "eco: [llength $margin_clocks] queue, row stage and ring response registers on the band's roots repaired for hold with 10 ps more"
 
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
@@ -177,13 +180,17 @@ if {[info exists ::env(ECO_HOOK)]} {
 
 # Split the hops that the routed wires leave over the slew limit
 # See hop_midway.tcl. Each round reads OpenROAD's extraction, splits the held nets over 300 ps, 20 ps under the
-# library's limit, and routes them again, until a round finds none. With this tool's extraction, three rounds at
-# 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run top_midway), so the rounds now judge the
-# repaired wires. Cells that stand are locked while the repeaters are legalized, and only the split nets are routed
-# again.
+# library's limit, and routes them again, until a round finds none or five rounds have run. With this tool's
+# extraction, three rounds at 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run top_midway),
+# so the rounds now judge the repaired wires. Cells that stand are locked while the repeaters are legalized, and only
+# the split nets are routed again.
 source $flow/hop_midway.tcl
-foreach round {1 2 3 4 5} {
+foreach round {1 2 3 4 5 6} {
     read_open_parasitics $build $rules
+    if {$round == 6} {
+        split_slow_hops 300 1
+        break
+    }
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }

@@ -13,7 +13,7 @@
 # over 180 um of route (4,714 of them), such repeaters doubled the pieces' detours out of the spine and lengthened the
 # routes, so they go only where the routed wires ask for them.
 
-proc split_slow_hops {limit_ps} {
+proc split_slow_hops {limit_ps {count_only 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set far_span [expr {60 * $dbu}]
@@ -33,11 +33,30 @@ proc split_slow_hops {limit_ps} {
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} { dict set slow_nets [$net getName] 1 }
     }
+    if {$count_only} {
+        puts "hop_midway: [dict size $slow_nets] held nets left over $limit_ps ps of slew"
+        return [dict keys $slow_nets]
+    }
+
+    # Route again a net whose wire is over three times its span and 50 um, rather than split it
+    # Between two midway repeaters 51 um apart in the top row's stage strip, the router once took 379 um and the
+    # repeater's input reached 565 ps (run top_signoff_3).
     set splits {}
+    set detours {}
     foreach name [dict keys $slow_nets] {
         set net [$block findNet $name]
         if {[$net getFirstOutput] eq "NULL"} continue
         lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set span 0
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > 3 * $span + 50 * $dbu} {
+            lappend detours $name
+            continue
+        }
         set far {}
         set far_x 0
         set far_y 0
@@ -86,8 +105,8 @@ proc split_slow_hops {limit_ps} {
     if {[llength $repeaters]} {
         set_dont_touch $repeaters
     }
-    puts "hop_midway: [llength $repeaters] of [llength $splits] held nets over $limit_ps ps of slew split halfway"
-    return $split_nets
+    puts "hop_midway: [llength $repeaters] of [llength $splits] held nets over $limit_ps ps of slew split halfway, [llength $detours] routed again"
+    return [concat $split_nets $detours]
 }
 
 # Read parasitics from OpenROAD's extraction of the routed layout
