@@ -336,3 +336,75 @@ view are estimates.
      - 
      - 0 router violations
      - 10,303 (cells of the top)
+   * - ``top_lvs_wells``, the partition's tap cell at the top
+     - sign-off ``lvs`` on the merged layout, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top_ir``, grid rebuilt on the routed placement
+     - sign-off ``ir``, 2.33% VDD and 2.12% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top_hops_ports``, channel repeaters, port buffers
+     - sign-off, slack and electrical
+     - +9.5
+     - 0
+     - -6.5 (FF, 79 ends)
+     - 
+     - 0 router violations
+     - 
+   * - ``top_signoff_2``, both levels rebuilt at commit 724a156
+     - sign-off, failed (drc), open (electrical, ir)
+     - +7.6
+     - 0
+     - +3.1 (FF)
+     - 
+     - 2,283 markers in 2 judged rules (644 of 3,220 windows); 0 router violations
+     - 11,790 (cells of the top)
+   * - ``top_ir_channels``, M5 pairs in the row channels
+     - sign-off ``ir``, ``grid`` and ``routing`` on two rebuilds; 0.766% VDD, 0.753% VSS
+     - +6.5 (flow)
+     - 0
+     - 
+     - 
+     - 0 router violations
+     - 
+   * - ``top_midway``, ECO A to C on the routed layout of commit 724a156
+     - sign-off, slack and electrical (B whole); slew 9, 6 and 214 pins
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 
+   * - ``top_signoff_3``, top rebuilt at commit f0e7392
+     - sign-off, failed (electrical, 1 pin), open (drc)
+     - +13.8
+     - 0
+     - +6.7
+     - 
+     - 2,445 markers in 2 judged rules (644 of 3,220 windows); 0 router violations
+     - 11,348 (cells of the top)
+   * - ``top_signoff_3``, ECO of commit ea209f1
+     - sign-off, slack, electrical and parasitics, passed
+     - +10.1
+     - 0
+     - +2.9
+     - 
+     - 
+     - 
+   * - ``own_checks_final``, both levels rebuilt
+     - own checks, all passed (insertion with the flow's extraction)
+     - +5.8 (flat, SS)
+     - 0
+     - +2.8 (flat, FF)
+     - 
+     - 
+     - 
