@@ -65,7 +65,7 @@ pending list.
    * - Static drop VDD, VSS
      - 2.01%, 1.96%
      - 0.77%, 0.76%
-     - not yet run
+     - 0.77%, 0.76%
    * - Hold buffers, share of the top's cell area
      - 11.8%
      - 7.8%
@@ -73,7 +73,26 @@ pending list.
    * - Cell area, power
      - 11,790 um2, 594 mW
      - 11,348 um2, 593 mW
-     - not yet run
+     - 11,280 um2 (own metrics), power not yet reported
 
-The whole sign-off of this layout was started after the quick groups and
-had not finished when this record was committed.
+The whole run of this layout (``signoff run signoff/frp_top.toml -j 6``)
+was then started. When this record was committed it had passed every group
+up to ``sdc``, and its ``mutants`` and ``drc`` groups were still running
+(172 of 644 windows):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 401 s
+   PASS  rtl          6 of 6 items passed, 625 s
+   PASS  electrical   13 of 13 items passed, 750 s
+   PASS  slack        36 of 36 items passed, 753 s
+   PASS  lvs          7 of 7 items passed, 773 s
+   PASS  routing      6 of 6 items passed, 977 s
+   PASS  ir           2 of 2 items passed, 1248 s
+   PASS  gatesim      24 of 24 items passed, 1367 s
+   PASS  clocks       10 of 10 items passed, 2225 s
+   PASS  sdc          20 of 20 items passed, 2232 s
+
+Its drop, read from the run's voltage files, is 5.36 mV (0.766%) on VDD at
+a pin node of ``u_port7`` and 5.33 mV (0.761%) on VSS in the band, the
+points of the run on commit f0e7392.

@@ -25,10 +25,10 @@ from an empty build folder by their make rules: the partition from the
 scripts at commit 724a156 (with the figures of run `port_rebuild`), and the top
 from the scripts at commit ea209f1. The top's figures come from runs
 `top_signoff_3` and `own_checks_final`. The whole sign-off of the layout
-of commit ea209f1 had not finished when these figures were committed, so
-its DRC, IR drop and the groups that do not depend on the ECO are quoted
-from the run on the layout of commit f0e7392, which differs from it only
-in the ECO stage.
+of commit ea209f1 had passed every group up to `sdc`, IR drop among them,
+when these figures were committed, and its mutant and DRC groups were
+still running, so the DRC figures are those of the run on the layout of
+commit f0e7392, which differs from it only in the ECO stage.
 
 ## Targets
 
@@ -89,8 +89,8 @@ Open, each listed in `signoff/pending` with its figure:
   partition rebuild;
 - the top's cell count, 37,002 against the plan's 28,000;
 - the top's `--record` row in `runs/signoff.csv`, which waits for a pass;
-- the whole sign-off of the layout of commit ea209f1, which was still
-  running when these figures were committed;
+- the mutant and DRC groups of the whole sign-off of the layout of commit
+  ea209f1, which were still running when these figures were committed;
 - `make signoff` has not been run in one go from a clean checkout; each
   level was built by its make rules from an empty build folder.
 
