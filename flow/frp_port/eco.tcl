@@ -101,6 +101,101 @@ if {[info exists ::env(ECO_HOOK)]} {
     -top_routing_layer $max_routing_layer
 }
 
+# Reroute nets whose M1 jumper crosses a short horizontal arm of a cell
+# pin. The router may enter one pin from two M2 tracks and join the two
+# vias across the arm, and where the arm carries the gate contact the
+# contact is then no longer flush with its M1 (V0.M1.AUX.3). A blockage
+# over each jumper's ends keeps the new route off that column.
+proc pin_rects {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M1"} continue
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      switch -- [$inst getOrient] {
+        R0 {}
+        MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+      }
+      lappend rects [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $rects
+}
+
+proc pin_arm_jumpers {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set vias {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA && [[[$decoder getTechVia] getBottomLayer] getName] eq "M1"} {
+        lappend vias [$decoder getPoint]
+      }
+    }
+    foreach lower $vias {
+      lassign $lower x y_low
+      foreach upper $vias {
+        lassign $upper x_up y_up
+        if {$x_up != $x || $y_up <= $y_low || $y_up - $y_low > 54} continue
+        foreach iterm [$net getITerms] {
+          foreach rect [pin_rects $iterm] {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 <= $x - 9 && $x1 >= $x + 9 && $y1 - $y0 < $x1 - $x0 && $y_low < $y0 && $y_up > $y1} {
+              lappend found [list $net $x $y_low $y_up $y0 $y1]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set m1 [[$block getTech] findLayer M1]
+set blockages {}
+set jumpers [pin_arm_jumpers $block]
+for {set round 1} {[llength $jumpers] && $round <= 4} {incr round} {
+  set nets {}
+  foreach jumper $jumpers {
+    lassign $jumper net x y_low y_up y0 y1
+    puts "eco: round $round, [$net getName] crosses a pin arm at [expr {$x / 1000.0}] [expr {$y0 / 1000.0}] um"
+    lappend blockages [odb::dbObstruction_create $block $m1 [expr {$x - 9}] [expr {$y_low - 11}] [expr {$x + 9}] $y0]
+    lappend blockages [odb::dbObstruction_create $block $m1 [expr {$x - 9}] $y1 [expr {$x + 9}] [expr {$y_up + 11}]]
+    lappend nets $net
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_arm_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+  set jumpers [pin_arm_jumpers $block]
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+if {[llength $jumpers]} {
+  error "eco: [llength $jumpers] M1 jumpers still cross a pin arm"
+}
+
 # Write the repaired layout, then time it afresh
 write_db $build/eco.odb
 extract_parasitics -for_timing -ext_model_file $rules
