@@ -17,12 +17,16 @@ top_SCAN_REMOVED := scan_out
 PORT_VIEWS := $(BUILD)/port/views
 PORT_DEF ?= $(BUILD)/port/placed.def
 PORT_VIEW_CLIPPED := $(BUILD)/top/port_view/frp_port.lef
+# The choice is made anew in each make, since make signoff builds the
+# partition first: a value exported by the calling make is not taken.
 ifneq ($(wildcard $(PORT_VIEWS)/slow.lib),)
-PORT_LEF ?= $(PORT_VIEW_CLIPPED)
-PORT_LIB_SLOW ?= $(PORT_VIEWS)/slow.lib
-PORT_LIB_FAST ?= $(PORT_VIEWS)/fast.lib
+PORT_LEF = $(PORT_VIEW_CLIPPED)
+PORT_LIB_SLOW = $(PORT_VIEWS)/slow.lib
+PORT_LIB_FAST = $(PORT_VIEWS)/fast.lib
 else
-PORT_LEF ?= $(BUILD)/top/frp_port.lef
+PORT_LEF = $(BUILD)/top/frp_port.lef
+PORT_LIB_SLOW =
+PORT_LIB_FAST =
 endif
 PORT_GDS ?= $(wildcard $(BUILD)/port/final.gds)
 export PORT_LEF PORT_LIB_SLOW PORT_LIB_FAST
