@@ -172,12 +172,12 @@ signoff-port: $(BUILD)/port/final.gds $(BUILD)/port/views/slow.lib $(BUILD)/port
 signoff-top: $(BUILD)/top/final.gds
 	$(SIGNOFF) run signoff/frp_top.toml -j $(SIGNOFF_CORES)
 
-# The own checks run even when the top's sign-off fails, and make then
-# fails with the sign-off's status
+# Every own check runs even when the top's sign-off or another own check
+# fails, and make then fails with the first failing status
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) route-top
-	$(MAKE) signoff-top; status=$$?; $(MAKE) signoff-own && exit $$status
+	$(MAKE) signoff-top; status=$$?; $(MAKE) -k signoff-own && exit $$status
 
 # Floorplan check on the placed design
 $(BUILD)/port/check_floorplan.passed: $(BUILD)/port/placed.def scripts/check_floorplan_port.tcl $(port_FLOW)/settings.tcl
