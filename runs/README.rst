@@ -400,6 +400,14 @@ view are estimates.
      - 
      - 
      - 
+   * - ``top_signoff_3``, whole run of the layout of commit ea209f1
+     - sign-off, open (drc, record)
+     - +10.1
+     - 0
+     - +2.9
+     - 
+     - 2,470 markers in 2 judged rules (644 of 3,220 windows)
+     - 
    * - ``own_checks_final``, both levels rebuilt
      - own checks, all passed (insertion with the flow's extraction)
      - +5.8 (flat, SS)
@@ -408,3 +416,27 @@ view are estimates.
      - 
      - 
      - 
+   * - ``port_pin_arms``, ECO step for jumpers across pin arms
+     - partition ECO, sign-off passed
+     - +18.4
+     - 0
+     - +1.2
+     - 
+     - 0 (V0.M1.AUX.3 over the whole GDS: 2 before, 0 after)
+     - 6,792 (cells of the partition)
+   * - ``make_signoff``, partition from a clean checkout (676ebdc)
+     - sign-off, passed
+     - +18.4
+     - 0
+     - +1.2
+     - 
+     - 0 markers; 0 router violations
+     - 6,792
+   * - ``make_signoff``, top from a clean checkout (676ebdc)
+     - sign-off, failed (drc: a stale pending row), open (record); own insertion check failed
+     - +18.4
+     - 0
+     - +3.7
+     - 
+     - 2,383 markers in 1 judged rule (644 of 3,220 windows); 0 router violations
+     - 11,267 (cells of the top)

@@ -76,9 +76,9 @@ pending list.
      - 11,280 um2 (own metrics), power not yet reported
 
 The whole run of this layout (``signoff run signoff/frp_top.toml -j 6``)
-was then started. When this record was committed it had passed every group
-up to ``sdc``, and its ``mutants`` and ``drc`` groups were still running
-(172 of 644 windows):
+was then started. When this record was first committed it had passed every
+group up to ``sdc``, and its ``mutants`` and ``drc`` groups were still
+running:
 
 .. code-block:: text
 
@@ -96,3 +96,19 @@ up to ``sdc``, and its ``mutants`` and ``drc`` groups were still running
 Its drop, read from the run's voltage files, is 5.36 mV (0.766%) on VDD at
 a pin node of ``u_port7`` and 5.33 mV (0.761%) on VSS in the band, the
 points of the run on commit f0e7392.
+
+That run was stopped with the session. It was run again in whole on the
+same layout, with the same command, and ended OPEN. Its DRC items are the
+two rows then pending, the ``M4.W.2`` fault of the command tried again:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2984 s
+   OPEN  drc          3 of 5 items passed, 4548 s
+           fail rule/M4.W.2: 2468 of 'Max. vertical width of M4 : 480nm' at (6.10, 530.60) in frp_top, ...
+           fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (187.10, 412.26) in frp_top, ...
+   SIGNOFF OPEN frp_top (not signed off): 28 passed; open: drc, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +10.1 ps, hold +2.9 ps, drop 0.766% on VDD, mutants 28 of 30 (one
+more proved equivalent) and 19 of 20. The ``V0.M1.AUX.3`` markers are
+mended in the partition by run ``port_pin_arms``.
