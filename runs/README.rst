@@ -440,3 +440,11 @@ view are estimates.
      - 
      - 2,383 markers in 1 judged rule (644 of 3,220 windows); 0 router violations
      - 11,267 (cells of the top)
+   * - ``top_root_aim``, top's roots aimed 25 ps ahead (trial, not kept)
+     - sign-off, slack, electrical and parasitics; slack failed
+     - -7.4
+     - -9.2
+     - +3.0
+     - 
+     - 0 router violations
+     - 

@@ -85,7 +85,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the insertion delay, 595.6 ps at SS with the flow's extraction against
   595 ps; the layout of commit ea209f1, from the same top scripts, read
-  587.5 ps, and this one came out with less even taps;
+  587.5 ps, and this one came out with the taps of `u_port1` and `u_port5`
+  about 10 ps late after routing; an earlier aim for the top's clock roots
+  breaks the ingest inputs' setup (run `top_root_aim`);
 - the top's cell count, 37,002 against the plan's 28,000: 16,274 registers
   and 7,996 inverters behind the QN outputs of the kit's scan flops;
 - the top's `--record` row in `runs/signoff.csv`, which waits for a pass.
