@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline at 52% starting utilization and 1.3:1 (159.84 x 208.17 um)
+[[goal]]
+figure = "die_area_um2"
+max = 33400

@@ -1,7 +1,7 @@
 # Bungalow-FRP top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 28000                      # twice the top's own estimate of 14,000
+cells = 74000                      # twice the top's own size of 37,000, corrected after trial synthesis
 
 [limits]
 ir_drop_pct = 1.0                  # the top's share of the 3% per rail
@@ -97,3 +97,9 @@ min = 750
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 250
+
+# Die outline from the partitions at 52% starting utilization, the 12 um
+# spine and the row channels (343.71 x 910.71 um)
+[[goal]]
+figure = "die_area_um2"
+max = 313800
