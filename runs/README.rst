@@ -448,3 +448,11 @@ view are estimates.
      - 
      - 0 router violations
      - 
+   * - ``top_trunk_extraction``, the clock trunk in both extractions (layout of ``make_signoff``)
+     - read only; ``clk_trunk_0_net`` 0.16 um in DEF, database and GDS, 583.6 ohm (flow) against 2,195.5 ohm (sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
