@@ -1,6 +1,7 @@
-# Hand-off views
+# Hand-off views and budgets
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= this build
 
 # Views of both levels from the last closure run
 # The GDS and the partition's views come from their own rules, so a newer layout rebuilds them here. Parasitics,
@@ -36,3 +37,18 @@ handoff-bad:
 	grep -q 'lib/frp_port_ss.lib: .* changed after the frp_top sign-off read it' $(BUILD)/handoff_bad/changed.log
 	test ! -e $(BUILD)/handoff_bad/out
 	@echo "handoff-bad: the slow view changed after sign-off failed as it must"
+
+# Partition budgets as the top sees them, from the flat runs and the sign-off reports
+BOUNDARY := $(CHECKS)/boundary
+BOUNDARY_REPORTS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(BOUNDARY)/$(mode)_$(corner).tsv))
+
+.PHONY: budgets
+budgets: $(BOUNDARY_REPORTS) scripts/port_budgets.py
+	$(PYTHON) scripts/port_budgets.py --run "$(HANDOFF_RUN)" --boundary $(BOUNDARY_REPORTS) \
+	  --port-sdc $(BUILD)/signoff/frp_port/timing/func/SS/effective.sdc \
+	  --port-shift-sdc $(BUILD)/signoff/frp_port/timing/shift/SS/effective.sdc \
+	  --top-report $(OWN_TOP_REPORT) --port-report $(OWN_PORT_REPORT) --top-ir $(BUILD)/signoff/frp_top/ir \
+	  --clock-logs $(CHECKS)/clock/func_SS.log $(CHECKS)/clock/func_FF.log \
+	  2>&1 | tee $(CHECKS)/budgets.rst; test $${PIPESTATUS[0]} -eq 0
+
+-include tools/handoff.mk
