@@ -193,6 +193,7 @@ def main():
     # Budgets of each interface
     table = []
     negative = 0
+    measured = 0
     for instance in INSTANCES:
         for key, label, patterns, mode in INTERFACES:
             cells = [instance, label, budget_of(budgets[mode], patterns)]
@@ -202,6 +203,7 @@ def main():
                     fail(f"no boundary row for {instance} {key} in {mode} at {corner}")
                 setup, hold = number(row["setup_ps"]), number(row["hold_ps"])
                 negative += any(value is not None and value < 0 for value in (setup, hold))
+                measured += 1
                 cells += [show(number(row["late_ps"])), show(setup), show(hold)]
             table.append(cells)
     print(simple_table(["Instance", "Interface", "Budget (ps)", "Top SS", "Setup SS", "Hold SS",
@@ -230,7 +232,7 @@ def main():
     print()
     print(f"Each partition draws its own sign-off power, {power:.1f} mW at {volts:.2f} V.")
     if negative:
-        fail(f"{negative} interfaces have a negative slack")
+        fail(f"negative slack in {negative} of {measured} interface and corner pairs")
 
 
 if __name__ == "__main__":
