@@ -456,3 +456,19 @@ view are estimates.
      - 
      - 
      - 
+   * - ``top_htree_rebuild``, south band 15.4 um in a scratch copy, and a control
+     - clock tree on placement estimates; taps and tree 5.4 um north, control identical
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``handoff``, views and budgets of the ``make_signoff`` build
+     - hand-off, 32 files; budgets from four flat sessions; bad inputs failed as they must
+     - +39.7 (flat, at the partition pins, SS)
+     - 0
+     - +6.2 (flat, at the partition pins, FF)
+     - 
+     - 
+     - 
