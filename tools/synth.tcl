@@ -8,7 +8,7 @@ foreach word $argv {
   }
   set option([string range $word 0 $split-1]) [string range $word $split+1 end]
 }
-foreach {name default} {resets "" blackboxes "" parameters "" macro_libs "" lefs "" dont_use "" clock_gate "" threads 4} {
+foreach {name default} {resets "" blackboxes "" keep "" parameters "" macro_libs "" lefs "" dont_use "" clock_gate "" threads 4} {
   if {![info exists option($name)]} {
     set option($name) $default
   }
@@ -51,6 +51,11 @@ foreach parameter [split $option(parameters) ,] {
   }
 }
 read_rtl {*}$rtl_options {*}$option(sources)
+
+# Keep the modules whose cells the floorplan places by name
+if {$option(keep) ne ""} {
+  set_keep_hierarchy {*}$option(keep)
+}
 if {$option(resets) ne ""} {
   set_reset_inputs $option(resets)
 }

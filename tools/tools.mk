@@ -19,7 +19,7 @@ LAYPNR_FLAGS ?= --no-guess --allow MPL-0036
 $(BUILD)/%/synth/synth.v: $$($$*_RTL) $$($$*_SDC_ALL) tools/synth.tcl
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl top=$($*_TOP) "sources=$($*_RTL)" \
-	  "resets=$($*_RESETS)" "blackboxes=$($*_BLACKBOXES)" "parameters=$($*_PARAMETERS)" sdc=$($*_SDC) \
+	  "resets=$($*_RESETS)" "blackboxes=$($*_BLACKBOXES)" "keep=$($*_KEEP)" "parameters=$($*_PARAMETERS)" sdc=$($*_SDC) \
 	  "libs=$(SLOW_LIBS)" "macro_libs=$(MACRO_LIBS)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  "dont_use=$(DONT_USE)" clock_gate=$(CLOCK_GATE_CELL) threads=$(THREADS) out=$(@D) \
 	  2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
