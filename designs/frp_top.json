@@ -6,6 +6,7 @@
   "rtl/frp_sram_bank.sv",
   "rtl/frp_spine_writer.sv",
   "rtl/frp_bank_arbiter.sv",
+  "rtl/frp_bank_select.sv",
   "rtl/frp_earliest.sv",
   "rtl/frp_tree.sv",
   "rtl/frp_lookahead.sv",

@@ -20,13 +20,12 @@ module frp_bank_arbiter
   input  logic [10:0]            header_read_addr,
   output logic                   header_read_grant,
   output logic                   header_data_valid,
-  output logic [127:0]           header_data,
+  output logic [BANKS-1:0]       header_data_select,
 
   // banks
   output logic [BANKS-1:0]       bank_access,
   output logic [BANKS-1:0]       bank_write,
-  output logic [BANKS*8-1:0]     bank_address,
-  input  logic [BANKS*128-1:0]   bank_read_data
+  output logic [BANKS*8-1:0]     bank_address
 );
 
   logic [2:0]       stream_bank0;
@@ -36,7 +35,7 @@ module frp_bank_arbiter
   logic [BANKS-1:0] stream_hit1;
   logic [BANKS-1:0] header_hit;
   logic [READ_LATENCY-1:0] header_pending;
-  logic [2:0]       header_pending_bank [READ_LATENCY];
+  logic [2:0]       header_pending_bank [READ_LATENCY-1];
 
   assign stream_bank0 = stream_address0[2:0];
   assign stream_bank1 = stream_address1[2:0];
@@ -80,12 +79,17 @@ module frp_bank_arbiter
 
   always_ff @(posedge clk) begin
     header_pending_bank[0] <= header_bank;
-    for (int s = 1; s < READ_LATENCY; s++) begin
+    for (int s = 1; s < READ_LATENCY-1; s++) begin
       header_pending_bank[s] <= header_pending_bank[s-1];
     end
   end
 
+  // Decode the bank of the returning header a cycle ahead. Each select bit
+  // is placed beside the banks that it selects.
+  always_ff @(posedge clk) begin
+    header_data_select <= BANKS'(1) << header_pending_bank[READ_LATENCY-2];
+  end
+
   assign header_data_valid = header_pending[READ_LATENCY-1];
-  assign header_data = bank_read_data[128*header_pending_bank[READ_LATENCY-1] +: 128];
 
 endmodule

@@ -83,6 +83,7 @@ module frp_port
   // spine writes
   logic [BANKS-1:0]     write_valid;
   logic [BANKS*8-1:0]   write_address;
+  logic [BANKS*LANES-1:0] lane_select;
   logic [BANKS*128-1:0] write_data;
   logic                 record_valid;
   logic [4:0]           record_venue;
@@ -105,7 +106,12 @@ module frp_port
   logic [10:0]  header_read_addr;
   logic         header_read_grant;
   logic         header_data_valid;
+  logic [BANKS-1:0] header_data_select;
   logic [127:0] header_data;
+  logic [BANKS-1:0] stream_select0;
+  logic [BANKS-1:0] stream_select1;
+  logic [127:0] stream_word0;
+  logic [127:0] stream_word1;
 
   // releases and beats
   logic         release_valid;
@@ -186,7 +192,7 @@ module frp_port
     .grant_lines     (spine_grant_lines_q),
     .write_valid     (write_valid),
     .write_address   (write_address),
-    .write_data      (write_data),
+    .lane_select     (lane_select),
     .record_valid    (record_valid),
     .record_venue    (record_venue),
     .grant_end_valid (grant_end_valid),
@@ -207,12 +213,47 @@ module frp_port
     .header_read_addr  (header_read_addr),
     .header_read_grant (header_read_grant),
     .header_data_valid (header_data_valid),
-    .header_data       (header_data),
+    .header_data_select (header_data_select),
     .bank_access       (bank_access),
     .bank_write        (bank_write),
-    .bank_address      (bank_address),
-    .bank_read_data    (bank_read_data)
+    .bank_address      (bank_address)
   );
+
+  // Lane and read selection, one per bank channel. The second channel adds
+  // the first channel's words to its own, so one read bus leaves the banks.
+  localparam int CHANNELS = 2;
+  localparam int CHANNEL_BANKS = BANKS / CHANNELS;
+  logic [127:0] channel_header [CHANNELS+1];
+  logic [127:0] channel_stream0 [CHANNELS+1];
+  logic [127:0] channel_stream1 [CHANNELS+1];
+
+  assign channel_header[0] = '0;
+  assign channel_stream0[0] = '0;
+  assign channel_stream1[0] = '0;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    frp_bank_select #(
+      .CHANNEL_BANKS (CHANNEL_BANKS)
+    ) u_select (
+      .lane_data       (spine_data_q),
+      .lane_hit        (lane_select[c*CHANNEL_BANKS*LANES +: CHANNEL_BANKS*LANES]),
+      .write_data      (write_data[c*CHANNEL_BANKS*128 +: CHANNEL_BANKS*128]),
+      .bank_read_data  (bank_read_data[c*CHANNEL_BANKS*128 +: CHANNEL_BANKS*128]),
+      .header_select   (header_data_select[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
+      .stream_select0  (stream_select0[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
+      .stream_select1  (stream_select1[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
+      .header_through  (channel_header[c]),
+      .stream_through0 (channel_stream0[c]),
+      .stream_through1 (channel_stream1[c]),
+      .header_word     (channel_header[c+1]),
+      .stream_word0    (channel_stream0[c+1]),
+      .stream_word1    (channel_stream1[c+1])
+    );
+  end
+
+  assign header_data = channel_header[CHANNELS];
+  assign stream_word0 = channel_stream0[CHANNELS];
+  assign stream_word1 = channel_stream1[CHANNELS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     frp_sram_bank u_bank (
@@ -273,7 +314,10 @@ module frp_port
     .read_address0  (stream_address0),
     .read_valid1    (stream_valid1),
     .read_address1  (stream_address1),
-    .bank_read_data (bank_read_data),
+    .read_select0   (stream_select0),
+    .read_select1   (stream_select1),
+    .read_word0     (stream_word0),
+    .read_word1     (stream_word1),
     .free_valid     (free_valid),
     .free_venue     (free_venue),
     .free_lines     (free_lines),

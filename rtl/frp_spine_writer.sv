@@ -16,7 +16,7 @@ module frp_spine_writer
 
   output logic [BANKS-1:0]       write_valid,
   output logic [BANKS*8-1:0]     write_address,
-  output logic [BANKS*128-1:0]   write_data,
+  output logic [BANKS*LANES-1:0] lane_select,
 
   output logic                   record_valid,
   output logic [4:0]             record_venue,
@@ -39,16 +39,16 @@ module frp_spine_writer
     end
   end
 
-  // Select the one lane of each bank
+  // Select the one lane of each bank. The data is selected beside the
+  // banks, in each channel's bank selection.
   always_comb begin
     write_valid = '0;
     write_address = '0;
-    write_data = '0;
     for (int b = 0; b < BANKS; b++) begin
       write_valid[b] = |lane_hit[b];
+      lane_select[LANES*b +: LANES] = lane_hit[b];
       for (int j = 0; j < LANES; j++) begin
         write_address[8*b +: 8] |= {8{lane_hit[b][j]}} & lane_addr[11*j+3 +: 8];
-        write_data[128*b +: 128] |= {128{lane_hit[b][j]}} & lane_data[128*j +: 128];
       end
     end
   end

@@ -20,7 +20,10 @@ module frp_streamer
   output logic [10:0]            read_address0,
   output logic                   read_valid1,
   output logic [10:0]            read_address1,
-  input  logic [BANKS*128-1:0]   bank_read_data,
+  output logic [BANKS-1:0]       read_select0,
+  output logic [BANKS-1:0]       read_select1,
+  input  logic [127:0]           read_word0,
+  input  logic [127:0]           read_word1,
 
   // ring space of a packet once read
   output logic                   free_valid,
@@ -97,8 +100,8 @@ module frp_streamer
   logic        pending_valid1 [READ_LATENCY];
   logic [3:0]  pending_slot0 [READ_LATENCY];
   logic [3:0]  pending_slot1 [READ_LATENCY];
-  logic [2:0]  pending_bank0 [READ_LATENCY];
-  logic [2:0]  pending_bank1 [READ_LATENCY];
+  logic [2:0]  pending_bank0 [READ_LATENCY-1];
+  logic [2:0]  pending_bank1 [READ_LATENCY-1];
   logic        pending_last0 [READ_LATENCY];
   logic        pending_last1 [READ_LATENCY];
   logic [3:0]  pending_keep [READ_LATENCY];
@@ -345,12 +348,21 @@ module frp_streamer
     for (int t = 1; t < READ_LATENCY; t++) begin
       pending_slot0[t] <= pending_slot0[t-1];
       pending_slot1[t] <= pending_slot1[t-1];
-      pending_bank0[t] <= pending_bank0[t-1];
-      pending_bank1[t] <= pending_bank1[t-1];
       pending_last0[t] <= pending_last0[t-1];
       pending_last1[t] <= pending_last1[t-1];
       pending_keep[t] <= pending_keep[t-1];
     end
+    for (int t = 1; t < READ_LATENCY-1; t++) begin
+      pending_bank0[t] <= pending_bank0[t-1];
+      pending_bank1[t] <= pending_bank1[t-1];
+    end
+  end
+
+  // Decode the banks of the returning words a cycle ahead. Each select bit
+  // is placed beside the banks that it selects.
+  always_ff @(posedge clk) begin
+    read_select0 <= BANKS'(1) << pending_bank0[READ_LATENCY-2];
+    read_select1 <= BANKS'(1) << pending_bank1[READ_LATENCY-2];
   end
 
   // Pick the returned words from their banks
@@ -358,8 +370,8 @@ module frp_streamer
   assign returned1 = pending_valid1[READ_LATENCY-1];
   assign returned_slot0 = pending_slot0[READ_LATENCY-1];
   assign returned_slot1 = pending_slot1[READ_LATENCY-1];
-  assign returned_word0 = bank_read_data[128*pending_bank0[READ_LATENCY-1] +: 128];
-  assign returned_word1 = bank_read_data[128*pending_bank1[READ_LATENCY-1] +: 128];
+  assign returned_word0 = read_word0;
+  assign returned_word1 = read_word1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
