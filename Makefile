@@ -37,24 +37,28 @@ THREADS ?= 4
 VENUES ?=
 port_TOP := frp_port
 port_RTL := $(addprefix rtl/,frp_pkg.sv frp_port.sv frp_clock_gate.sv frp_sram_bank.sv \
-  frp_spine_writer.sv frp_bank_arbiter.sv frp_release.sv frp_header_fetch.sv \
+  frp_spine_writer.sv frp_bank_arbiter.sv frp_bank_select.sv frp_release.sv frp_header_fetch.sv \
   frp_rescale.sv frp_lookahead.sv frp_tree.sv frp_earliest.sv frp_pacer.sv \
   frp_streamer.sv frp_mac_stage.sv frp_request.sv frp_ring_node.sv)
 port_RESETS := rst_n
 port_BLACKBOXES :=
+
+# The bank selection of each channel keeps its own cells, so that the
+# floorplan can place them at the channel's junction with the street
+port_KEEP := frp_bank_select
 port_PARAMETERS := $(if $(VENUES),VENUES=$(VENUES))
 port_SDC := constraints/frp_port_func.sdc
 port_SDC_ALL := constraints/frp_port.sdc constraints/frp_port_func.sdc constraints/frp_port_shift.sdc
 port_FLOW := flow/frp_port
 port_SCAN_REMOVED := scan_out
 
-# The banks are turned, and the kit's abstract blocks their pins (run
-# port_channel_trial), so the layout uses a copy made at build time.
-port_MACRO_LEFS := $(BUILD)/port/sram/fakeram_256x128.lef
+# The banks stand upright, and every step reads the kit's own abstract
+port_MACRO_LEFS := $(MACRO_LEFS)
 
 include tools/tools.mk
 -include tools/top.mk
 -include scripts/checks.mk
+include scripts/handoff.mk
 
 # Function checks of both levels: design description, testbench, mutants
 SIGNOFF ?= signoff
@@ -107,11 +111,8 @@ ci-port:
 	$(MAKE) place-port
 	$(MAKE) equiv-port
 	$(MAKE) check-floorplan-port
+	$(MAKE) check-floorplan-port-bad
 	$(MAKE) early-port
-
-# SRAM view with the M4 obstruction and stripes set back from the pins
-$(port_MACRO_LEFS): $(MACRO_LEFS) $(port_FLOW)/sram_view.tcl
-	tclsh $(port_FLOW)/sram_view.tcl $< $@
 
 # The SRAM's one typical view serves both corners. A session reads a
 # library name once, so the fast corner reads a renamed copy.
@@ -184,6 +185,23 @@ $(BUILD)/port/check_floorplan.passed: $(BUILD)/port/placed.def scripts/check_flo
 	PLACED_DEF=$(BUILD)/port/placed.def MACRO_LEFS=$(port_MACRO_LEFS) $(OPENROAD) scripts/check_floorplan_port.tcl 2>&1 | \
 	  tee $(BUILD)/port/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
+
+# The floorplan check seen to fail: a bank turned by 90 degrees, and an
+# edited copy of the SRAM's view in place of the kit's
+.PHONY: check-floorplan-port-bad
+check-floorplan-port-bad: $(BUILD)/port/placed.def scripts/check_floorplan_port.tcl
+	mkdir -p $(BUILD)/port/bad
+	sed '/g_bank\\\[0\\\]\.u_bank\.u_macro fakeram/s/) FN ;/) W ;/' $(BUILD)/port/placed.def > $(BUILD)/port/bad/placed_turned.def
+	grep -q 'g_bank.*0.*u_macro fakeram.*) W ;' $(BUILD)/port/bad/placed_turned.def
+	! PLACED_DEF=$(BUILD)/port/bad/placed_turned.def MACRO_LEFS=$(port_MACRO_LEFS) $(OPENROAD) scripts/check_floorplan_port.tcl \
+	  > $(BUILD)/port/bad/turned.log 2>&1
+	grep 'turned by 90 degrees' $(BUILD)/port/bad/turned.log
+	sed '/^  OBS/,/^  END/s/^    RECT 0 0 16.720 84.000 ;/    RECT 0.120 0 16.720 84.000 ;/' $(MACRO_LEFS) > $(BUILD)/port/bad/fakeram_256x128.lef
+	! cmp -s $(MACRO_LEFS) $(BUILD)/port/bad/fakeram_256x128.lef
+	! PLACED_DEF=$(BUILD)/port/placed.def MACRO_LEFS=$(BUILD)/port/bad/fakeram_256x128.lef $(OPENROAD) scripts/check_floorplan_port.tcl \
+	  > $(BUILD)/port/bad/view.log 2>&1
+	grep "not the kit's view" $(BUILD)/port/bad/view.log
+	@echo "check-floorplan-port-bad: the turned bank and the edited view failed as they must"
 
 # Early sign-off on the placed design
 $(BUILD)/port/early.passed: $(BUILD)/port/placed.def signoff/frp_port.toml $(port_SDC_ALL)

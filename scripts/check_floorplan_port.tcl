@@ -62,49 +62,85 @@ if {$utilization > $max_utilization} {
   pass "utilization [format %.1f $utilization]% (start $target_utilization%, at most $max_utilization%)"
 }
 
-# Macros: count, turned into the R90 family, against the west edge, in facing pairs
-set turned {R90 R270 MXR90 MYR90}
+# Macro view: the kit's own abstract, unedited, in the flow and in sign-off
+set kit_lef [file join $::env(PLATFORM_DIR) lef $sram_master.lef]
+proc file_text {path} {
+  set stream [open $path rb]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+set view_faults 0
+foreach lef $::env(MACRO_LEFS) {
+  if {[file tail $lef] ne "$sram_master.lef"} continue
+  if {[file normalize $lef] ne [file normalize $kit_lef] || [file_text $lef] ne [file_text $kit_lef]} {
+    fail "the flow reads $lef for $sram_master, not the kit's view $kit_lef"
+    incr view_faults
+  }
+}
+set stream [open signoff/frp_port.toml r]
+set toml [read $stream]
+close $stream
+if {![regexp {lef = "\$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"} $toml]} {
+  fail "signoff/frp_port.toml does not name the kit's view of $sram_master"
+  incr view_faults
+}
+if {$view_faults == 0} {
+  pass "$sram_master read from the kit's own view"
+}
+
+# Macros: count, upright (R0, MX, MY or R180), in columns from the outer
+# edge, flush with the north and south edges, pins facing their channel
+set upright {R0 MX MY R180}
 set before $failures
 if {[llength $macros] != $sram_count} {
   fail "[llength $macros] macros, expected $sram_count"
 }
-set column {}
+set columns {}
 foreach inst $macros {
   set orient [$inst getOrient]
   set box [$inst getBBox]
-  if {$orient ni $turned} {
-    fail "[$inst getName] is $orient, not turned by 90 degrees"
-  }
-  if {[$box xMin] != [$die xMin]} {
-    fail "[$inst getName] is not against the west edge"
+  if {$orient ni $upright} {
+    fail "[$inst getName] is $orient, turned by 90 degrees"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     fail "[$inst getName] is free to move ([$inst getPlacementStatus])"
   }
-  lappend column [list [$box yMin] $inst]
-}
-set column [lsort -integer -index 0 $column]
-foreach {lower upper} $column {
-  set lower_inst [lindex $lower 1]
-  set upper_inst [lindex $upper 1]
-  if {$upper_inst eq ""} break
-  set gap [expr {([[$upper_inst getBBox] yMin] - [[$lower_inst getBBox] yMax]) / $units}]
-  if {abs($gap - $channel_height) > 0.5} {
-    fail "channel between [$lower_inst getName] and [$upper_inst getName] is $gap um, not $channel_height"
+  if {[$box yMin] != [$die yMin] && abs([$box yMax] - [$die yMax]) > 0.05 * $units} {
+    fail "[$inst getName] is flush with neither the north nor the south edge"
   }
-
-  # Each bank's pins face the channel
-  foreach inst [list $lower_inst $upper_inst] side {top bottom} {
+  dict lappend columns [$box xMin] $inst
+}
+set x [$die xMin]
+set index 0
+foreach family $bank_columns {
+  set stack [expr {[dict exists $columns $x] ? [dict get $columns $x] : {}}]
+  if {[llength $stack] != 2} {
+    fail "column $index at x [expr {$x / $units}] um holds [llength $stack] banks, not 2"
+    break
+  }
+  set width [[lindex $stack 0] getBBox]
+  set width [expr {[$width xMax] - [$width xMin]}]
+  foreach inst $stack {
     set pin [[$inst findITerm clk] getBBox]
     set box [$inst getBBox]
-    set edge [expr {$side eq "top" ? [$box yMax] : [$box yMin]}]
-    if {abs([$pin yMax] - $edge) > 100 && abs([$pin yMin] - $edge) > 100} {
+    set edge [expr {$family eq "MY" ? [$box xMax] : [$box xMin]}]
+    if {abs([$pin xMax] - $edge) > 100 && abs([$pin xMin] - $edge) > 100} {
       fail "[$inst getName] pins do not face the channel"
     }
+    set members [expr {$family eq "MY" ? {MY R180} : {R0 MX}}]
+    if {[$inst getOrient] ni $members} {
+      fail "[$inst getName] is [$inst getOrient], not of the $family family"
+    }
   }
+  set x [expr {$x + $width}]
+  if {$family eq "MY"} {
+    set x [expr {$x + int(round($bank_channel_width * $units))}]
+  }
+  incr index
 }
 if {$failures == $before} {
-  pass "[llength $macros] macros turned, against the west edge, in facing pairs"
+  pass "[llength $macros] banks upright in [llength $bank_columns] columns, flush with the north and south edges, pins facing [expr {[llength $bank_columns] / 2}] channels of $bank_channel_width um"
 }
 
 # Keep-outs: no standard cell inside a macro's halo
@@ -144,8 +180,8 @@ proc pin_side {bterm} {
   return inside
 }
 set middle [expr {[$die yMax] / 2}]
-set mac_bottom [expr {$mac_channel * $pair_pitch * $units + [[[lindex $column 0 1] getMaster] getWidth]}]
-set mac_top [expr {$mac_bottom + $channel_height * $units}]
+set mac_bottom [expr {[[[lindex $macros 0] getMaster] getHeight]}]
+set mac_top [expr {[$die yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
 set pin_faults 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -173,7 +209,7 @@ foreach bterm [$block getBTerms] {
       set fault "not in the south half"
     }
   } elseif {[string match mac_* $name] && ($y < $mac_bottom || $y > $mac_top)} {
-    set fault "not at the mouth of channel $mac_channel"
+    set fault "not on the street"
   }
   if {$fault ne ""} {
     incr pin_faults
@@ -278,74 +314,6 @@ foreach macro $macros {
 }
 if {$failures == $before} {
   pass "every bank joined to the VDD and VSS straps"
-}
-
-# Supply islands: strap pieces in the middle of each bank channel, each a
-# pin of its own for the top's stacks and joined down to the rails
-set min_island 8.0
-set min_islands 10
-set before $failures
-foreach {lower upper} $column {
-  set lower_box [[lindex $lower 1] getBBox]
-  set upper_box [[lindex $upper 1] getBBox]
-  set channel_low [$lower_box yMax]
-  set channel_high [$upper_box yMin]
-  set channel_east [$lower_box xMax]
-  foreach net_name {VDD VSS} {
-    set islands {}
-    foreach bpin [[$block findBTerm $net_name] getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $supply_layer} continue
-        if {[$box yMin] < $channel_low || [$box yMax] > $channel_high || [$box xMax] > $channel_east} continue
-        lappend islands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set rail_vias {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach via [$swire getWires] {
-        if {![$via isVia]} continue
-        set master [$via getBlockVia]
-        if {$master eq "NULL"} {
-          set master [$via getTechVia]
-        }
-        if {[[$master getBottomLayer] getName] eq "M2" && [[$master getTopLayer] getName] eq "M3"} {
-          lappend rail_vias [$via getViaXY]
-        }
-      }
-    }
-    set short 0
-    set loose 0
-    foreach island $islands {
-      lassign $island x0 y0 x1 y1
-      if {($y1 - $y0) / $units < $min_island} {
-        incr short
-      }
-      set joined 0
-      foreach xy $rail_vias {
-        lassign $xy x y
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set joined 1
-          break
-        }
-      }
-      if {!$joined} {
-        incr loose
-      }
-    }
-    set where "channel at [format %.2f [expr {$channel_low / $units}]] um"
-    if {[llength $islands] < $min_islands} {
-      fail "$where has [llength $islands] $net_name islands, fewer than $min_islands"
-    }
-    if {$short} {
-      fail "$where has $short $net_name islands under $min_island um"
-    }
-    if {$loose} {
-      fail "$where has $loose $net_name islands with no via to the rails"
-    }
-  }
-}
-if {$failures == $before} {
-  pass "every bank channel holds at least $min_islands islands of each supply, $min_island um or taller, joined to the rails"
 }
 
 if {$layer_faults} {

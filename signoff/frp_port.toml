@@ -14,14 +14,11 @@ sdc = ["constraints/frp_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/frp_port_shift.sdc"]
 
-# The banks stand turned, and the kit's abstract obstructs M4 flush to the
-# pin ends, so the layout is made with a copy whose M4 obstruction and
-# supply stripes stand back from the pin edge (run port_channel_trial).
-# make writes it from the kit's view.
+# The SRAM banks, with the kit's own abstract
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
-lef = "build/port/sram/fakeram_256x128.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 
 # Ports of the shared interface that the partition has no use for
 [[allow]]

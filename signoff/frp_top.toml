@@ -41,7 +41,7 @@ lib = { slow = "$port_lib_slow", fast = "$port_lib_fast", typical = "$port_lib_t
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
-lef = "build/port/sram/fakeram_256x128.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

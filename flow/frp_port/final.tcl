@@ -19,8 +19,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Drop the density limits at the channel mouths. They served placement
-# alone, and a DEF reader refuses a blockage that is both soft and partial.
+# Drop the soft blockages over the street. They served placement alone.
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -36,65 +36,160 @@ if {[llength $banks] != $sram_count} {
   error "floorplan: found [llength $banks] $sram_master banks, expected $sram_count"
 }
 
-# Move a macro up and east by the least step that puts the centre of its
-# clk pin on an M4 track in y and an M5 track in x. The turned pins are
-# small squares on the macro's edge that the router reaches only from track
-# crossings, and place_macro does not snap turned macros.
-proc align_to_tracks {inst} {
+# Move a bank by the least step toward the street that puts the centre of
+# its clk pin on an M4 track. The pins are M4 stubs on the bank's edge, so
+# each must lie on a track to be entered along M4.
+proc align_to_tracks {inst direction} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set pin [[$inst findITerm clk] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
-  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
-  set dy [expr {($y_step - ($y - $y_origin) % $y_step) % $y_step}]
-  set dx [expr {($x_step - ($x - $x_origin) % $x_step) % $x_step}]
+  set offset [expr {($y - $y_origin) % $y_step}]
+  if {$direction > 0} {
+    set dy [expr {($y_step - $offset) % $y_step}]
+  } else {
+    set dy [expr {-$offset}]
+  }
   lassign [$inst getLocation] left bottom
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+  $inst setLocation $left [expr {$bottom + $dy}]
 }
 
-# Stack the banks in facing pairs on the west edge. The lower bank of a
-# pair is turned R270 and the upper MXR90, so both have their pins on the
-# shared channel and their address and control pins at the east end.
-set macro_height [expr {[[[lindex $banks 0 1] getMaster] getWidth] / 1000.0}]
-set index 0
-foreach entry $banks {
-  lassign $entry name inst
-  set pair [expr {$index / 2}]
-  set y [expr {$pair * $pair_pitch}]
-  if {$index % 2 == 0} {
-    set orient R270
-  } else {
-    set orient MXR90
-    set y [expr {$y + $macro_height + $channel_height}]
-  }
-  place_macro -macro_name $name -location [list 0 $y] -orientation $orient -exact
-  align_to_tracks $inst
-  $inst setPlacementStatus FIRM
-  lassign [$inst getLocation] left bottom
-  puts "floorplan: $name at [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] $orient"
-  incr index
-}
-
-# Thin out the cells at the east end of each bank channel. Every wire of a
-# pair of banks leaves through that mouth, and the address and control pins
-# sit there, so at full density the router is left with spacing faults
-# there that it cannot clear.
+# Stand the banks in columns from the outer edge. A column in the MY family
+# has its pins on its east edge, and a channel follows it; one in the R0
+# family faces back west across that channel, and the next column stands
+# back to back with it. The south bank of a column keeps its address and
+# control pins at its north end and the north bank is flipped, so both
+# face the street.
 set units [$block getDefUnits]
-set bank_boxes [lsort -integer -index 1 [lmap entry $banks {
-  set box [[lindex $entry 1] getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-foreach {lower upper} $bank_boxes {
-  set mouth [lindex $lower 2]
-  set x0 [expr {$mouth - int($mouth_depth * $units)}]
-  set x1 [expr {$mouth + int($mouth_reach * $units)}]
-  set blockage [odb::dbBlockage_create $block $x0 [lindex $lower 3] $x1 [lindex $upper 1]]
+set macro_width [expr {[[[lindex $banks 0 1] getMaster] getWidth] / double($units)}]
+set macro_height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($units)}]
+set north_y [expr {$die_height - $macro_height}]
+set x 0.0
+set index 0
+set bank_boxes {}
+foreach family $bank_columns {
+  foreach half {south north} {
+    lassign [lindex $banks $index] name inst
+    if {$family eq "MY"} {
+      set orient [expr {$half eq "south" ? "MY" : "R180"}]
+    } else {
+      set orient [expr {$half eq "south" ? "R0" : "MX"}]
+    }
+    set y [expr {$half eq "south" ? 0.0 : $north_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    align_to_tracks $inst [expr {$half eq "south" ? 1 : -1}]
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] left bottom
+    puts "floorplan: $name at [expr {$left / double($units)}] [expr {$bottom / double($units)}] $orient"
+    incr index
+  }
+  set x [expr {$x + $macro_width}]
+  if {$family eq "MY"} {
+    set x [expr {$x + $bank_channel_width}]
+  }
+}
+set strip_west $x
+puts "floorplan: logic strip from $strip_west um to the spine side"
+
+# Hold each channel's lane and read selection at the channel's junction
+# with the street. Only there do the lane bus and the read bus meet the
+# channel, so the channel carries just its own banks' wires.
+set halo [expr {int(round($macro_halo * $units))}]
+set street_south [expr {int(round($macro_height * $units)) + $halo}]
+set street_north [expr {[[[lindex $banks 1 1] getBBox] yMin] - $halo}]
+set inset [expr {int(round($junction_inset * $units))}]
+set channel 0
+foreach family $bank_columns index {0 2 4 6} {
+  if {$family ne "MY"} continue
+  set west [expr {[[[lindex $banks $index 1] getBBox] xMax] + $halo}]
+  set east [expr {[[[lindex $banks [expr {$index + 2}] 1] getBBox] xMin] - $halo}]
+  set prefix "g_channel\[$channel\].u_select/"
+  set first_bank [expr {$channel * 4}]
+  set selects {}
+  foreach bank [list $first_bank [expr {$first_bank + 1}] [expr {$first_bank + 2}] [expr {$first_bank + 3}]] {
+    lappend selects "u_streamer.read_select0\[$bank\]" "u_streamer.read_select1\[$bank\]" \
+      "u_bank_arbiter.header_data_select\[$bank\]"
+  }
+  set region [odb::dbRegion_create $block junction$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$west + $inset}] $street_south [expr {$east - $inset}] $street_north
+  set group [odb::dbGroup_create $region junction$channel]
+  set count 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string first $prefix $plain] == 0 || [lindex [split $plain \$] 0] in $selects} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no cell of $prefix found for junction $channel"
+  }
+  puts "floorplan: junction of channel $channel from [expr {($west + $inset) / double($units)}] to [expr {($east - $inset) / double($units)}] um holds $count cells"
+
+  # Keep the rest of the channel for its banks' registers. Other logic,
+  # the payload FIFO above all, would fill it and crowd the bank wires.
+  set name channel$channel
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west 0 $east [expr {$street_south - $halo}]
+  odb::dbBox_create $region $west [expr {$street_north + $halo}] $east [expr {int(round($die_height * $units))}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $plain -> bank] && $bank / 4 == $channel} {
+      $group addInst $inst
+      incr count
+    }
+  }
+
+  # Add the gates that drive the banks' pins, mostly the inverters behind
+  # registers that have only an inverted output
+  foreach entry [lrange $banks [expr {$channel * 4}] [expr {$channel * 4 + 3}]] {
+    foreach iterm [[lindex $entry 1] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || [[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} continue
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  # Add the inverters behind the read registers, which would otherwise be
+  # pushed out of the channel and bring each read wire back to it
+  foreach inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isSequential] || [$gate getGroup] ne "NULL"} continue
+        if {![string match INV* [[$gate getMaster] getName]] && ![string match BUF* [[$gate getMaster] getName]]} continue
+        $group addInst $gate
+        incr count
+      }
+    }
+  }
+  puts "floorplan: $name holds its banks' $count registers, pin drivers and output inverters"
+  incr channel
+}
+
+# Keep the street clear of cells where it passes the bank columns, so that
+# its horizontal tracks carry the buses between the strip, the junctions
+# and the MAC pins. The outer column's stretch holds the MAC registers.
+# The blockages are soft, because the row taps stand under them.
+set street_bottom [expr {int(round($macro_height * $units))}]
+set street_top [expr {$street_north + $halo}]
+foreach first {2 6} last {4 6} {
+  set west [[[lindex $banks $first 1] getBBox] xMin]
+  set east [[[lindex $banks $last 1] getBBox] xMax]
+  set blockage [odb::dbBlockage_create $block $west $street_bottom $east $street_top]
   $blockage setSoft
-  $blockage setMaxDensity $mouth_density
-  puts "floorplan: channel mouth [expr {$x0 / double($units)}] to [expr {$x1 / double($units)}] um at $mouth_density% density"
+  puts "floorplan: street kept clear from [expr {$west / double($units)}] to [expr {$east / double($units)}] um"
 }
 
 # Cut rows around the banks and place taps

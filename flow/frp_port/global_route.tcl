@@ -14,8 +14,40 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 
 open_stage clocked
 
-# Route on the grid
+# Route on the grid. The street's horizontal tracks are left nearly free
+# for its buses, because it holds no cells between the junctions. A region
+# can only take tracks away, so M2 and M4 are freed on the whole die and
+# taken back everywhere but the street.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set block [ord::get_db_block]
+set units [expr {double([$block getDefUnits])}]
+set die [$block getDieArea]
+set street_south 0
+set street_north [$die yMax]
+set strip_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == 0} {
+    set street_south [expr {max($street_south, [$box yMax])}]
+  } else {
+    set street_north [expr {min($street_north, [$box yMin])}]
+  }
+  set strip_west [expr {max($strip_west, [$box xMax])}]
+}
+set width [expr {[$die xMax] / $units}]
+set height [expr {[$die yMax] / $units}]
+set south [expr {$street_south / $units}]
+set north [expr {$street_north / $units}]
+set west [expr {$strip_west / $units}]
+set rest_adjustment [expr {1.0 - (1.0 - $routing_adjustment) / (1.0 - $street_routing_adjustment)}]
+foreach layer {M2 M4} {
+  set_global_routing_layer_adjustment $layer $street_routing_adjustment
+  foreach area [list [list 0 0 $width $south] [list 0 $north $width $height] [list $west $south $width $north]] {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment $rest_adjustment
+  }
+}
+puts "global_route: street from 0 to $west um, $south to $north um, M2 and M4 at $street_routing_adjustment, elsewhere [format %.3f $rest_adjustment] more"
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage route_estimate

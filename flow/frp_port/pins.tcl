@@ -86,13 +86,12 @@ foreach name [linsert $spine_pins $clock_slot clk] {
 puts "pins: [llength $spine_pins] spine-side pins every [format %.3f [expr {$slot_pitch * $track_step / double($units)}]] um, clk at [format %.3f [expr {($track_origin + $middle_track * $track_step) / double($units)}]] um"
 
 # Config ring in at the north edge and out at the south edge, over the logic strip
-set strip_west [expr {[[[lindex $banks 0 1] getMaster] getHeight] / 1000.0}]
 set_io_pin_constraint -pin_names ring_in_* -region top:$strip_west-$die_width
 set_io_pin_constraint -pin_names ring_out_* -region bottom:$strip_west-$die_width
 
-# MAC port on the west edge, at the mouth of one bank channel
-set channel_bottom [expr {$mac_channel * $pair_pitch + $macro_height}]
-set_io_pin_constraint -pin_names {mac_*} \
-  -region left:[expr {$channel_bottom + 0.5}]-[expr {$channel_bottom + $channel_height - 0.5}]
+# MAC port on the outer edge, across the street
+set street_south [expr {$macro_height + $macro_halo}]
+set street_north [expr {$north_y - $macro_halo}]
+set_io_pin_constraint -pin_names {mac_*} -region left:$street_south-$street_north
 
 place_pins -hor_layers $spine_layer -ver_layers $edge_layer -min_distance 1 -min_distance_in_tracks

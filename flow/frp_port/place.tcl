@@ -27,7 +27,7 @@ global_placement -skip_nesterov_place -density $place_density -random_seed $plac
 source $flow/scan_stitch.tcl
 
 # Place for timing
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
 # Buffer the wide nets, scan_en among them
@@ -68,9 +68,22 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $summary
 
-# Write the placed design. The DEF goes without the density limits at the
-# channel mouths, because a DEF reader refuses a blockage that is both soft
-# and partial, and the database keeps them for the later steps.
+# Release the channel and junction regions. They shape the global placement
+# only, and the buffers of later repairs must be free to stand beside the
+# bank pins that they serve.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Write the placed design. The DEF goes without the soft blockages over the
+# street, which the database keeps for the later steps.
 write_db $build/placed.odb
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage

@@ -22,8 +22,12 @@ foreach inst $flops {
       dict set pins [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   dict for {pin net} $pins {
     [$scan findITerm $pin] connect $net
   }

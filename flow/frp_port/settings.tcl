@@ -5,25 +5,27 @@ set die_width 159.84
 set die_height 208.17
 set target_utilization 52
 
-# SRAM column on the west edge: four facing pairs of turned macros
+# SRAM banks upright, in two facing pairs of columns from the outer edge:
+# MY, channel, R0, MY, channel, R0. Each column holds two banks, flush with
+# the north and south edges, with the street between them.
 set sram_master fakeram_256x128
 set sram_count 8
-set channel_height 16.80
-set pair_pitch 50.32
+set bank_columns {MY R0 MY R0}
+set bank_channel_width 24.0
 set macro_halo 1.08
-set mac_channel 1
-set mouth_depth 20
-set mouth_reach 8
-set mouth_density 40
+
+# The junction logic stands back from the bank columns, so that the wires
+# turning from the street into the channel pass the banks' control pins
+set junction_inset 2.0
+
 
 # Routing and supply
 set min_routing_layer M1
 set max_routing_layer M5
 set supply_layer M5
 
-# The straps over the pin columns stop this far into each bank channel, so
-# that the rows behind the halo keep their vias to the straps
-set strap_cut 1.08
+# The straps stand clear of the outer edge over the MAC pin span, where
+# their via stacks would block the pins' M4 exits
 set mac_strap_clearance 1.2
 
 # Pins
@@ -71,7 +73,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # Routing
 set clock_min_routing_layer M4
-set routing_adjustment 0.25
+set routing_adjustment 0.15
+set street_routing_adjustment 0.0
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
