@@ -448,3 +448,43 @@ view are estimates.
      - 
      - 0 router violations
      - 
+   * - ``port_pair_trial``, one facing pair with its street, 20 um channel
+     - detailed route (trial netlist)
+     - +66.4
+     - 0
+     - +7.9
+     - all edges with free tracks
+     - 0 router violations
+     - 
+   * - ``port_pair_trial``, 24 um channel
+     - detailed route (trial netlist)
+     - +68.8
+     - 0
+     - +11.5
+     - all edges with free tracks
+     - 0 router violations
+     - 
+   * - ``port_pair_trial``, 28 um channel
+     - detailed route, stopped after 13 minutes
+     - 
+     - 
+     - 
+     - all edges with free tracks
+     - 111 router violations when stopped
+     - 
+   * - ``port_pair_trial``, 24 um, selection held in the junction
+     - detailed route, stopped after 10 minutes
+     - 
+     - 
+     - 
+     - 5 gcell edges short of tracks
+     - 7,956 router violations when stopped
+     - 
+   * - ``port_pair_trial``, 28 um, selection held in the junction
+     - detailed route, stopped after 10 minutes
+     - 
+     - 
+     - 
+     - all edges with free tracks
+     - 6,868 router violations when stopped
+     - 
