@@ -30,7 +30,7 @@ export DONT_USE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS M
 SHELL := /bin/bash
 BUILD := build
 OPENROAD ?= openroad -no_splash -exit
-THREADS ?= 4
+THREADS ?= 6
 
 # Port partition, at the package's default venue count, which sign-off
 # elaborates too. VENUES=N is for trial synthesis only.

@@ -113,6 +113,7 @@ foreach inst $macros {
 }
 set x [$die xMin]
 set index 0
+set channel 0
 foreach family $bank_columns {
   set stack [expr {[dict exists $columns $x] ? [dict get $columns $x] : {}}]
   if {[llength $stack] != 2} {
@@ -135,12 +136,13 @@ foreach family $bank_columns {
   }
   set x [expr {$x + $width}]
   if {$family eq "MY"} {
-    set x [expr {$x + int(round($bank_channel_width * $units))}]
+    set x [expr {$x + int(round([lindex $bank_channel_widths $channel] * $units))}]
+    incr channel
   }
   incr index
 }
 if {$failures == $before} {
-  pass "[llength $macros] banks upright in [llength $bank_columns] columns, flush with the north and south edges, pins facing [expr {[llength $bank_columns] / 2}] channels of $bank_channel_width um"
+  pass "[llength $macros] banks upright in [llength $bank_columns] columns, flush with the north and south edges, pins facing [expr {[llength $bank_columns] / 2}] channels of [join $bank_channel_widths " and "] um"
 }
 
 # Keep-outs: no standard cell inside a macro's halo

@@ -68,7 +68,7 @@ set macro_height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($un
 set north_y [expr {$die_height - $macro_height}]
 set x 0.0
 set index 0
-set bank_boxes {}
+set channel 0
 foreach family $bank_columns {
   foreach half {south north} {
     lassign [lindex $banks $index] name inst
@@ -87,19 +87,23 @@ foreach family $bank_columns {
   }
   set x [expr {$x + $macro_width}]
   if {$family eq "MY"} {
-    set x [expr {$x + $bank_channel_width}]
+    set x [expr {$x + [lindex $bank_channel_widths $channel]}]
+    incr channel
   }
 }
 set strip_west $x
 puts "floorplan: logic strip from $strip_west um to the spine side"
 
-# Hold each channel's lane and read selection at the channel's junction
-# with the street. Only there do the lane bus and the read bus meet the
-# channel, so the channel carries just its own banks' wires.
+# Hold each channel's lane and read selection at its junction with the
+# street. Only there do the lane bus and the read bus meet the channel, so
+# the channel carries just its own banks' wires.
 set halo [expr {int(round($macro_halo * $units))}]
 set street_south [expr {int(round($macro_height * $units)) + $halo}]
 set street_north [expr {[[[lindex $banks 1 1] getBBox] yMin] - $halo}]
 set inset [expr {int(round($junction_inset * $units))}]
+set mouth [expr {int(round($mouth_depth * $units))}]
+set band_south [expr {($street_south + $street_north) / 2 - int(round($read_band * $units / 2))}]
+set band_north [expr {$band_south + int(round($read_band * $units))}]
 set channel 0
 foreach family $bank_columns index {0 2 4 6} {
   if {$family ne "MY"} continue
@@ -112,13 +116,65 @@ foreach family $bank_columns index {0 2 4 6} {
     lappend selects "u_streamer.read_select0\[$bank\]" "u_streamer.read_select1\[$bank\]" \
       "u_bank_arbiter.header_data_select\[$bank\]"
   }
+
+  # Find the lane selection from the write registers back and hold it in
+  # the channel's mouths, where the channel is one of those so listed
+  set channel_mouth 0
+  if {$channel in $mouth_channels} {
+    set channel_mouth $mouth
+    set lane_cells {}
+    set work {}
+    foreach inst [$block getInsts] {
+      set plain [string map {\\ {}} [$inst getName]]
+      if {[regexp {^g_bank\[(\d+)\]\.u_bank\.write_data_q} $plain -> bank] && $bank / 4 == $channel} {
+        lappend work [[$inst findITerm D] getNet]
+      }
+    }
+    while {[llength $work]} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[string first $prefix $plain] != 0 || [dict exists $lane_cells $plain]} continue
+        dict set lane_cells $plain $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend work [$input getNet]
+          }
+        }
+      }
+    }
+    set region [odb::dbRegion_create $block mouth$channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west [expr {$street_south - $halo - $mouth}] $east [expr {$street_south - $halo}]
+    odb::dbBox_create $region $west [expr {$street_north + $halo}] $east [expr {$street_north + $halo + $mouth}]
+    set group [odb::dbGroup_create $region mouth$channel]
+    dict for {plain inst} $lane_cells {
+      $group addInst $inst
+    }
+    puts "floorplan: mouths of channel $channel hold [dict size $lane_cells] lane selection cells"
+    set box [list $west $band_south $east $band_north]
+
+    # Keep the rest of this junction's street clear for the passing buses
+    foreach clear [list [list $west $street_south $east $band_south] [list $west $band_north $east $street_north]] {
+      set blockage [odb::dbBlockage_create $block {*}$clear]
+      $blockage setSoft
+    }
+  } else {
+    set box [list [expr {$west + $inset}] $street_south [expr {$east - $inset}] $street_north]
+  }
+
+  # Hold the rest of the selection and its select registers in the street
   set region [odb::dbRegion_create $block junction$channel]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {$west + $inset}] $street_south [expr {$east - $inset}] $street_north
+  odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region junction$channel]
   set count 0
   foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
+    if {[$inst getGroup] ne "NULL"} continue
     if {[string first $prefix $plain] == 0 || [lindex [split $plain \$] 0] in $selects} {
       $group addInst $inst
       incr count
@@ -127,15 +183,15 @@ foreach family $bank_columns index {0 2 4 6} {
   if {$count == 0} {
     error "floorplan: no cell of $prefix found for junction $channel"
   }
-  puts "floorplan: junction of channel $channel from [expr {($west + $inset) / double($units)}] to [expr {($east - $inset) / double($units)}] um holds $count cells"
+  puts "floorplan: junction of channel $channel from [expr {[lindex $box 0] / double($units)}] to [expr {[lindex $box 2] / double($units)}] um, [expr {[lindex $box 1] / double($units)}] to [expr {[lindex $box 3] / double($units)}] um, holds $count cells"
 
   # Keep the rest of the channel for its banks' registers. Other logic,
   # the payload FIFO above all, would fill it and crowd the bank wires.
   set name channel$channel
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $west 0 $east [expr {$street_south - $halo}]
-  odb::dbBox_create $region $west [expr {$street_north + $halo}] $east [expr {int(round($die_height * $units))}]
+  odb::dbBox_create $region $west 0 $east [expr {$street_south - $halo - $channel_mouth}]
+  odb::dbBox_create $region $west [expr {$street_north + $halo + $channel_mouth}] $east [expr {int(round($die_height * $units))}]
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -191,6 +247,15 @@ foreach first {2 6} last {4 6} {
   $blockage setSoft
   puts "floorplan: street kept clear from [expr {$west / double($units)}] to [expr {$east / double($units)}] um"
 }
+
+# Thin out the cells at the street's east mouth, where every bus of the
+# street fans out into the strip
+set mouth_west [expr {int(round($strip_west * $units))}]
+set blockage [odb::dbBlockage_create $block $mouth_west [expr {$street_bottom - int(round($strip_mouth_reach * $units))}] \
+  [expr {$mouth_west + int(round($strip_mouth_depth * $units))}] [expr {$street_top + int(round($strip_mouth_reach * $units))}]]
+$blockage setSoft
+$blockage setMaxDensity $strip_mouth_density
+puts "floorplan: strip mouth $strip_mouth_depth um deep at $strip_mouth_density% density"
 
 # Cut rows around the banks and place taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$::env(PRIMARY_VT) \

@@ -41,6 +41,9 @@ set south [expr {$street_south / $units}]
 set north [expr {$street_north / $units}]
 set west [expr {$strip_west / $units}]
 set rest_adjustment [expr {1.0 - (1.0 - $routing_adjustment) / (1.0 - $street_routing_adjustment)}]
+foreach layer {M3 M5} {
+  set_global_routing_layer_adjustment $layer $vertical_routing_adjustment
+}
 foreach layer {M2 M4} {
   set_global_routing_layer_adjustment $layer $street_routing_adjustment
   foreach area [list [list 0 0 $width $south] [list 0 $north $width $height] [list $west $south $width $north]] {

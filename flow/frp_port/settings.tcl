@@ -11,13 +11,24 @@ set target_utilization 52
 set sram_master fakeram_256x128
 set sram_count 8
 set bank_columns {MY R0 MY R0}
-set bank_channel_width 24.0
+set bank_channel_widths {20.0 28.0}
 set macro_halo 1.08
 
-# The junction logic stands back from the bank columns, so that the wires
-# turning from the street into the channel pass the banks' control pins
+# The outer junction stands in the street, back from the bank columns so
+# that the wires turning into the channel pass the banks' control pins.
+# Every bus to the outer channel passes the inner junction, so there the
+# lane selection stands in the channel's two mouths and only the read
+# selection in a band across the street.
 set junction_inset 2.0
+set mouth_channels {1}
+set mouth_depth 8.0
+set read_band 8.0
 
+# Every bus of the street fans out into the strip at the street's east
+# mouth, so the cells there are thinned out
+set strip_mouth_depth 10.0
+set strip_mouth_reach 4.0
+set strip_mouth_density 40
 
 # Routing and supply
 set min_routing_layer M1
@@ -43,10 +54,8 @@ set scan_master_map {
 # Placement
 set place_density 0.62
 
-# Draw 1 was the one of six on this netlist and outline with the least
-# crowding at global route (568 tracks over 115%) and setup met there. Any
-# change of the netlist or the floorplan draws anew, so compare draws before
-# keeping one.
+# The placement draw stays at 1 and is never chosen by its result. Results
+# repeat only at a fixed thread count, which the Makefile sets.
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 set tap_distance 25
 
@@ -75,6 +84,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set clock_min_routing_layer M4
 set routing_adjustment 0.15
 set street_routing_adjustment 0.0
+
+# The vertical layers above the cells are nearly free, and the narrow strip
+# takes its north-south wires on them
+set vertical_routing_adjustment 0.05
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
