@@ -15,6 +15,9 @@ LAYPNR_FLAGS ?= --no-guess --allow MPL-0036
 
 .SECONDEXPANSION:
 
+# Keep every stage's database, so that a run restarts from the stage that changed
+.SECONDARY:
+
 # Synthesis
 $(BUILD)/%/synth/synth.v: $$($$*_RTL) $$($$*_SDC_ALL) tools/synth.tcl
 	mkdir -p $(@D)
