@@ -102,10 +102,11 @@ if {[info exists ::env(ECO_HOOK)]} {
 }
 
 # Reroute nets whose M1 jumper crosses a short horizontal arm of a cell
-# pin. The router may enter one pin from two M2 tracks and join the two
-# vias across the arm, and where the arm carries the gate contact the
-# contact is then no longer flush with its M1 (V0.M1.AUX.3). A blockage
-# over each jumper's ends keeps the new route off that column.
+# pin. The router may enter one pin from two M2 tracks, up to two track
+# pitches (81 nm) apart, and join the two vias across the arm, and where
+# the arm carries the gate contact the contact is then no longer flush with
+# its M1 (V0.M1.AUX.3). A blockage over each jumper's ends keeps the new
+# route off that column.
 proc pin_rects {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -152,7 +153,7 @@ proc pin_arm_jumpers {block} {
       lassign $lower x y_low
       foreach upper $vias {
         lassign $upper x_up y_up
-        if {$x_up != $x || $y_up <= $y_low || $y_up - $y_low > 54} continue
+        if {$x_up != $x || $y_up <= $y_low || $y_up - $y_low > 81} continue
         foreach iterm [$net getITerms] {
           foreach rect [pin_rects $iterm] {
             lassign $rect x0 y0 x1 y1
