@@ -133,6 +133,24 @@ set margin_clocks [get_pins $margin_names]
 set_clock_uncertainty -hold 18 $margin_clocks
 puts "eco: [llength $margin_clocks] queue, row stage and ring response registers on the band's roots repaired for hold with 10 ps more"
 
+# Aim the repair of the row stages on the rows' own roots 20 ps further over
+# The scan chains step between the stages of neighbouring rows, whose roots hang off different pair branches. On the
+# upright partition's views sign-off's extraction put the north pair's branch 35 ps after the south pair's at FF,
+# where the flow's read them within 7 ps, and 106 scan links from row 2 to row 1 missed hold by up to 9.7 ps, one of
+# them read +2.0 ps by the flow (run port_upright). For the repair only, the rows' stage registers carry 20 ps more.
+set row_names {}
+dict for {root names} $roots {
+    if {$root in {clk_local_west clk_local_centre clk_local_east}} continue
+    foreach name $names {
+        if {[string match {g_row*} $name]} {
+            lappend row_names [string map {[ \\[ ] \\]} $name]
+        }
+    }
+}
+set row_clocks [get_pins $row_names]
+set_clock_uncertainty -hold 28 $row_clocks
+puts "eco: [llength $row_clocks] row stage registers on the rows' roots repaired for hold with 20 ps more"
+
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
 # repairs in the layout tool's own commands, else one plain round runs here.
