@@ -9,7 +9,9 @@ is meant to cover it. Rows R1 to R10 come from that review. Rows R11 to R15
 come from a second review of the specification with those fixes in, and
 rows R16 to R20 from a third review of the changed floorplan (the partition
 outline sized with its scan flops, the supply pieces in the bank channels,
-the 40 um north band and the 910.71 um die). A run
+the 40 um north band and the 910.71 um die). Rows R21 to R28 come from a
+review of the first full pass and of the upright bank arrangement that
+followed it. A run
 still open is named as such.
 
 .. list-table::
@@ -223,6 +225,85 @@ still open is named as such.
        flat run, not the first cut, decides.
      - flat timing per neighbour pair at SS and FF (``make own-flat``):
        every pair met, ring hops +91.6 ps hold at SS and +45.0 ps at FF
+   * - R21
+     - Found in the first full pass. The banks stood turned R90, so every
+       M4 pin and supply stripe was entered across M4's east-west
+       direction. The partition routed only with an edited copy of the
+       memory's abstract, and the top's DRC found 2,383 ``M4.W.2`` markers
+       (M4 taller than 480 nm) on the via ends along the turned stripes. A
+       memory turned by 90 degrees cannot be built in a FinFET process.
+     - high
+     - The banks stand upright (MY, R0, MY, R0 from the outer edge, flush
+       with the north and south edges, a 40.15 um street between them),
+       and every step reads the kit's abstract as it is.
+     - run ``port_upright`` (0 router violations with the kit's view), the
+       partition's DRC and LVS, and the floorplan check in CI, which
+       refuses a turned bank and an edited view
+       (``make check-floorplan-port-bad``)
+   * - R22
+     - With each channel selecting only its own banks, both channels send
+       3 x 128 read wires and the street carries about 1,515 wires on about
+       1,770 M2 and M4 tracks. Synthesis also built each read selection
+       across both channels.
+     - high
+     - Each channel's selection is a module of its own
+       (``frp_bank_select``) that synthesis keeps, and the inner channel
+       adds the outer channel's words to its own, so one 384-bit read bus
+       reaches the strip.
+     - run ``port_upright``: every gcell edge within its free tracks, and
+       the placed netlist proved equal to the RTL
+   * - R23
+     - With the lane selection beside each bank's write pins, the whole
+       lane bus runs along the channels (836 wires in a 20 um channel).
+     - medium
+     - The lane and read selection stand at each channel's junction with
+       the street, so a channel carries its own banks' 532 wires.
+     - runs ``port_pair_trial`` and ``port_upright``
+   * - R24
+     - The first strap pair near the outer edge puts a via stack every row
+       down the street, in front of the MAC pins' M4 exits.
+     - low
+     - The straps and their stacks are cleared within 1.2 um of the outer
+       edge over the street.
+     - run ``port_upright``: no router violation at the MAC pins
+   * - R25
+     - Found in layout. Every bus to the outer channel passes the inner
+       junction (lane bus, the outer channel's read words and the MAC
+       wires, about 1,100 in all). Where the inner junction's cells filled
+       the street, their pins took its M2 tracks, and 5,357 to 7,027 router
+       violations were left there.
+     - high
+     - The inner channel is 28 um and the outer 20 um. The inner lane
+       selection stands in the channel's two mouths beside the street, its
+       read selection in an 8 um band across the street, and the rest of
+       that stretch of street holds no cells.
+     - run ``port_upright``
+   * - R26
+     - Run ``port_place`` kept the best of eight placement draws (-38.4 to
+       +14.7 ps), so the closure rested on a draw chosen by its result.
+     - low
+     - The draw stays at 1 and the build runs at a fixed six threads, at
+       which the runs repeat exactly.
+     - run ``port_upright`` at the committed draw
+   * - R27
+     - The top's own logic is 37,000 cells against the first estimate of
+       14,000 (two 512-bit ingest paths and eight row stages of four
+       147-bit lanes, about 16,300 registers, and about 8,000 inverters
+       behind the scan flops' inverted outputs).
+     - low
+     - The top's planned size is 37,000 and its limit 74,000. No function
+       is cut and nothing is added.
+     - the cell count against the limit in every sign-off run
+   * - R28
+     - The ``tool:`` reason for sign-off's insertion delay of the top's
+       clock trunk (690.1 ps against 595.6 ps with the flow's extraction)
+       rested on the width of the trunk's wires, which the record did not
+       show.
+     - medium
+     - The record shows the non-default rule in the DEF that sign-off
+       reads, the 0.16 um width in the GDS and the two resistances of one
+       trunk net (583.6 and 2,195.5 ohm).
+     - run ``top_trunk_extraction``
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

@@ -245,8 +245,11 @@ Memories
 
 Each partition has eight single-port ``fakeram_256x128`` macros behind the
 ``frp_sram_bank`` wrapper. A macro is 16.72 x 84 um with 267 signal pins on
-M4 along its left edge and obstructions on M1 to M4. The kit allows it to be
-turned R90.
+M4 along its left edge and obstructions on M1 to M4. It stands upright, in
+the kit's orientations only (R0, MX, MY or R180): fins and poly run one way
+in the process and M4 runs east-west, so a memory turned by 90 degrees could
+not be built and its M4 pins would be entered across M4's direction. Every
+step reads the kit's abstract as it is.
 
 The 2,048 words of a port are shared out as one ring per venue:
 
@@ -333,33 +336,41 @@ Rounded up to whole sites, M5 tracks and rows, the outline is 159.84 x
 first outline, 152.064 x 197.1 um, was sized for 27,000 cells and started
 at 58% with scan.
 
-The SRAMs are turned R90, which makes each macro 84 um wide and 16.72 um
-tall with its pins on a long edge. They are stacked in four facing pairs
-against the outer edge, and each pair shares one horizontal pin channel.
-The plan's 13 um channel did not route globally in the routed trial (540
-nets on 572 tracks). The channels are 16.80 um, because the supply vias in
-them (below) take M4 tracks, and at 15.70 um the global route held three
-times as many crowded tracks. The pairs stand back to back, and the stack
-takes 8 x 16.72 + 4 x 16.80 = 201.0 um of the 208.17 um height. The logic
-strip on the spine side is 159.84 - 84 = 75.8 um wide, and
-each channel opens straight onto it. Each bank's registers are placed in its
-channel. Each pair sends 532 nets (128 write data, 128 read data, address and
-controls for each bank) across the channel's mouth, where only M2 and M4
-run east to west.
+The banks stand in four columns of two, as two facing pairs: from the outer
+edge a column in MY (pins east), the outer channel, a column in R0 (pins
+west), a column in MY back to back with it, the inner channel and a column
+in R0. The banks are flush with the south edge and the north edge (the
+north bank at y 124.152 um, the highest place where its flipped pins land
+on M4 tracks), so the street between the two banks of each column is
+40.15 um tall. Each south bank keeps its address and control pins at its
+north end and each north bank is flipped, so every bank's controls face the
+street. The four columns take 4 x 16.72 = 66.88 um of the width.
 
-An unrotated array does not route. With the macros upright in a 4 x 2
-array, the pins of the six inner macros (6 x 267 = 1,602) and the 147 MAC
-wires would have to cross east to west in the 29 um between SRAM rows. M2
-and M4 give about 1,409 tracks there for about 1,750 wires.
+The street carries every wire between the spine-side strip and the banks:
+the 528-wire lane bus, one 384-bit read bus (two stream words and the header
+word), the banks' addresses and the 147 MAC wires to the outer edge, about
+1,130 in all on about 1,770 M2 and M4 tracks. Each channel's lane and read
+selection stands at its junction with the street (module
+``frp_bank_select``), so a channel carries only its own banks' wires, 532
+for each facing pair (128 write data, 128 read data, address and controls
+of each bank). The inner channel adds the outer channel's three words to
+its own, so one read bus reaches the strip.
 
-After the turn, the M4 pins face the channel across their preferred
-direction. The routed trial of one channel showed that the kit's abstract of
-the macro obstructs M4 flush with the pin ends, so the via and minimum-area
-metal at each pin touch the obstruction. The layout therefore uses a view of
-the macro, derived at run time from the kit's, with the M4 obstruction
-pulled back 0.12 um and the supply stripes 0.10 um from the pin edge. The
-macro has no layout in the kit, so the obstruction is the abstract's
-convention only.
+The widths come from the routed trial of one pair (run
+``port_pair_trial``) and the whole partition (run ``port_upright``). A
+pair's 532 wires route clean in a 20 um channel. Every bus to the outer
+channel passes the inner junction, though, and where the inner junction's
+cells filled the street their pins took its M2 tracks and the router left
+thousands of violations there. The inner channel is therefore 28 um, its
+lane selection stands in the channel's two 8 um mouths beside the street,
+next to the banks that it writes, and its read selection in an 8 um band
+across the street, whose rest holds no cells. The outer channel is 20 um
+and its selection fills the street over it, 2 um back from the columns,
+because only the MAC wires pass it. The strip keeps 159.84 - 66.88 - 20 -
+28 = 44.96 um, and the cells at the street's mouth into it are thinned to
+40%, since every bus fans out there. The street stretches over the columns
+hold no cells, and the channels outside the junctions hold their banks'
+registers only.
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -373,7 +384,7 @@ convention only.
        ``scan_`` (south half)
    * - outer
      - M4
-     - ``mac_``, at a pin channel, with their registers next to them
+     - ``mac_``, across the street, with their registers next to them
    * - north
      - M5
      - ``ring_in_``
@@ -385,14 +396,11 @@ Ingest, header fetch, rescale, tree and pacer are placed in the logic strip.
 The partition routes on M1 to M5, and its supply straps end on M5.
 
 The M5 straps (a VDD and VSS pair every 5.376 um) run the height of the
-partition, except over the SRAM pin columns. There they are cut across each
-bank's halo, from 0.9 um inside the bank to 1.08 um into the channel,
-because the turned pins are reached only from M5 at the pin edge. The pieces
-left in the middle of each channel (about 14.6 um tall, 55 of each net) stay
-joined to the rails and are supply pins of the partition, and the top lands
-a stack from its grid on each of them. With the whole channel cleared, the
-rows there were fed over 84 um of M1 and M2 rails and dropped 8.6%. With the
-pieces the partition drops 0.29% (run ``port_rebuild``).
+partition and cross the banks' horizontal M4 supply stripes, with vias onto
+every stripe of their own net. Within 1.2 um of the outer edge they are
+cleared over the street, because their via stacks would block the MAC pins'
+M4 exits, and those rows are fed from the next pair. The straps are the
+partition's supply pins.
 
 Top
 ~~~
@@ -442,9 +450,8 @@ The two spine buses have about 1,160 wires, and a 12 um spine has about 190
 M7 tracks at 64 nm. Each half's bus therefore runs on M7 over the spine-side
 logic strips of its own column, about 1,060 tracks wide, and drops into the
 spine at each row stage. Top signals route up to M7, and M8 and M9 carry the
-supply grid. The M8 straps run every 5.4 um for each net, so that each of
-the partition's supply pieces in its bank channels (about 14.6 um tall)
-meets a strap of each net and gets a stack down to it. Over the spine-side
+supply grid. The M8 straps run every 5.4 um for each net, so that the
+partition's M5 straps meet a strap of each net and get stacks down to them. Over the spine-side
 half of each partition, where the spine buses and the hops run on M6 and
 M7, the stacks on the partitions' full-height straps stand only every
 10.8 um, because each stack blocks M6 and M7 there. The band, the spine and

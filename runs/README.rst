@@ -472,6 +472,62 @@ view are estimates.
      - 
      - 
      - 
+   * - ``port_upright``, banks upright, no regions, 24 um channels
+     - global route, failed
+     - 
+     - 
+     - 
+     - 1,455 nets across the street on 1,058 tracks
+     - 
+     - 
+   * - ``port_upright``, 20 and 20 um, both junctions in the street
+     - detailed route, not closed
+     - 
+     - 
+     - 
+     - every edge within its free tracks
+     - 7,027 router violations
+     - 
+   * - ``port_upright``, 24 and 24 um, both junctions in the street
+     - detailed route, not closed
+     - -11.5 (global route)
+     - -11.5
+     - +27.3
+     - every edge within its free tracks
+     - 5,357 router violations
+     - 
+   * - ``port_upright``, 20 and 28 um, inner lane selection in the mouths
+     - detailed route, not closed
+     - +9.8 (global route)
+     - 0
+     - +28.3
+     - every edge within its free tracks
+     - 79 router violations
+     - 
+   * - ``port_upright``, the same with the strip's mouth thinned (kept)
+     - final, views and GDS
+     - +48.6 (flow), +70.2 (sign-off)
+     - 0
+     - +23.3 SS, +9.1 FF (flow)
+     - every edge within its free tracks
+     - 0 router violations; deck 1 marker (V0.M1.AUX.3), since mended by the ECO step
+     - 7,017 (cells)
+   * - ``port_upright``, clock tree with sink clusters of 30 within 40 um (not kept)
+     - detailed route, not closed
+     - +27.0 (global route)
+     - 0
+     - +25.7
+     - every edge within its free tracks
+     - 75 router violations
+     - 
+   * - ``port_clock_latency``, tree trials on the upright partition
+     - clock tree on placement estimates
+     - +31.5, +28.5, +14.7
+     - 0
+     - +22.6, +23.2, +24.0
+     - 
+     - 
+     - 
    * - ``port_pair_trial``, one facing pair with its street, 20 um channel
      - detailed route (trial netlist)
      - +66.4
