@@ -507,7 +507,7 @@ all of these hold:
 * With the bucket enabled, the bucket holds at least ``length`` bytes, which
   the release then takes. Each cycle adds ``BUCKET_RATE`` up to
   ``BUCKET_DEPTH``.
-* The payload streamer has room for another packet.
+* The payload streamer holds fewer than three released packets.
 
 Let S be the cycle in which the starting edge of ``replay_start`` (high
 after low) is sampled at its pin, or in which the ``TB_CONTROL`` start write is taken. With
@@ -527,6 +527,40 @@ offered in the cycle after the one before it was taken, whatever ``tready``
 does, because a MAC client cannot stall a frame on the wire. Back-to-back
 packets leave with no idle beat while ``tready`` is high. A packet's ring
 space is freed once it has been read.
+
+While ``macN_tvalid`` is low, ``tdata``, ``tkeep`` and ``tlast`` hold the
+values of the last beat that the port offered. A reset clears ``tkeep`` and
+``tlast`` to 0 and leaves ``tdata`` as it was, so ``tdata`` is undefined
+until the first beat after power-up.
+
+Payload streamer
+----------------
+
+Each port's payload streamer keeps the packets released to it in a queue of
+three. A packet leaves the queue once its last word has been read from the
+ring, and a release waits while the queue is full. The streamer reads up to
+19 beats ahead of the MAC pins: 16 in its own buffer, one in its output
+register and two in the MAC output buffer. A port whose ``tready`` is held
+low from the start of replay therefore releases the packets that lie wholly
+within the first 19 beats, plus three, and then stops until ``tready``
+rises. Once they are all due and no pacing limit is set, ``RELEASED`` has
+grown by that count, as in these examples.
+
+.. list-table:: Releases behind a stalled MAC port
+   :header-rows: 1
+
+   * - Packets in release order
+     - Whole packets in 19 beats
+     - Released
+   * - 64 bytes (4 beats) each
+     - 4
+     - 7
+   * - 304 bytes (19 beats) each
+     - 1
+     - 4
+   * - 1,518 bytes (95 beats) each
+     - 0
+     - 3
 
 Resets
 ------

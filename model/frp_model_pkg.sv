@@ -19,6 +19,13 @@ package frp_model_pkg;
   localparam int RESET_SETTLE = 8;
   localparam int REQUEST_STARVE = 3000;
 
+  // Payload streamer: released packets held until their last word is read,
+  // and the beats read ahead of a stalled MAC port. RELEASED is judged
+  // exactly once every packet concerned has been due for STALL_SETTLE cycles.
+  localparam int RELEASE_QUEUE = 3;
+  localparam int READ_AHEAD_BEATS = 19;
+  localparam int STALL_SETTLE = 200;
+
   // A TB_CONTROL write reaches the time base within this many cycles of its
   // lane being accepted, so a replay_start edge inside the window may meet it.
   localparam int CONTROL_REACH = 24;
@@ -355,6 +362,7 @@ package frp_model_pkg;
     int beat_index;
     frp_packet previous;
     longint tready_low_last;
+    longint tready_high_last;
     int lost;
     int delivered;
     longint bytes_delivered;
@@ -373,6 +381,11 @@ package frp_model_pkg;
     longint counted_start;
     int releases_since_start;
 
+    // MAC outputs of the last cycle, held while tvalid is low
+    logic [144:0] quiet_outputs;
+    bit quiet_known;
+    int exact_released;
+
     function new(int port_index, frp_time_base shared_time);
       index = port_index;
       time_base = shared_time;
@@ -387,6 +400,7 @@ package frp_model_pkg;
       delivered = 0;
       bytes_delivered = 0;
       back_to_back = 0;
+      exact_released = 0;
       reset();
     endfunction
 
@@ -422,6 +436,8 @@ package frp_model_pkg;
       counted_start = -1;
       releases_since_start = 0;
       tready_low_last = cycle;
+      tready_high_last = cycle;
+      quiet_known = 0;
     endfunction
 
     // record written into a ring
@@ -690,6 +706,71 @@ package frp_model_pkg;
       end
       previous = packet;
       return packet;
+    endfunction
+
+    // MAC outputs in every judged cycle. While tvalid is low they hold the
+    // last cycle's values, and a reset clears tkeep and tlast but not tdata.
+    function void mac_outputs(logic valid, logic [127:0] data, logic [15:0] keep, logic last, bit in_reset);
+      if (in_reset && (keep !== 16'h0000 || last !== 1'b0))
+        fail($sformatf("mac%0d: tkeep %04h and tlast %b in reset, expected 0", index, keep, last));
+      else if (valid !== 1'b1 && quiet_known && {last, keep, data} !== quiet_outputs)
+        fail($sformatf("mac%0d: tdata, tkeep or tlast changed while tvalid was low (tkeep %04h, tlast %b, was %04h and %b)",
+                       index, keep, last, quiet_outputs[143:128], quiet_outputs[144]));
+      quiet_outputs = {last, keep, data};
+      quiet_known = 1;
+    endfunction
+
+    // RELEASED of a port whose MAC port has taken nothing since replay
+    // started: the packets that lie wholly in the read-ahead plus a full
+    // release queue, in release order. Returns NONE while not settled.
+    function int stalled_releases(longint now);
+      frp_packet order[$];
+      int next_index[VENUES];
+      int beats = 0;
+      int whole = 0;
+      int count;
+      if (time_base.state != TB_RUNNING || !time_base.steady || time_base.uncertain)
+        return NONE;
+      if (tready_high_last >= time_base.first_start_low || current != null)
+        return NONE;
+      if (min_gap != 0 || burst_window != 0 || control[0] != 0)
+        return NONE;
+      if (last_pacing_write + 64 > time_base.first_start_low || last_protected_write + 400 > time_base.first_start_low)
+        return NONE;
+
+      // merge the venues' records in release order
+      foreach (next_index[v])
+        next_index[v] = 0;
+      forever begin
+        frp_packet best = null;
+        foreach (venues[v])
+          if (next_index[v] < venues[v].pending.size()) begin
+            frp_packet candidate = venues[v].pending[next_index[v]];
+            if (candidate.landed < 0 || candidate.landed + TREE_SLACK > time_base.first_start_low)
+              return NONE;
+            if (best == null || earlier(candidate, best))
+              best = candidate;
+          end
+        if (best == null)
+          break;
+        order.push_back(best);
+        next_index[best.venue]++;
+      end
+
+      // count the packets read to their last word, then the held ones
+      foreach (order[i]) begin
+        beats += beats_of(order[i].length);
+        if (beats > READ_AHEAD_BEATS)
+          break;
+        whole++;
+      end
+      count = whole + RELEASE_QUEUE;
+      if (count > order.size())
+        count = order.size();
+      for (int i = 0; i < count; i++)
+        if (longint'(due_of(order[i])) + STALL_SETTLE > time_base.lower(now))
+          return NONE;
+      return count;
     endfunction
 
     // MAC stream cut by a reset
@@ -1198,8 +1279,14 @@ package frp_model_pkg;
         PREG_STATUS: item = exact(target, address, {30'd0, port.refused, 1'b1},
                                   port.refill_known ? 32'h3 : 32'h2, "STATUS");
         PREG_RELEASED: begin
-          item = counted(target, address, port.released, port.released, 0, "RELEASED", 0);
-          item.extra = 1000;
+          int settled = port.stalled_releases(cycle);
+          if (settled != NONE) begin
+            item = exact(target, address, port.released.value + 32'(settled), 32'hFFFF_FFFF, "RELEASED");
+            port.exact_released++;
+          end else begin
+            item = counted(target, address, port.released, port.released, 0, "RELEASED", 0);
+            item.extra = 1000;
+          end
         end
         PREG_LATE: begin
           item = counted(target, address, late_sure[target], port.released, 0, "LATE", 0);

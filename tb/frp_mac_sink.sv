@@ -87,6 +87,8 @@ package frp_mac_pkg;
       end
       if (!ready)
         model.ports[port].tready_low_last = cycle;
+      else
+        model.ports[port].tready_high_last = cycle;
     endfunction
 
     // reset cut the stream

@@ -97,11 +97,6 @@ module frp_tb;
   bit prefetch_logging = 0;
   logic [3:0] prefetch_log[$];
 
-  // tkeep and tlast of each MAC port while it is quiet after a reset
-  bit mac_quiet[8];
-  bit reset_controls_known[8];
-  logic [16:0] reset_controls[8];
-
   // replay_start pulse after a TB_CONTROL lane
   int start_offset = -1;
   longint start_at = -1;
@@ -156,7 +151,6 @@ module frp_tb;
         foreach (sinks[p]) begin
           model.ports[p].mac_reset();
           sinks[p].cut();
-          mac_quiet[p] = 1;
         end
         prefetch_held = 0;
         flush_offered = 0;
@@ -190,22 +184,10 @@ module frp_tb;
         if (mac_tvalid[p] !== 1'b0)
           fail($sformatf("mac%0d_tvalid is %b in reset or before the flush", p, mac_tvalid[p]));
 
-    // A reset returns every register to its reset value, so tkeep and tlast
-    // show the same value after every reset until the port's first beat.
-    foreach (mac_tvalid[p]) begin
-      if (checks && mac_tvalid[p] === 1'b1)
-        mac_quiet[p] = 0;
-      if (checks && mac_quiet[p]) begin
-        if (!reset_controls_known[p]) begin
-          reset_controls[p] = {mac_tlast[p], mac_tkeep[p]};
-          reset_controls_known[p] = 1;
-        end else if ({mac_tlast[p], mac_tkeep[p]} !== reset_controls[p]) begin
-          fail($sformatf("mac%0d: tkeep %04h and tlast %b after a reset, %04h and %b after the first one",
-                         p, mac_tkeep[p], mac_tlast[p], reset_controls[p][15:0], reset_controls[p][16]));
-          mac_quiet[p] = 0;
-        end
-      end
-    end
+    // MAC outputs hold while tvalid is low, and reset clears tkeep and tlast
+    foreach (mac_tvalid[p])
+      if (checks)
+        model.ports[p].mac_outputs(mac_tvalid[p], mac_tdata[p], mac_tkeep[p], mac_tlast[p], rst_n !== 1'b1);
     if (checks && rst_n === 1'b1) begin
       if (prefetch_tvalid !== 1'b0 && prefetch_tvalid !== 1'b1)
         fail("prefetch_tvalid is unknown");
@@ -1242,6 +1224,44 @@ module frp_tb;
       end
     end
     read_counters();
+    release_queues();
+  endtask
+
+  // Packet sizes that end the read-ahead of a stalled port at different
+  // points: inside a packet, on a packet boundary and with mixed sizes.
+  function automatic int queue_length(int port, int index);
+    int lengths[8] = '{64, 1518, 304, 320, 288, 96, 0, 60};
+    int mixed[3] = '{200, 60, 1000};
+    return (port == 6) ? mixed[index % 3] : lengths[port];
+  endfunction
+
+  task automatic release_queues();
+    frp_config config_set;
+    note("pause: release queues filled behind MAC ports stalled from the start");
+    control(8);
+    config_set = new();
+    config_set.write_all_ports(PREG_MIN_GAP, 0);
+    config_set.write_all_ports(PREG_BURST_WINDOW, 0);
+    config_set.write_all_ports(PREG_CONTROL, 0);
+    send_config(config_set);
+    set_ready(READY_LOW);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 10; k++)
+        add_data(p, k % VENUES, queue_length(p, k), 48'(100 + 10 * k));
+    tick(1500);
+    pulse_start();
+    tick(800);
+    config_set = new();
+    config_set.read_all_ports(PREG_RELEASED);
+    send_config(config_set);
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("pause: port %0d released %0d packets with its MAC port stalled",
+                     p, model.last_response[p][PREG_RELEASED] - model.ports[p].released.value));
+      if (model.ports[p].exact_released == 0)
+        fail($sformatf("bench: RELEASED of port %0d was not judged exactly", p));
+    end
+    set_ready(READY_ALWAYS);
+    wait_drained("release queues", 5000);
   endtask
 
   // ---------------------------------------------------------------- second review cases
