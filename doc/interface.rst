@@ -490,8 +490,9 @@ Each record's due time is
 
 ``due = floor(max(timestamp - origin[venue], 0) * RATIO / 256)``
 
-in replay cycles, held to 48 bits. ``RATIO`` = 0x0110 (1.0625) replays in
-real time, and a larger value replays slower.
+in replay cycles. Where the product of the difference and ``RATIO`` reaches
+2^56, the due time is 2^48 - 1, so it saturates instead of wrapping. ``RATIO`` = 0x0110 (1.0625)
+replays in real time, and a larger value replays slower.
 
 Each port keeps its venues' head records in a tournament tree and releases
 the one with the earliest due time (the lowest venue on a tie), in record

@@ -57,6 +57,8 @@ package frp_model_pkg;
     logic [79:0] product;
     difference = (timestamp > origin) ? timestamp - origin : 48'd0;
     product = 80'(difference) * 80'(ratio);
+    if (product[79:56] != 0)
+      return '1;
     return product[55:8];
   endfunction
 

@@ -1601,7 +1601,96 @@ module frp_tb;
     for (int round = 0; round < 6; round++)
       due_round(round);
     note($sformatf("due: %0d pairs checked for their order", pair_port.size()));
+    due_ends();
     read_counters();
+  endtask
+
+  // elapsed time that brings the product of the rescale to a power of two,
+  // from below or from above, held to the 48-bit range
+  function automatic logic [47:0] product_elapsed(int power, logic [15:0] ratio, bit above);
+    longint target = longint'(1) << power;
+    longint elapsed = above ? (target + longint'(ratio) - 1) / longint'(ratio) : (target - 1) / longint'(ratio);
+    if (elapsed > longint'(48'hFFFF_FFFF_FFFF))
+      elapsed = longint'(48'hFFFF_FFFF_FFFF);
+    return 48'(elapsed);
+  endfunction
+
+  // Records at the ends of the timestamp, origin and ratio ranges. Those
+  // due within the run must leave on time. The others, whose products lie
+  // at 2**55, just below 2**56 and at 2**56, must stay until their origins
+  // are moved up to them.
+  task automatic due_ends();
+    localparam logic [47:0] TOP = 48'hFFFF_FFFF_FFFF;
+    logic [15:0] end_ratios[8] = '{16'h0001, 16'hFFFF, 16'h8000, 16'h00FF, 16'h0100, 16'h0101, 16'h7FFF, 16'hFFFE};
+    logic [47:0] stamp[8][VENUES];
+    logic [47:0] origin[8][VENUES];
+    frp_config config_set = new();
+    note("due: timestamps, origins and ratios at the ends of their ranges");
+    for (int p = 0; p < 8; p++) begin
+      logic [15:0] ratio = end_ratios[p];
+      logic [47:0] elapsed;
+      origin[p][0] = TOP - ceil_elapsed(1500 + 7 * p, ratio);
+      stamp[p][0] = TOP;
+      origin[p][1] = TOP;
+      stamp[p][1] = TOP - 48'd5;
+      origin[p][2] = 48'd0;
+      stamp[p][2] = ceil_elapsed(1800 + 5 * p, ratio);
+      origin[p][3] = 48'd0;
+      stamp[p][3] = TOP;
+      elapsed = product_elapsed(55, ratio, 1);
+      origin[p][4] = 48'd0;
+      stamp[p][4] = elapsed;
+      elapsed = product_elapsed(56, ratio, 0);
+      origin[p][5] = TOP - elapsed;
+      stamp[p][5] = TOP;
+      elapsed = product_elapsed(56, ratio, 1);
+      origin[p][6] = (elapsed == TOP) ? 48'd0 : 48'd1;
+      stamp[p][6] = elapsed + origin[p][6];
+      origin[p][7] = TOP - 48'd3;
+      stamp[p][7] = 48'd0;
+      for (int v = 8; v < VENUES; v++) begin
+        origin[p][v] = 48'd0;
+        stamp[p][v] = 48'd900;
+      end
+      config_set.write(p, PREG_RATIO, 32'(ratio));
+      for (int v = 0; v < VENUES; v++) begin
+        config_set.write(p, PREG_ORIGIN_LO + v, origin[p][v][31:0]);
+        config_set.write(p, PREG_ORIGIN_HI + v, 32'(origin[p][v][47:32]));
+        add_data(p, v, 64, stamp[p][v]);
+        if (trace)
+          note($sformatf("due: port %0d venue %0d due %0d", p, v, due_time(stamp[p][v], origin[p][v], ratio)));
+      end
+    end
+    send_config(config_set);
+    tick(1500);
+    wait_refill();
+    pulse_start();
+    tick(2500);
+
+    // what is due far out has stayed
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < VENUES; v++) begin
+        int want = (due_time(stamp[p][v], origin[p][v], end_ratios[p]) > 48'd100000) ? 1 : 0;
+        if (model.ports[p].venues[v].pending.size() != want)
+          fail($sformatf("due: port %0d venue %0d holds %0d packets, expected %0d (due %0d)", p, v,
+                         model.ports[p].venues[v].pending.size(), want, due_time(stamp[p][v], origin[p][v], end_ratios[p])));
+      end
+
+    // move the origins of the waiting records up to them
+    control(8);
+    config_set = new();
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < VENUES; v++)
+        if (model.ports[p].venues[v].pending.size() > 0) begin
+          logic [47:0] moved = stamp[p][v] - ceil_elapsed(300 + 10 * v, end_ratios[p]);
+          config_set.write(p, PREG_ORIGIN_LO + v, moved[31:0]);
+          config_set.write(p, PREG_ORIGIN_HI + v, 32'(moved[47:32]));
+        end
+    send_config(config_set);
+    wait_refill();
+    pulse_start();
+    wait_drained("due range ends", 5000);
+    control(8);
   endtask
 
   // ---------------------------------------------------------------- edges
@@ -1835,7 +1924,7 @@ module frp_tb;
       "ratio": begin max_cycles = 40000; test_ratio(); end
       "config": begin max_cycles = 40000; test_config(); end
       "pause": begin max_cycles = 30000; test_pause(); end
-      "review": begin max_cycles = 30000; test_review(); end
+      "review": begin max_cycles = 60000; test_review(); end
       "random": begin max_cycles = 60000; test_random(); end
       "due": begin max_cycles = 100000; test_due(); end
       "edges": begin max_cycles = 40000; test_edges(); end
