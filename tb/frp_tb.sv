@@ -1312,6 +1312,139 @@ module frp_tb;
     set_ready(READY_ALWAYS);
     wait_drained("full rings", 15000);
     read_counters();
+    empty_venues();
+  endtask
+
+  // Stream 64-byte packets into the busy ports, tready three cycles in four,
+  // and count over a window the fewest beats of a busy port, the west spine
+  // beats and the empty grants of the other ports.
+  task automatic busy_window(bit busy[8], output int beats, output int spine, output int empty);
+    frp_config config_set;
+    int spine_start;
+    int empty_start = 0;
+    int window = 3000;
+    for (int p = 0; p < 8; p++) begin
+      sinks[p].pattern = busy[p] ? READY_THREE_OF_FOUR : READY_ALWAYS;
+      sinks[p].window_beats = 0;
+      if (busy[p])
+        for (int k = 0; k < 1400; k++)
+          add_data(p, k % VENUES, 64, 48'(k));
+    end
+    tick(600);
+    pulse_start();
+    window_start = cycle + 800;
+    window_end = window_start + window;
+    tick(800);
+    for (int p = 0; p < 8; p++)
+      if (!busy[p])
+        empty_start += int'(model.ports[p].empty_grants.value);
+    config_set = new();
+    config_set.read(TARGET_TOP, TREG_SPINE_BEATS_WEST);
+    config_set.send(dma[1]);
+    tick(window);
+    spine_start = int'(model.last_response[8][TREG_SPINE_BEATS_WEST]);
+    config_set = new();
+    config_set.read(TARGET_TOP, TREG_SPINE_BEATS_WEST);
+    send_config(config_set, 1);
+    spine = (int'(model.last_response[8][TREG_SPINE_BEATS_WEST]) - spine_start) * 1000 / window;
+    beats = 1000000;
+    empty = -empty_start;
+    for (int p = 0; p < 8; p++)
+      if (busy[p] && sinks[p].window_beats * 1000 / window < beats)
+        beats = sinks[p].window_beats * 1000 / window;
+      else if (!busy[p])
+        empty += int'(model.ports[p].empty_grants.value);
+    empty = empty * 1000 / window;
+
+    // wait for the busy ports alone, since full rings elsewhere stay
+    begin
+      int waited = 0;
+      bit left = 1;
+      while (left && waited < 20000) begin
+        tick(100);
+        waited += 100;
+        left = 0;
+        for (int p = 0; p < 8; p++)
+          if (busy[p]) begin
+            if (model.ports[p].pending_total() > 0 || model.ports[p].current != null)
+              left = 1;
+            for (int v = 0; v < VENUES; v++)
+              if (dma[p / 4].queued_venue(p, v) > 0)
+                left = 1;
+          end
+      end
+      if (left)
+        fail("review: the busy ports still hold packets");
+    end
+    control(8);
+  endtask
+
+  // Empty venues ask again after every empty grant. A port at full rate
+  // must keep its 750 beats per 1,000 cycles beside them, as beside full
+  // rings that ask for nothing.
+  task automatic empty_venues();
+    frp_config config_set;
+    bit busy[8];
+    int beats[3];
+    int spine[3];
+    int empty[3];
+    control(8);
+    foreach (dma[h])
+      dma[h].latency = 8;
+    config_set = new();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // port 0 beside full rings, due far out
+    note("review: port 0 at full rate beside full rings");
+    for (int p = 1; p < 8; p++)
+      for (int v = 0; v < VENUES; v++) begin
+        add_data(p, v, MAX_DATA_BYTES, 48'd1000000);
+        add_data(p, v, MAX_DATA_BYTES, 48'd1000000);
+        add_data(p, v, (RING - 2 * MAX_RECORD_LINES - 2) * 16, 48'd1000000);
+      end
+    tick(3000);
+    foreach (busy[p])
+      busy[p] = (p == 0);
+    busy_window(busy, beats[0], spine[0], empty[0]);
+
+    // release the full rings at ratio 0
+    config_set = new();
+    for (int p = 1; p < 8; p++)
+      config_set.write(p, PREG_RATIO, 32'h0000);
+    send_config(config_set);
+    wait_refill();
+    pulse_start();
+    wait_drained("full rings released", 20000);
+    control(8);
+    config_set = new();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // port 0 beside empty venues on every other port
+    note("review: port 0 at full rate beside empty venues on every other port");
+    tick(500);
+    busy_window(busy, beats[1], spine[1], empty[1]);
+
+    // three busy ports in each half, the fourth empty
+    note("review: ports 0 to 2 and 4 to 6 at full rate beside empty ports 3 and 7");
+    foreach (busy[p])
+      busy[p] = (p % 4 != 3);
+    busy_window(busy, beats[2], spine[2], empty[2]);
+
+    $display("FIGURE busy_port_beats_per_kcycle_full_rings %0d", beats[0]);
+    $display("FIGURE busy_port_beats_per_kcycle_empty_venues %0d", beats[1]);
+    $display("FIGURE busy_port_beats_per_kcycle_three_busy %0d", beats[2]);
+    $display("FIGURE spine_beats_per_kcycle_west_full_rings %0d", spine[0]);
+    $display("FIGURE spine_beats_per_kcycle_west_empty_venues %0d", spine[1]);
+    $display("FIGURE spine_beats_per_kcycle_west_three_busy %0d", spine[2]);
+    $display("FIGURE empty_grants_per_kcycle_empty_venues %0d", empty[1]);
+    $display("FIGURE empty_grants_per_kcycle_three_busy %0d", empty[2]);
+    foreach (beats[i])
+      if (beats[i] < 750)
+        fail($sformatf("review: a busy port took %0d beats per 1,000 cycles in case %0d, below 750", beats[i], i));
   endtask
 
   // ---------------------------------------------------------------- random traffic
