@@ -9,8 +9,9 @@ is meant to cover it. Rows R1 to R10 come from that review. Rows R11 to R15
 come from a second review of the specification with those fixes in, and
 rows R16 to R20 from a third review of the changed floorplan (the partition
 outline sized with its scan flops, the supply pieces in the bank channels,
-the 40 um north band and the 910.71 um die). A run
-still open is named as such.
+the 40 um north band and the 910.71 um die). Rows R21 and R22 come from
+verification, from the survivors of a mutant draw and from a measured run.
+A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,37 @@ still open is named as such.
        flat run, not the first cut, decides.
      - flat timing per neighbour pair at SS and FF (``make own-flat``):
        every pair met, ring hops +91.6 ps hold at SS and +45.0 ps at FF
+   * - R21
+     - A streamer that holds two released packets instead of three, and a
+       MAC port whose ``tlast`` resets to 1, pass every run, because the
+       specification says only that the streamer has room for another
+       packet and nothing of the MAC outputs while ``tvalid`` is low. The
+       model also wraps a due time whose product reaches 2^56, where the
+       rescale unit saturates.
+     - medium
+     - The specification gives the release queue of three packets, the 19
+       beats read ahead of the MAC pins, the MAC outputs held while
+       ``tvalid`` is low (``tkeep`` and ``tlast`` 0 after reset) and the
+       due time's saturation. The model judges ``RELEASED`` exactly behind
+       a stalled MAC port, checks the MAC outputs in every cycle and
+       saturates the due time.
+     - bench runs ``pause`` (release queues behind stalled MAC ports),
+       ``due`` (timestamps, origins and ratios at the ends of their ranges)
+       and every run (MAC outputs), mutants 29 of 30 and 19 of 20 at the
+       top (run ``tb_survivors``); the last carry term at bit 54 is proved
+       equivalent and bit 23 of ``REQUESTS`` needs 8.4 million cycles
+   * - R22
+     - Empty venues ask again after every empty grant. The ``review`` run
+       carried 2,122 and 2,139 grant markers in 7,219 cycles on the two
+       streams, each ending a grant, which could take spine beats and
+       prefetch slots from a port with data.
+     - medium
+     - No change. Beside empty venues on all seven other ports (976 empty
+       grants per 1,000 cycles) port 0 keeps 750 beats per 1,000 cycles,
+       as beside full rings, and the west spine's load rises from 252 to
+       652 beats per 1,000 cycles (986 with six busy ports).
+     - bench run ``review``, each busy port at least 750 beats per 1,000
+       cycles (run ``tb_empty_venues``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

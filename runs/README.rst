@@ -448,3 +448,35 @@ view are estimates.
      - 
      - 0 router violations
      - 
+   * - ``tb_survivors``, top's function checks at a702c3c
+     - testbench and mutants, passed; mutants 28 of 30 (1 equivalent) and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_survivors``, top's function checks on this branch
+     - testbench and mutants, passed; mutants 29 of 30 (1 equivalent) and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_survivors``, partition's function checks on this branch
+     - testbench and mutants, passed; mutants 30 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_empty_venues``, bench run ``review``
+     - testbench, passed; 750 beats per 1,000 cycles beside empty venues, west spine 652
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
