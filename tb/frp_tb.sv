@@ -789,6 +789,16 @@ module frp_tb;
       dma[1].inject(bad(TYPE_DATA, east, 8, 300, 0), east, 7);
       dma[1].inject(bad(TYPE_DATA, east, 7, 1518, 0), east, 7);
       dma[1].inject(bad(TYPE_DATA, east, 7, 1518, 0), east, 7);
+      // Lengths of 2,048 bytes and more set the high length bits, and four
+      // records of 133 lanes put their headers in every lane in turn.
+      for (int k = 0; k < 4; k++) begin
+        dma[0].inject(bad(TYPE_DATA, west, 3, 2100, 0), west, 3);
+        dma[1].inject(bad(TYPE_DATA, east, 7, 2100, 0), east, 7);
+      end
+      if (round == 0) begin
+        dma[0].inject(bad(TYPE_DATA, west, 3, 65535, 0), west, 3);
+        dma[1].inject(bad(TYPE_DATA, east, 7, 65535, 0), east, 7);
+      end
       // an invalid record that ends the grant: the records after it are dropped
       if (round == 2)
         dma[1].inject(bad(4'd9, east, 7, 32, 1), east, 7);
