@@ -19,9 +19,9 @@ package frp_model_pkg;
   localparam int RESET_SETTLE = 8;
   localparam int REQUEST_STARVE = 3000;
 
-  // Payload streamer: released packets held until their last word is read,
-  // and the beats read ahead of a stalled MAC port. RELEASED is judged
-  // exactly once every packet concerned has been due for STALL_SETTLE cycles.
+  // Release queue and read-ahead of the payload streamer. RELEASED is
+  // judged exactly once every packet of the count has been due for
+  // STALL_SETTLE cycles.
   localparam int RELEASE_QUEUE = 3;
   localparam int READ_AHEAD_BEATS = 19;
   localparam int STALL_SETTLE = 200;
@@ -710,8 +710,7 @@ package frp_model_pkg;
       return packet;
     endfunction
 
-    // MAC outputs in every judged cycle. While tvalid is low they hold the
-    // last cycle's values, and a reset clears tkeep and tlast but not tdata.
+    // MAC outputs between beats and in reset
     function void mac_outputs(logic valid, logic [127:0] data, logic [15:0] keep, logic last, bit in_reset);
       if (in_reset && (keep !== 16'h0000 || last !== 1'b0))
         fail($sformatf("mac%0d: tkeep %04h and tlast %b in reset, expected 0", index, keep, last));
@@ -722,9 +721,7 @@ package frp_model_pkg;
       quiet_known = 1;
     endfunction
 
-    // RELEASED of a port whose MAC port has taken nothing since replay
-    // started: the packets that lie wholly in the read-ahead plus a full
-    // release queue, in release order. Returns NONE while not settled.
+    // RELEASED behind a MAC port stalled since the start, NONE until settled
     function int stalled_releases(longint now);
       frp_packet order[$];
       int next_index[VENUES];

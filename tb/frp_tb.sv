@@ -184,7 +184,7 @@ module frp_tb;
         if (mac_tvalid[p] !== 1'b0)
           fail($sformatf("mac%0d_tvalid is %b in reset or before the flush", p, mac_tvalid[p]));
 
-    // MAC outputs hold while tvalid is low, and reset clears tkeep and tlast
+    // MAC outputs between beats
     foreach (mac_tvalid[p])
       if (checks)
         model.ports[p].mac_outputs(mac_tvalid[p], mac_tdata[p], mac_tkeep[p], mac_tlast[p], rst_n !== 1'b1);
@@ -1237,8 +1237,8 @@ module frp_tb;
     release_queues();
   endtask
 
-  // Packet sizes that end the read-ahead of a stalled port at different
-  // points: inside a packet, on a packet boundary and with mixed sizes.
+  // The sizes end the read-ahead of a stalled port inside a packet, on a
+  // packet boundary and among mixed sizes.
   function automatic int queue_length(int port, int index);
     int lengths[8] = '{64, 1518, 304, 320, 288, 96, 0, 60};
     int mixed[3] = '{200, 60, 1000};
@@ -1325,9 +1325,7 @@ module frp_tb;
     empty_venues();
   endtask
 
-  // Stream 64-byte packets into the busy ports, tready three cycles in four,
-  // and count over a window the fewest beats of a busy port, the west spine
-  // beats and the empty grants of the other ports.
+  // one window of the busy ports
   task automatic busy_window(bit busy[8], output int beats, output int spine, output int empty);
     frp_config config_set;
     int spine_start;
@@ -1389,9 +1387,7 @@ module frp_tb;
     control(8);
   endtask
 
-  // Empty venues ask again after every empty grant. A port at full rate
-  // must keep its 750 beats per 1,000 cycles beside them, as beside full
-  // rings that ask for nothing.
+  // busy ports beside empty venues
   task automatic empty_venues();
     frp_config config_set;
     bit busy[8];
@@ -1406,7 +1402,7 @@ module frp_tb;
     send_config(config_set);
     wait_refill();
 
-    // port 0 beside full rings, due far out
+    // stream port 0 beside full rings due far out
     note("review: port 0 at full rate beside full rings");
     for (int p = 1; p < 8; p++)
       for (int v = 0; v < VENUES; v++) begin
@@ -1433,12 +1429,12 @@ module frp_tb;
     send_config(config_set);
     wait_refill();
 
-    // port 0 beside empty venues on every other port
+    // stream port 0 beside empty venues on every other port
     note("review: port 0 at full rate beside empty venues on every other port");
     tick(500);
     busy_window(busy, beats[1], spine[1], empty[1]);
 
-    // three busy ports in each half, the fourth empty
+    // stream three busy ports in each half
     note("review: ports 0 to 2 and 4 to 6 at full rate beside empty ports 3 and 7");
     foreach (busy[p])
       busy[p] = (p % 4 != 3);
@@ -1748,8 +1744,7 @@ module frp_tb;
     read_counters();
   endtask
 
-  // elapsed time that brings the product of the rescale to a power of two,
-  // from below or from above, held to the 48-bit range
+  // elapsed time for a product at a power of two
   function automatic logic [47:0] product_elapsed(int power, logic [15:0] ratio, bit above);
     longint target = longint'(1) << power;
     longint elapsed = above ? (target + longint'(ratio) - 1) / longint'(ratio) : (target - 1) / longint'(ratio);
@@ -1758,10 +1753,7 @@ module frp_tb;
     return 48'(elapsed);
   endfunction
 
-  // Records at the ends of the timestamp, origin and ratio ranges. Those
-  // due within the run must leave on time. The others, whose products lie
-  // at 2**55, just below 2**56 and at 2**56, must stay until their origins
-  // are moved up to them.
+  // due times at the ends of the ranges
   task automatic due_ends();
     localparam logic [47:0] TOP = 48'hFFFF_FFFF_FFFF;
     logic [15:0] end_ratios[8] = '{16'h0001, 16'hFFFF, 16'h8000, 16'h00FF, 16'h0100, 16'h0101, 16'h7FFF, 16'hFFFE};
@@ -1810,7 +1802,7 @@ module frp_tb;
     pulse_start();
     tick(2500);
 
-    // what is due far out has stayed
+    // check that the far dues stayed
     for (int p = 0; p < 8; p++)
       for (int v = 0; v < VENUES; v++) begin
         int want = (due_time(stamp[p][v], origin[p][v], end_ratios[p]) > 48'd100000) ? 1 : 0;
