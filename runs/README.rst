@@ -472,6 +472,14 @@ view are estimates.
      - 
      - 
      - 
+   * - ``tb_survivors``, top's function checks on this branch, seed 2
+     - testbench and mutants, passed; mutants 27 of 30 and 18 of 20 (26 and 18 before the long bad records)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``tb_empty_venues``, bench run ``review``
      - testbench, passed; 750 beats per 1,000 cycles beside empty venues, west spine 652
      - 

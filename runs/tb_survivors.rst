@@ -127,8 +127,8 @@ about 470 s against the 40 s that all runs share. No run reaches it.
 Result
 ------
 
-The same checks on this branch (``make function-top SIGNOFF_CORES=3`` and
-``make function-port SIGNOFF_CORES=3``):
+The same checks on this branch at its last commit (``make function-top
+SIGNOFF_CORES=3`` and ``make function-port SIGNOFF_CORES=3``):
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +151,49 @@ The same checks on this branch (``make function-top SIGNOFF_CORES=3`` and
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 929 s
+   PASS  mutants      2 of 2 items passed, 924 s
            note: survivor 26 (all): rtl/frp_rescale.sv:97: u_port4.u_release.u_rescale.reduced[118] stuck at 0 in 'b & c', in the logic of u_port4.u_release.u_rescale.final_carry (Yosys's $and, pin A, bit 54 of 63)
            note: survivor 104 (control): rtl/frp_ring_node.sv:183: u_port2.u_ring_node.request_count[23] stuck at 0 (Yosys's $dff, pin Q, bit 23 of 32)
 
-Mutant 4 is now caught by ``test=pause``. The Z3 query is not part of the
-repository, and the mutants were drawn with the default seed only. Coverage
-and the gate-level runs were not repeated on this branch.
+Mutant 4 is now caught by ``test=pause``. The four-state reset check
+(``make own-reset``) still passes with the new MAC output check:
+
+.. code-block:: text
+
+   reset_watch: 5 resets, 6803 cycles after reset, 0 with an unknown control output, 0 of them with valid high
+
+Another draw
+------------
+
+The same checks with ``--seed 2`` gave 26 of 30 and 18 of 20 before the
+``bad_records`` run carried records longer than 2,047 bytes, and 27 of 30
+and 18 of 20 after (mutant 6 now caught by ``test=bad_records``). Five
+survivors of that draw are open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - 12, ``frp_earliest.sv:46``, bit 43 of a tree entry's due time lost
+     - Only a due time with bit 43 set and every higher bit clear leaves
+       early under it, and no run places such a record on that venue. A
+       round with a single high due bit per venue and bit would catch it.
+   * - 14, ``frp_pacer.sv:131``, bit 17 of the full bucket stuck at 1
+     - The disabled bucket then holds 512 bytes over its depth for the
+       cycle after it is enabled again. No run checks the releases of the
+       single-cycle bucket toggles on port 6 against the depth.
+   * - 27, ``frp_ingest.sv:309``, lane 1 of the east stream taken for a
+       marker
+     - An invalid header in lane 1 of the east stream would then not count
+       in ``DROP_EAST``. The invalid types of ``bad_records`` do not land
+       in that lane.
+   * - 99, ``frp_streamer.sv:386``, first-beat hold of 7 cycles instead of 3
+     - Equivalent under the interface, which allows 40 cycles to a first
+       beat.
+   * - 108, ``frp_request.sv:84``, every request waits for 96 free lines
+     - The interface says a request is sent only with at least 32 free
+       lines, and sets no time by which such a venue must ask.
+
+The Z3 query is not part of the repository. Coverage and the gate-level
+runs were not repeated on this branch.
