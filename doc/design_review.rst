@@ -11,8 +11,8 @@ rows R16 to R20 from a third review of the changed floorplan (the partition
 outline sized with its scan flops, the supply pieces in the bank channels,
 the 40 um north band and the 910.71 um die). Rows R21 to R28 come from a
 review of the first full pass and of the upright bank arrangement that
-followed it. A run
-still open is named as such.
+followed it, and rows R29 and R30 from verification, from the survivors of
+a mutant draw and from a measured run. A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,37 @@ still open is named as such.
        reads, the 0.16 um width in the GDS and the two resistances of one
        trunk net (583.6 and 2,195.5 ohm).
      - run ``top_trunk_extraction``
+   * - R29
+     - A streamer that holds two released packets instead of three, and a
+       MAC port whose ``tlast`` resets to 1, pass every run, because the
+       specification says only that the streamer has room for another
+       packet and nothing of the MAC outputs while ``tvalid`` is low. The
+       model also wraps a due time whose product reaches 2^56, where the
+       rescale unit saturates.
+     - medium
+     - The specification gives the release queue of three packets, the 19
+       beats read ahead of the MAC pins, the MAC outputs held while
+       ``tvalid`` is low (``tkeep`` and ``tlast`` 0 after reset) and the
+       due time's saturation. The model judges ``RELEASED`` exactly behind
+       a stalled MAC port, checks the MAC outputs in every cycle and
+       saturates the due time.
+     - bench runs ``pause`` (release queues behind stalled MAC ports),
+       ``due`` (timestamps, origins and ratios at the ends of their ranges)
+       and every run (MAC outputs), mutants 29 of 30 and 19 of 20 at the
+       top (run ``tb_survivors``); the last carry term at bit 54 is proved
+       equivalent and bit 23 of ``REQUESTS`` needs 8.4 million cycles
+   * - R30
+     - Empty venues ask again after every empty grant. The ``review`` run
+       carried 2,122 and 2,139 grant markers in 7,219 cycles on the two
+       streams, each ending a grant, which could take spine beats and
+       prefetch slots from a port with data.
+     - medium
+     - No change. Beside empty venues on all seven other ports (976 empty
+       grants per 1,000 cycles) port 0 keeps 750 beats per 1,000 cycles,
+       as beside full rings, and the west spine's load rises from 252 to
+       652 beats per 1,000 cycles (986 with six busy ports).
+     - bench run ``review``, each busy port at least 750 beats per 1,000
+       cycles (run ``tb_empty_venues``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

@@ -528,6 +528,46 @@ view are estimates.
      - 
      - 
      - 
+   * - ``tb_survivors``, top's function checks at a702c3c
+     - testbench and mutants, passed; mutants 28 of 30 (1 equivalent) and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_survivors``, top's function checks at af8d099
+     - testbench and mutants, passed; mutants 29 of 30 (1 equivalent) and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_survivors``, partition's function checks at af8d099
+     - testbench and mutants, passed; mutants 30 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_survivors``, top's function checks at af8d099, seed 2
+     - testbench and mutants, passed; mutants 27 of 30 and 18 of 20 (26 and 18 before the long bad records)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_empty_venues``, bench run ``review``
+     - testbench, passed; 750 beats per 1,000 cycles beside empty venues, west spine 652
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``port_pair_trial``, one facing pair with its street, 20 um channel
      - detailed route (trial netlist)
      - +66.4

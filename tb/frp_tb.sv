@@ -97,11 +97,6 @@ module frp_tb;
   bit prefetch_logging = 0;
   logic [3:0] prefetch_log[$];
 
-  // tkeep and tlast of each MAC port while it is quiet after a reset
-  bit mac_quiet[8];
-  bit reset_controls_known[8];
-  logic [16:0] reset_controls[8];
-
   // replay_start pulse after a TB_CONTROL lane
   int start_offset = -1;
   longint start_at = -1;
@@ -156,7 +151,6 @@ module frp_tb;
         foreach (sinks[p]) begin
           model.ports[p].mac_reset();
           sinks[p].cut();
-          mac_quiet[p] = 1;
         end
         prefetch_held = 0;
         flush_offered = 0;
@@ -190,22 +184,10 @@ module frp_tb;
         if (mac_tvalid[p] !== 1'b0)
           fail($sformatf("mac%0d_tvalid is %b in reset or before the flush", p, mac_tvalid[p]));
 
-    // A reset returns every register to its reset value, so tkeep and tlast
-    // show the same value after every reset until the port's first beat.
-    foreach (mac_tvalid[p]) begin
-      if (checks && mac_tvalid[p] === 1'b1)
-        mac_quiet[p] = 0;
-      if (checks && mac_quiet[p]) begin
-        if (!reset_controls_known[p]) begin
-          reset_controls[p] = {mac_tlast[p], mac_tkeep[p]};
-          reset_controls_known[p] = 1;
-        end else if ({mac_tlast[p], mac_tkeep[p]} !== reset_controls[p]) begin
-          fail($sformatf("mac%0d: tkeep %04h and tlast %b after a reset, %04h and %b after the first one",
-                         p, mac_tkeep[p], mac_tlast[p], reset_controls[p][15:0], reset_controls[p][16]));
-          mac_quiet[p] = 0;
-        end
-      end
-    end
+    // MAC outputs between beats
+    foreach (mac_tvalid[p])
+      if (checks)
+        model.ports[p].mac_outputs(mac_tvalid[p], mac_tdata[p], mac_tkeep[p], mac_tlast[p], rst_n !== 1'b1);
     if (checks && rst_n === 1'b1) begin
       if (prefetch_tvalid !== 1'b0 && prefetch_tvalid !== 1'b1)
         fail("prefetch_tvalid is unknown");
@@ -807,6 +789,16 @@ module frp_tb;
       dma[1].inject(bad(TYPE_DATA, east, 8, 300, 0), east, 7);
       dma[1].inject(bad(TYPE_DATA, east, 7, 1518, 0), east, 7);
       dma[1].inject(bad(TYPE_DATA, east, 7, 1518, 0), east, 7);
+      // Lengths of 2,048 bytes and more set the high length bits, and four
+      // records of 133 lanes put their headers in every lane in turn.
+      for (int k = 0; k < 4; k++) begin
+        dma[0].inject(bad(TYPE_DATA, west, 3, 2100, 0), west, 3);
+        dma[1].inject(bad(TYPE_DATA, east, 7, 2100, 0), east, 7);
+      end
+      if (round == 0) begin
+        dma[0].inject(bad(TYPE_DATA, west, 3, 65535, 0), west, 3);
+        dma[1].inject(bad(TYPE_DATA, east, 7, 65535, 0), east, 7);
+      end
       // an invalid record that ends the grant: the records after it are dropped
       if (round == 2)
         dma[1].inject(bad(4'd9, east, 7, 32, 1), east, 7);
@@ -1242,6 +1234,44 @@ module frp_tb;
       end
     end
     read_counters();
+    release_queues();
+  endtask
+
+  // The sizes end the read-ahead of a stalled port inside a packet, on a
+  // packet boundary and among mixed sizes.
+  function automatic int queue_length(int port, int index);
+    int lengths[8] = '{64, 1518, 304, 320, 288, 96, 0, 60};
+    int mixed[3] = '{200, 60, 1000};
+    return (port == 6) ? mixed[index % 3] : lengths[port];
+  endfunction
+
+  task automatic release_queues();
+    frp_config config_set;
+    note("pause: release queues filled behind MAC ports stalled from the start");
+    control(8);
+    config_set = new();
+    config_set.write_all_ports(PREG_MIN_GAP, 0);
+    config_set.write_all_ports(PREG_BURST_WINDOW, 0);
+    config_set.write_all_ports(PREG_CONTROL, 0);
+    send_config(config_set);
+    set_ready(READY_LOW);
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 10; k++)
+        add_data(p, k % VENUES, queue_length(p, k), 48'(100 + 10 * k));
+    tick(1500);
+    pulse_start();
+    tick(800);
+    config_set = new();
+    config_set.read_all_ports(PREG_RELEASED);
+    send_config(config_set);
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("pause: port %0d released %0d packets with its MAC port stalled",
+                     p, model.last_response[p][PREG_RELEASED] - model.ports[p].released.value));
+      if (model.ports[p].exact_released == 0)
+        fail($sformatf("bench: RELEASED of port %0d was not judged exactly", p));
+    end
+    set_ready(READY_ALWAYS);
+    wait_drained("release queues", 5000);
   endtask
 
   // ---------------------------------------------------------------- second review cases
@@ -1292,6 +1322,135 @@ module frp_tb;
     set_ready(READY_ALWAYS);
     wait_drained("full rings", 15000);
     read_counters();
+    empty_venues();
+  endtask
+
+  // one window of the busy ports
+  task automatic busy_window(bit busy[8], output int beats, output int spine, output int empty);
+    frp_config config_set;
+    int spine_start;
+    int empty_start = 0;
+    int window = 3000;
+    for (int p = 0; p < 8; p++) begin
+      sinks[p].pattern = busy[p] ? READY_THREE_OF_FOUR : READY_ALWAYS;
+      sinks[p].window_beats = 0;
+      if (busy[p])
+        for (int k = 0; k < 1400; k++)
+          add_data(p, k % VENUES, 64, 48'(k));
+    end
+    tick(600);
+    pulse_start();
+    window_start = cycle + 800;
+    window_end = window_start + window;
+    tick(800);
+    for (int p = 0; p < 8; p++)
+      if (!busy[p])
+        empty_start += int'(model.ports[p].empty_grants.value);
+    config_set = new();
+    config_set.read(TARGET_TOP, TREG_SPINE_BEATS_WEST);
+    config_set.send(dma[1]);
+    tick(window);
+    spine_start = int'(model.last_response[8][TREG_SPINE_BEATS_WEST]);
+    config_set = new();
+    config_set.read(TARGET_TOP, TREG_SPINE_BEATS_WEST);
+    send_config(config_set, 1);
+    spine = (int'(model.last_response[8][TREG_SPINE_BEATS_WEST]) - spine_start) * 1000 / window;
+    beats = 1000000;
+    empty = -empty_start;
+    for (int p = 0; p < 8; p++)
+      if (busy[p] && sinks[p].window_beats * 1000 / window < beats)
+        beats = sinks[p].window_beats * 1000 / window;
+      else if (!busy[p])
+        empty += int'(model.ports[p].empty_grants.value);
+    empty = empty * 1000 / window;
+
+    // wait for the busy ports alone, since full rings elsewhere stay
+    begin
+      int waited = 0;
+      bit left = 1;
+      while (left && waited < 20000) begin
+        tick(100);
+        waited += 100;
+        left = 0;
+        for (int p = 0; p < 8; p++)
+          if (busy[p]) begin
+            if (model.ports[p].pending_total() > 0 || model.ports[p].current != null)
+              left = 1;
+            for (int v = 0; v < VENUES; v++)
+              if (dma[p / 4].queued_venue(p, v) > 0)
+                left = 1;
+          end
+      end
+      if (left)
+        fail("review: the busy ports still hold packets");
+    end
+    control(8);
+  endtask
+
+  // busy ports beside empty venues
+  task automatic empty_venues();
+    frp_config config_set;
+    bit busy[8];
+    int beats[3];
+    int spine[3];
+    int empty[3];
+    control(8);
+    foreach (dma[h])
+      dma[h].latency = 8;
+    config_set = new();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // stream port 0 beside full rings due far out
+    note("review: port 0 at full rate beside full rings");
+    for (int p = 1; p < 8; p++)
+      for (int v = 0; v < VENUES; v++) begin
+        add_data(p, v, MAX_DATA_BYTES, 48'd1000000);
+        add_data(p, v, MAX_DATA_BYTES, 48'd1000000);
+        add_data(p, v, (RING - 2 * MAX_RECORD_LINES - 2) * 16, 48'd1000000);
+      end
+    tick(3000);
+    foreach (busy[p])
+      busy[p] = (p == 0);
+    busy_window(busy, beats[0], spine[0], empty[0]);
+
+    // release the full rings at ratio 0
+    config_set = new();
+    for (int p = 1; p < 8; p++)
+      config_set.write(p, PREG_RATIO, 32'h0000);
+    send_config(config_set);
+    wait_refill();
+    pulse_start();
+    wait_drained("full rings released", 20000);
+    control(8);
+    config_set = new();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // stream port 0 beside empty venues on every other port
+    note("review: port 0 at full rate beside empty venues on every other port");
+    tick(500);
+    busy_window(busy, beats[1], spine[1], empty[1]);
+
+    // stream three busy ports in each half
+    note("review: ports 0 to 2 and 4 to 6 at full rate beside empty ports 3 and 7");
+    foreach (busy[p])
+      busy[p] = (p % 4 != 3);
+    busy_window(busy, beats[2], spine[2], empty[2]);
+
+    $display("FIGURE busy_port_beats_per_kcycle_full_rings %0d", beats[0]);
+    $display("FIGURE busy_port_beats_per_kcycle_empty_venues %0d", beats[1]);
+    $display("FIGURE busy_port_beats_per_kcycle_three_busy %0d", beats[2]);
+    $display("FIGURE spine_beats_per_kcycle_west_full_rings %0d", spine[0]);
+    $display("FIGURE spine_beats_per_kcycle_west_empty_venues %0d", spine[1]);
+    $display("FIGURE spine_beats_per_kcycle_west_three_busy %0d", spine[2]);
+    $display("FIGURE empty_grants_per_kcycle_empty_venues %0d", empty[1]);
+    $display("FIGURE empty_grants_per_kcycle_three_busy %0d", empty[2]);
+    foreach (beats[i])
+      if (beats[i] < 750)
+        fail($sformatf("review: a busy port took %0d beats per 1,000 cycles in case %0d, below 750", beats[i], i));
   endtask
 
   // ---------------------------------------------------------------- random traffic
@@ -1581,7 +1740,92 @@ module frp_tb;
     for (int round = 0; round < 6; round++)
       due_round(round);
     note($sformatf("due: %0d pairs checked for their order", pair_port.size()));
+    due_ends();
     read_counters();
+  endtask
+
+  // elapsed time for a product at a power of two
+  function automatic logic [47:0] product_elapsed(int power, logic [15:0] ratio, bit above);
+    longint target = longint'(1) << power;
+    longint elapsed = above ? (target + longint'(ratio) - 1) / longint'(ratio) : (target - 1) / longint'(ratio);
+    if (elapsed > longint'(48'hFFFF_FFFF_FFFF))
+      elapsed = longint'(48'hFFFF_FFFF_FFFF);
+    return 48'(elapsed);
+  endfunction
+
+  // due times at the ends of the ranges
+  task automatic due_ends();
+    localparam logic [47:0] TOP = 48'hFFFF_FFFF_FFFF;
+    logic [15:0] end_ratios[8] = '{16'h0001, 16'hFFFF, 16'h8000, 16'h00FF, 16'h0100, 16'h0101, 16'h7FFF, 16'hFFFE};
+    logic [47:0] stamp[8][VENUES];
+    logic [47:0] origin[8][VENUES];
+    frp_config config_set = new();
+    note("due: timestamps, origins and ratios at the ends of their ranges");
+    for (int p = 0; p < 8; p++) begin
+      logic [15:0] ratio = end_ratios[p];
+      logic [47:0] elapsed;
+      origin[p][0] = TOP - ceil_elapsed(1500 + 7 * p, ratio);
+      stamp[p][0] = TOP;
+      origin[p][1] = TOP;
+      stamp[p][1] = TOP - 48'd5;
+      origin[p][2] = 48'd0;
+      stamp[p][2] = ceil_elapsed(1800 + 5 * p, ratio);
+      origin[p][3] = 48'd0;
+      stamp[p][3] = TOP;
+      elapsed = product_elapsed(55, ratio, 1);
+      origin[p][4] = 48'd0;
+      stamp[p][4] = elapsed;
+      elapsed = product_elapsed(56, ratio, 0);
+      origin[p][5] = TOP - elapsed;
+      stamp[p][5] = TOP;
+      elapsed = product_elapsed(56, ratio, 1);
+      origin[p][6] = (elapsed == TOP) ? 48'd0 : 48'd1;
+      stamp[p][6] = elapsed + origin[p][6];
+      origin[p][7] = TOP - 48'd3;
+      stamp[p][7] = 48'd0;
+      for (int v = 8; v < VENUES; v++) begin
+        origin[p][v] = 48'd0;
+        stamp[p][v] = 48'd900;
+      end
+      config_set.write(p, PREG_RATIO, 32'(ratio));
+      for (int v = 0; v < VENUES; v++) begin
+        config_set.write(p, PREG_ORIGIN_LO + v, origin[p][v][31:0]);
+        config_set.write(p, PREG_ORIGIN_HI + v, 32'(origin[p][v][47:32]));
+        add_data(p, v, 64, stamp[p][v]);
+        if (trace)
+          note($sformatf("due: port %0d venue %0d due %0d", p, v, due_time(stamp[p][v], origin[p][v], ratio)));
+      end
+    end
+    send_config(config_set);
+    tick(1500);
+    wait_refill();
+    pulse_start();
+    tick(2500);
+
+    // check that the far dues stayed
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < VENUES; v++) begin
+        int want = (due_time(stamp[p][v], origin[p][v], end_ratios[p]) > 48'd100000) ? 1 : 0;
+        if (model.ports[p].venues[v].pending.size() != want)
+          fail($sformatf("due: port %0d venue %0d holds %0d packets, expected %0d (due %0d)", p, v,
+                         model.ports[p].venues[v].pending.size(), want, due_time(stamp[p][v], origin[p][v], end_ratios[p])));
+      end
+
+    // move the origins of the waiting records up to them
+    control(8);
+    config_set = new();
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < VENUES; v++)
+        if (model.ports[p].venues[v].pending.size() > 0) begin
+          logic [47:0] moved = stamp[p][v] - ceil_elapsed(300 + 10 * v, end_ratios[p]);
+          config_set.write(p, PREG_ORIGIN_LO + v, moved[31:0]);
+          config_set.write(p, PREG_ORIGIN_HI + v, 32'(moved[47:32]));
+        end
+    send_config(config_set);
+    wait_refill();
+    pulse_start();
+    wait_drained("due range ends", 5000);
+    control(8);
   endtask
 
   // ---------------------------------------------------------------- edges
@@ -1815,7 +2059,7 @@ module frp_tb;
       "ratio": begin max_cycles = 40000; test_ratio(); end
       "config": begin max_cycles = 40000; test_config(); end
       "pause": begin max_cycles = 30000; test_pause(); end
-      "review": begin max_cycles = 30000; test_review(); end
+      "review": begin max_cycles = 60000; test_review(); end
       "random": begin max_cycles = 60000; test_random(); end
       "due": begin max_cycles = 100000; test_due(); end
       "edges": begin max_cycles = 40000; test_edges(); end
