@@ -29,8 +29,8 @@ the architecture's target. With the busy ports' ``tready`` made random at
    ERROR cycle 39656: review: a busy port took 684 beats per 1,000 cycles in case 2, below 750
    BENCH FAIL test review, 3 errors
 
-Figures from ``+test=review``, also printed by sign-off's bench run of this
-branch:
+Figures from ``+test=review``, also printed by sign-off's bench run with
+these tests:
 
 .. code-block:: text
 

@@ -135,7 +135,7 @@ SIGNOFF_CORES=3`` and ``make function-port SIGNOFF_CORES=3``):
 
    * - Level, draw
      - a702c3c
-     - This branch
+     - With these tests
    * - Top, all
      - 28 of 30, 1 equivalent
      - 29 of 30, 1 equivalent
