@@ -158,6 +158,13 @@ $(BUILD)/port/final.gds: $(BUILD)/port/final.def $(BUILD)/port/klayout.lyt
 	  -rd in_files="$(port_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/port/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/port/gds.log; test $${PIPESTATUS[0]} -eq 0
 
+# Layout picture of the partition, drawn by OpenROAD
+.PHONY: picture-port
+picture-port: $(BUILD)/port/layout.png
+$(BUILD)/port/layout.png: $(BUILD)/port/final.def $(port_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ MACRO_LEFS="$(port_MACRO_LEFS)" \
+	  openroad -no_splash -no_init -exit $(port_FLOW)/picture.tcl
+
 # Sign-off of the partition: the quick groups between layouts, and the whole run
 .PHONY: signoff-port-quick signoff-port
 signoff-port-quick: $(BUILD)/port/final.gds
