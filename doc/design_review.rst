@@ -11,8 +11,8 @@ rows R16 to R20 from a third review of the changed floorplan (the partition
 outline sized with its scan flops, the supply pieces in the bank channels,
 the 40 um north band and the 910.71 um die). Rows R21 to R28 come from a
 review of the first full pass and of the upright bank arrangement that
-followed it, and rows R29 and R30 from verification, from the survivors of
-a mutant draw and from a measured run. A run still open is named as such.
+followed it (R31 too), and rows R29 and R30 from verification, from the
+survivors of a mutant draw and from a measured run. A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +335,20 @@ a mutant draw and from a measured run. A run still open is named as such.
        652 beats per 1,000 cycles (986 with six busy ports).
      - bench run ``review``, each busy port at least 750 beats per 1,000
        cycles (run ``tb_empty_venues``)
+   * - R31
+     - Found in the first full pass. The partition's mean register arrival
+       was 233 ps against its 210 ps share, and the latest register was
+       reached at 595.6 ps at SS against 595 ps.
+     - medium
+     - Open. On the upright partition the latest register is reached at
+       621.5 ps at SS with the flow's extraction, about 281 ps of it in the
+       partition's own tree of eight buffer levels. Faster clock gates and
+       larger sink clusters gave at most 20 ps at the tree stage, and that
+       layout did not route. A shallower tree from a root at the registers'
+       centre is the next step.
+     - clock script on the routed top at SS and FF (runs
+       ``port_clock_latency`` and ``make_signoff_2``); listed in
+       ``signoff/pending``
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it
