@@ -472,6 +472,14 @@ view are estimates.
      - 
      - 
      - 
+   * - ``make_signoff_2``, whole build and sign-off at 41bf4fa
+     - sign-off; partition SIGNOFF PASS, top SIGNOFF FAIL
+     - +70.2 partition, +14.8 top
+     - 0
+     - +8.0 partition FF, -13.0 top FF
+     - every edge within its free tracks
+     - partition 0 (three draws); top 654 (M4.S.2)
+     - 7,020 partition, 13,248 top (cells)
    * - ``port_upright``, banks upright, no regions, 24 um channels
      - global route, failed
      - 
