@@ -12,8 +12,12 @@ notes give what you need to place the block in the chip and time it.
 
 Every measured figure below comes from run ``make_signoff`` (``make
 signoff`` from a clean checkout of commit 676ebdc, ``runs/make_signoff.rst``)
-unless a table names another run. The block is not signed off: the top's
-sign-off ended SIGNOFF FAIL on DRC (see the README). Figures on paths
+unless a table names another run. That layout stood the partition's SRAM
+banks turned; the partition now stands them upright (run
+``make_signoff_2``), which moves its MAC pins across the street on the
+outer edge, its ring pins over the logic strip and its supply pins onto
+full-height M5 straps, and the figures here are still to be regenerated
+from that run. The block is not signed off (see the README). Figures on paths
 through an SRAM, and every power and IR figure, rest on the SRAM's
 typical-only view and are estimates. After the next closure run you
 regenerate the tables of measured figures with ``make budgets`` (clock
