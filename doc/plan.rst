@@ -542,8 +542,7 @@ The trunk and the tree spend about 85 ps more than planned and the
 partition's tree about 35 ps more, so the limit is missed. The top's own
 registers are balanced to the partitions' registers, so they come as late.
 A shallower partition tree and a trunk with fewer, stronger stages are the
-next steps. A shallower partition tree and a trunk with
-fewer, stronger stages are the next steps.
+next steps.
 
 Tap arrivals must lie within 25 ps of each other at SS and FF, and the skew
 must be within 100 ps. Ring hops, spine-to-partition paths and request
@@ -572,8 +571,8 @@ Budgets
      - 313,800 um2
      - 33,400 um2
    * - Static IR drop per rail
-     - 1.0%
-     - 2.0%
+     - 1.5%
+     - 1.5%
    * - Top routing layer
      - M7
      - M5
@@ -588,7 +587,12 @@ Budgets
      - under 10%
 
 The two IR-drop shares add up to the 3% allowed per rail, because the drops
-of the two levels add. In the IR analysis each SRAM is taken at 3 mW.
+of the two levels add. The shares were first 1.0% for the top and 2.0% for
+the partition. The partition measured 0.57% on its own straps (run
+``make_signoff_2``), while the top's grid carries the current of all eight
+partitions, about 96 mA each, from M9 down to their M5 pins, so the shares
+are now 1.5% each. The drop over both levels is still held to 3%. In the IR
+analysis each SRAM is taken at 3 mW.
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, which leaves a path

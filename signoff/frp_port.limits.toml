@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 54000                      # twice the partition's estimate of 27,000
 
 [limits]
-ir_drop_pct = 2.0                  # the partition's share of the 3% per rail
+ir_drop_pct = 1.5                  # the partition's share of the 3% per rail
 
 [routing]
 top_layer = "M5"

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 74000                      # twice the top's own size of 37,000, corrected after trial synthesis
 
 [limits]
-ir_drop_pct = 1.0                  # the top's share of the 3% per rail
+ir_drop_pct = 1.5                  # the top's share of the 3% per rail, which feeds all eight partitions
 
 [routing]
 top_layer = "M7"
