@@ -536,6 +536,14 @@ view are estimates.
      - 
      - 
      - 
+   * - ``port_clock_scripted``, scripted upper levels and clock gates
+     - clock tree on placement estimates; two trials through detailed route
+     - latest register 259.8 to 487.5 ps against 278.9 ps stock
+     - 
+     - 
+     - 
+     - 61 (gates sized and copied), 194 (wide upper nets); not closed
+     - 
    * - ``tb_survivors``, top's function checks at a702c3c
      - testbench and mutants, passed; mutants 28 of 30 (1 equivalent) and 19 of 20
      - 
