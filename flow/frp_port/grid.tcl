@@ -8,13 +8,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps. The M5 straps run north-south across the banks'
 # horizontal M4 supply stripes and join each stripe of their own net.
+# The straps are the partition's supply pins, and the top feeds each of them
+# about 2.4 mA through its M5-to-M8 stacks. At 0.408 um, a step of the M5
+# width table, a strap has 1.1 ohm/um against 3.9 at 0.12 um, and the top's
+# stacks on it take five columns of cuts. The rail stacks stay three cuts
+# wide, so that the wider straps take no more M3 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer $supply_layer -width 0.12 -spacing 0.264 -pitch 5.376 \
+add_pdn_stripe -grid core -layer $supply_layer -width $supply_strap_width -spacing 0.264 -pitch 5.376 \
   -offset 0.432 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $supply_layer]
+add_pdn_connect -grid core -layers [list M2 $supply_layer] -max_columns 3
 
 # Join the bank stripes under the straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo 0

@@ -34,6 +34,7 @@ set strip_mouth_density 40
 set min_routing_layer M1
 set max_routing_layer M5
 set supply_layer M5
+set supply_strap_width 0.408
 
 # The straps stand clear of the outer edge over the MAC pin span, where
 # their via stacks would block the pins' M4 exits
