@@ -400,7 +400,10 @@ partition and cross the banks' horizontal M4 supply stripes, with vias onto
 every stripe of their own net. Within 1.2 um of the outer edge they are
 cleared over the street, because their via stacks would block the MAC pins'
 M4 exits, and those rows are fed from the next pair. The straps are the
-partition's supply pins.
+partition's supply pins, and are 0.408 um wide for the current that the
+top feeds into them (see Budgets). The vias from the rails up to the
+straps stay three cuts wide, so that the wider straps take no more M3
+tracks.
 
 Top
 ~~~
@@ -451,11 +454,11 @@ M7 tracks at 64 nm. Each half's bus therefore runs on M7 over the spine-side
 logic strips of its own column, about 1,060 tracks wide, and drops into the
 spine at each row stage. Top signals route up to M7, and M8 and M9 carry the
 supply grid. The M8 straps run every 5.4 um for each net, so that the
-partition's M5 straps meet a strap of each net and get stacks down to them. Over the spine-side
-half of each partition, where the spine buses and the hops run on M6 and
-M7, the stacks on the partitions' full-height straps stand only every
-10.8 um, because each stack blocks M6 and M7 there. The band, the spine and
-the outer halves keep every stack.
+partition's M5 straps meet a strap of each net and get stacks down to them.
+Every crossing of a partition strap with an M8 strap of its net keeps its
+stack, over the spine-side halves too, where the spine buses and the hops
+run on M6 and M7. Each of these stacks has five columns of cuts in four
+rows, about 1.4 ohm from M5 to M8.
 
 The row stages draw up to 40 uA/um2 across the spine, so a wide M5 pair
 (0.408 um, five columns of cuts in each stack) runs down the spine 1.5 um
@@ -593,6 +596,15 @@ the partition. The partition measured 0.57% on its own straps (run
 partitions, about 96 mA each, from M9 down to their M5 pins, so the shares
 are now 1.5% each. The drop over both levels is still held to 3%. In the IR
 analysis each SRAM is taken at 3 mW.
+
+Most of the top's share is spent between M8 and the partitions' own M5
+pins. Each pin carries about 2.4 mA to its nearest stack, so the pins are
+0.408 um wide (1.13 ohm/um) and keep a stack of five columns of cuts at
+every M8 crossing of their net. With 0.12 um pins and single-column stacks
+(7.05 ohm), and every other stack taken off over the spine-side halves,
+the top dropped 30.5 mV at a partition node, 21.2 mV of it on the pin and
+8.5 mV in the stack (run ``top_ir_pins``). With the wider straps the
+partition's own drop is 0.38% (VDD) and 0.36% (VSS).
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, which leaves a path
