@@ -35,7 +35,7 @@ def read_def_stacks(def_path):
     cuts = {}
     stacks = defaultdict(dict)
     section = None
-    name = None
+    pending = ""
     with open(def_path) as handle:
         for line in handle:
             text = line.strip()
@@ -50,7 +50,14 @@ def read_def_stacks(def_path):
                 continue
             if text.startswith("END SPECIALNETS"):
                 break
-            if section == "vias" and text.startswith("- "):
+
+            # A via definition may run over several lines, up to its semicolon
+            if section == "vias" and (pending or text.startswith("- ")):
+                pending += " " + text
+                if not text.endswith(";"):
+                    continue
+                text = pending.strip()
+                pending = ""
                 name = text.split()[1]
                 layers = re.search(r"\+ LAYERS \S+ (\S+) \S+", text)
                 rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
