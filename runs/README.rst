@@ -480,6 +480,22 @@ view are estimates.
      - every edge within its free tracks
      - partition 0 (three draws); top 654 (M4.S.2)
      - 7,020 partition, 13,248 top (cells)
+   * - ``top_ir_pins``, partition with 0.408 um supply straps
+     - sign-off, failed (electrical, record); ``ir`` 0.379% VDD, 0.364% VSS
+     - +57.7 (sign-off), +40.2 (flow)
+     - 0
+     - +25.2 SS, +10.2 FF (sign-off)
+     - every edge within its free tracks
+     - 0 router violations; deck passed
+     - 7,056 (cells)
+   * - ``top_ir_pins``, top with a stack at every crossing on the partition pins
+     - ECO, failed; sign-off ``ir`` on its layout 1.318% VDD, 1.442% VSS
+     - +7.8 (flow, ECO)
+     - 0
+     - +5.3 SS, -19.3 FF (flow, ECO)
+     - every edge within its free tracks
+     - 3,402 router violations after the ECO
+     - 
    * - ``port_upright``, banks upright, no regions, 24 um channels
      - global route, failed
      - 
