@@ -109,12 +109,42 @@ add_pdn_connect -grid partitions -layers {M5 M8} {*}$stack_options
 
 pdngen
 
-# Thin the top row's pair's stacks back to 10.8 um
-# M8 at 5.4 um doubles the stacks, and each blocks M6 and M7 beside it, where the hops leave the strip eastward.
-# The partitions' supply pins keep a stack at every M8 crossing, the spine-side halves too. Each pin takes about
-# 2.4 mA, and with every other stack taken off, a pin there ran 3.9 um to its stack and dropped 21 mV on M5 alone.
-set top_row [[$block findInst u_port0] getBBox]
+# Thin the stacks over the bus strips back to 10.8 um
+# M8 at 5.4 um doubles the stacks, and each blocks M6 and M7 beside it. The spine buses and the hops run on M6 and M7
+# over the spine-side half of each partition only, so a partition's supply piece there that is longer than 20 um
+# keeps a stack every 10.8 um. Shorter pieces and the outer halves keep all of theirs, and so do the top's own
+# straps, because the band and the spine's row stages need every stack. With a stack at every crossing there too,
+# the ECO's last reroute left 3,402 markers among the hops in a row channel and the spine (run top_ir_pins). On the
+# 0.408 um pins a pin that runs 3.9 um to its stack loses about 6 mV, where the 0.12 um pins lost 21 mV.
 set long_pieces {VDD {} VSS {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set origin [$inst getBBox]
+    set width [$master getWidth]
+    foreach net {VDD VSS} {
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M5"} continue
+                if {[$shape yMax] - [$shape yMin] <= 20 * $dbu} continue
+                # The spine side is the master's east edge in both orientations
+                if {[$shape xMin] < $width / 2} continue
+                if {[$inst getOrient] eq "MY"} {
+                    set x0 [expr {[$origin xMin] + $width - [$shape xMax]}]
+                    set x1 [expr {[$origin xMin] + $width - [$shape xMin]}]
+                } else {
+                    set x0 [expr {[$origin xMin] + [$shape xMin]}]
+                    set x1 [expr {[$origin xMin] + [$shape xMax]}]
+                }
+                dict lappend long_pieces $net [list $x0 [expr {[$origin yMin] + [$shape yMin]}] \
+                    $x1 [expr {[$origin yMin] + [$shape yMax]}]]
+            }
+        }
+    }
+}
+
+# Thin the top row's pair the same way
+set top_row [[$block findInst u_port0] getBBox]
 foreach net {VDD VSS} {
     dict lappend long_pieces $net [list [expr {round(($top_row_pair - 0.2) * $dbu)}] [$top_row yMin] \
         [expr {round(($top_row_pair + 0.2) * $dbu)}] [$top_row yMax]]
@@ -184,7 +214,7 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "pdn: $removed stacks taken off the top row's pair"
+puts "pdn: $removed stacks taken off the bus strips"
 
 # Cut an M5 strap out of spans of y, with its vias and via fill there
 # A piece shorter than 5.4 um may meet no M8 strap of its net, and is dropped.
