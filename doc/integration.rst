@@ -555,10 +555,10 @@ made by their own rules, so a newer layout rebuilds them first.
    * - ``gds/frp_top.gds``
      - both
      - 
-     - final top DEF merged with the PDK's cell layouts, the partition's own
-       GDS in each of the eight instances, and each SRAM drawn from its LEF
-       (``make gds-top``)
-     - the SRAM's abstract, because the PDK has no SRAM layout
+     - final top DEF merged with the PDK's cell layouts and the partition's
+       own GDS in each of the eight instances, with each SRAM bank an empty
+       cell (``make gds-top``)
+     - the memory's layout, merged at chip assembly
    * - ``lef/frp_port.lef``
      - partition
      - 
@@ -631,6 +631,21 @@ an SRAM rest on its typical-only view, which is timed with a 10% derate, and
 are estimates. The hand-off has no abstract or timing model of ``frp_top``
 itself. You place the block from the flat GDS and the final DEF, and time
 it flat from the netlists, the SPEF and the written SDC.
+
+SRAM layout
+~~~~~~~~~~~
+
+Each of the 64 SRAM banks is an empty cell, ``fakeram_256x128``, in the GDS,
+as in the partition's own GDS, and sign-off checks the block with the bank
+as a black box. The memory's layout is merged into that cell at chip
+assembly, because the PDK has only the memory's abstract. The abstract is not
+the memory's layout. On 67 of the 267 signal pins of each bank, the pin
+shares an M4 track with a supply stripe and ends 24 nm from it
+(``rd_out[0]`` is ``RECT 0.000 0.048 0.024 0.072`` and the VSS stripe beside
+it ``RECT 0.048 0.000 16.672 0.096``), against the 40 nm of rule ``M4.S.2``.
+When you merge the memory's layout, you must check that gap against it. The
+partitions' M4 access wires end at the outer edge of each pin and never
+reach into the gap (run ``top_gds_sram``).
 
 From run ``make_signoff`` the hand-off holds these files (sizes in bytes):
 

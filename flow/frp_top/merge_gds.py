@@ -22,7 +22,9 @@ config.lef_files = [os.path.abspath(lef) for lef in lefs]
 config.read_lef_with_def = False
 
 # Draw each placed cell from its layout: the kit's cells, and the partitions' own GDS where it exists
-# A cell without a layout, as the SRAM where the partition has none, is drawn from its LEF.
+# The SRAM stays an empty reference cell, as in the partition's GDS, because the memory's layout is merged at chip
+# assembly. Its LEF is an abstract whose M4 pins stand 24 nm from its own supply stripes, which is no drawing of the
+# memory and only breaks the M4 spacing rule if drawn.
 cell_gds = [os.path.join(platform, "gds", name) for name in sorted(os.listdir(os.path.join(platform, "gds")))
             if name.startswith("asap7sc7p5t_28_") and not name.startswith("asap7sc7p5t_28_SRAM")]
 config.macro_layout_files = cell_gds + port_gds
@@ -41,21 +43,15 @@ for path in port_gds:
     layout.read(path, port_options)
     print(f"merge: read {path}")
 
-# Draw the SRAM, which the kit ships as an abstract only, from its LEF: pins and obstructions
-sram_options = tech.load_layout_options.dup()
-sram_config = sram_options.lefdef_config.dup()
-sram_config.lef_files = []
-sram_config.macro_layout_files = []
-sram_config.produce_obstructions = True
-sram_options.lefdef_config = sram_config
+# Keep the SRAM cells empty
+srams = set()
 for lef in os.environ["MACRO_LEFS"].split():
-    sram = db.Layout()
-    sram.read(os.path.abspath(lef), sram_options)
-    for source in sram.each_cell():
-        for target in layout.each_cell():
-            if target.name == source.name and target.is_empty():
-                target.copy_tree(source)
-                print(f"merge: {source.name} drawn from {lef}")
+    with open(lef) as source:
+        srams.update(line.split()[1] for line in source if line.startswith("MACRO "))
+for cell in layout.each_cell():
+    if cell.name in srams:
+        cell.clear()
+        print(f"merge: {cell.name} kept as an empty reference cell")
 
 # Report what is left as an abstract
 missing = []
@@ -63,6 +59,7 @@ for cell in layout.each_cell():
     if cell.is_empty() and cell.cell_index() != top.cell_index():
         missing.append(cell.name)
 print(f"merge: top cell {top.name}, {layout.cells()} cells, from {len(cell_gds)} kit files and {len(port_gds)} partition files")
+missing = [name for name in missing if name not in srams]
 if missing:
     print(f"merge: {len(missing)} cells without a layout: {' '.join(sorted(missing)[:20])}")
 if not port_gds:
