@@ -4,6 +4,7 @@ set flow $::env(LEVEL_FLOW)
 set build $::env(LEVEL_BUILD)
 source $flow/open.tcl
 source $flow/report.tcl
+source $flow/hop_midway.tcl
 set_thread_count $::env(THREADS)
 open_stage detailed_route
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -110,47 +111,6 @@ puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [l
 # arbiter's clock gates -2.0 ps (run top_midway).
 set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
 
-# Aim the repair of the band's queue and request registers 10 ps further over
-# Requests climb from the partitions through the row stages to the queue in the north band, across the tree's
-# branch points. Sign-off's extraction reads the tree's wide wires at the layer's default width, which puts the
-# band's branch later against the rows' than the flow's extraction does. The queue missed hold at FF by 13.1 ps on
-# 174 ends there, and with its own margin the first row's request registers on the band's roots by 7.6 ps on 12 (run
-# top_hops_ports). For the repair only, the hold uncertainty is higher at the clock pins of the queue and of the row
-# stage registers that the band's roots clock, and of the config decoder's ring responses, which flat timing on
-# sign-off's extraction found 0.9 ps short at FF (run own_checks_final). With 20 ps more the queue read +20.5 ps at
-# FF in sign-off, and the hold buffers stood at 10.3% of the top's cell area against 10% (run top_midway), so the
-# margin is 10 ps.
-set margin_names {}
-foreach root {clk_local_west clk_local_centre clk_local_east} {
-    foreach name [dict get $roots $root] {
-        if {[string match {u_prefetch_arbiter.queue*} $name] || [string match {g_row*} $name] ||
-            [string match {u_config_decoder.responses*} $name]} {
-            lappend margin_names [string map {[ \\[ ] \\]} $name]
-        }
-    }
-}
-set margin_clocks [get_pins $margin_names]
-set_clock_uncertainty -hold 18 $margin_clocks
-puts "eco: [llength $margin_clocks] queue, row stage and ring response registers on the band's roots repaired for hold with 10 ps more"
-
-# Aim the repair of the row stages on the rows' own roots 20 ps further over
-# The scan chains step between the stages of neighbouring rows, whose roots hang off different pair branches. On the
-# upright partition's views sign-off's extraction put the north pair's branch 35 ps after the south pair's at FF,
-# where the flow's read them within 7 ps, and 106 scan links from row 2 to row 1 missed hold by up to 9.7 ps, one of
-# them read +2.0 ps by the flow (run port_upright). For the repair only, the rows' stage registers carry 20 ps more.
-set row_names {}
-dict for {root names} $roots {
-    if {$root in {clk_local_west clk_local_centre clk_local_east}} continue
-    foreach name $names {
-        if {[string match {g_row*} $name]} {
-            lappend row_names [string map {[ \\[ ] \\]} $name]
-        }
-    }
-}
-set row_clocks [get_pins $row_names]
-set_clock_uncertainty -hold 28 $row_clocks
-puts "eco: [llength $row_clocks] row stage registers on the rows' roots repaired for hold with 20 ps more"
-
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
 # repairs in the layout tool's own commands, else one plain round runs here.
@@ -161,6 +121,92 @@ set hold_margin 30
 set slew_margin 20
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Gather the clock skew of hold paths at both corners, in ps
+# The skew of a path is what hold takes from the clock: its capture clock arrival less its launch clock arrival and
+# less the pessimism removed on their common branch, plus the uncertainty. Without ends, the paths are those that end
+# under the slack, else those that end at the given pins. Each path is kept by start pin, end pin and corner, with
+# its capture clock pin and skew, the pins as objects. Paths from the outside inputs have no launch clock and are
+# left out.
+proc hold_clock_skews {slack_ps {ends {}} {starts {}}} {
+    set skews [dict create]
+    foreach corner {slow fast} {
+        if {[llength $starts]} {
+            set found [find_timing_paths -path_delay min -corner $corner -from $starts -to $ends -group_path_count 1]
+        } elseif {[llength $ends]} {
+            set found [find_timing_paths -path_delay min -corner $corner -to $ends \
+                           -group_path_count 10000000 -endpoint_path_count 8]
+        } else {
+            set found [find_timing_paths -path_delay min -corner $corner -slack_max $slack_ps \
+                           -group_path_count 10000000 -endpoint_path_count 4]
+        }
+        foreach end $found {
+            set clock_path [$end target_clk_path]
+            set start [get_property $end startpoint]
+            if {$clock_path in {NULL {}} || [$start is_top_level_port]} continue
+            set key [list $start [[$end path] pin] $corner]
+            if {![dict exists $skews $key]} {
+                dict set skews $key [list [$clock_path pin] [expr {-[$end clk_skew] * 1e12}]]
+            }
+        }
+    }
+    return $skews
+}
+
+# Derive the hold margin of each capture clock pin from the two extractions
+# Sign-off's extraction prices the clock tree's wide wires at the layer's default width, where the flow's takes their
+# drawn width, so the tree's branches come out apart by a different amount in each. For the repair only, the capture
+# clock pin of each path that ends under the repair's margin in sign-off's extraction carries, on top of the SDC's
+# hold uncertainty, the largest rise in clock skew from the flow's extraction to sign-off's among those paths, at
+# either corner. Paths up to twice that margin are taken, because the setup repair can speed them. The test
+# controls are freed meanwhile, so that the scan links between the rows are gathered with the functional paths.
+set hold_target $hold_margin
+set sdc [open $::env(LEVEL_SDC)]
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $sdc] -> base]} {
+    error "eco: no hold uncertainty in $::env(LEVEL_SDC)"
+}
+close $sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_open_parasitics $build $rules
+set open_skews [hold_clock_skews $hold_target]
+set ends [lsort -unique [lmap key [dict keys $open_skews] { lindex $key 1 }]]
+puts [format "eco: %d hold paths to %d ends under %.0f ps in sign-off's extraction" [dict size $open_skews] \
+    [llength $ends] $hold_target]
+extract_parasitics -for_timing -ext_model_file $rules
+set flow_skews [hold_clock_skews $hold_target $ends]
+set margins [dict create]
+set missing 0
+dict for {key entry} $open_skews {
+    lassign $key start end corner
+    lassign $entry clock open_skew
+    if {![dict exists $flow_skews $key]} {
+        set single [hold_clock_skews $hold_target $end $start]
+        if {![dict exists $single $key]} {
+            incr missing
+            continue
+        }
+        dict set flow_skews $key [dict get $single $key]
+    }
+    set gap [expr {$open_skew - [lindex [dict get $flow_skews $key] 1]}]
+    if {![dict exists $margins $clock] || $gap > [dict get $margins $clock]} {
+        dict set margins $clock $gap
+    }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set widened 0
+set widest 0.0
+dict for {clock gap} $margins {
+    if {$gap <= 0} continue
+    set_clock_uncertainty -hold [expr {$base + $gap}] $clock
+    incr widened
+    set widest [expr {max($widest, $gap)}]
+}
+foreach {clock gap} [lrange [lsort -stride 2 -index 1 -real -decreasing $margins] 0 9] {
+    puts [format "eco: hold margin %.1f ps at %s" $gap [get_full_name $clock]]
+}
+puts [format "eco: %d capture clock pins repaired for hold with up to %.1f ps over the SDC's %.1f ps, %d paths not found in the flow's extraction" \
+    $widened $widest $base $missing]
+
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
 } else {
@@ -196,17 +242,19 @@ if {[info exists ::env(ECO_HOOK)]} {
         -top_routing_layer $max_routing_layer
 }
 
-# Split the hops that the routed wires leave over the slew limit
-# See hop_midway.tcl. Each round reads OpenROAD's extraction, splits the held nets over 300 ps, 20 ps under the
-# library's limit, and routes them again, until a round finds none or five rounds have run. With this tool's
-# extraction, three rounds at 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run top_midway),
-# so the rounds now judge the repaired wires. Cells that stand are locked while the repeaters are legalized, and only
-# the split nets are routed again.
-source $flow/hop_midway.tcl
-foreach round {1 2 3 4 5 6} {
+# Split the hops that the routed wires leave near the slew limit
+# See hop_midway.tcl. Each round reads OpenROAD's extraction, splits the held nets over 285 ps, 5% under the lowest
+# limit of a partition pin (302 ps), and routes them again, until a round finds none or seven rounds have run. With
+# this tool's extraction, three rounds at 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run
+# top_midway), so the rounds now judge the repaired wires. Five rounds at 300 ps still left 8 held nets over in the
+# last count, among them a half routed 90 um out of its way in the fourth round that reached 334 ps at
+# u_port4/spine_data[508] in sign-off (run top_hold_extraction). Cells that stand are locked while the repeaters are
+# legalized, and only the split nets are routed again.
+set slew_limit 285
+foreach round {1 2 3 4 5 6 7 8} {
     read_open_parasitics $build $rules
-    if {$round == 6} {
-        split_slow_hops 300 1
+    if {$round == 8} {
+        split_slow_hops $slew_limit 1
         break
     }
     set standing {}
@@ -214,7 +262,7 @@ foreach round {1 2 3 4 5 6} {
         if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
     }
     global_route -start_incremental
-    set split_nets [split_slow_hops 300]
+    set split_nets [split_slow_hops $slew_limit]
     if {![llength $split_nets]} {
         global_route -end_incremental
         break
