@@ -117,8 +117,9 @@ $(BUILD)/top/htree.def: $(BUILD)/top/placed.def $(top_FLOW)/htree.tcl $(top_FLOW
 $(BUILD)/top/global_route.odb: $(BUILD)/top/htree.def $(top_FLOW)/global_route.tcl $(top_stage_files) $(top_SDC) \
   $(top_FLOW)/ring_windows.tcl $(top_FLOW)/hop_repeaters.tcl | $(TOP_TOOL_SETTINGS)
 $(BUILD)/top/detailed_route.odb: $(BUILD)/top/global_route.odb $(top_FLOW)/detailed_route.tcl | $(TOP_TOOL_SETTINGS)
-$(BUILD)/top/eco.odb: $(BUILD)/top/detailed_route.odb $(top_FLOW)/eco.tcl $(top_FLOW)/hop_midway.tcl tools/laypnr_eco.tcl | $(TOP_TOOL_SETTINGS)
-$(BUILD)/top/eco.odb: private top_env += ECO_HOOK=tools/laypnr_eco.tcl
+$(BUILD)/top/eco.odb: $(BUILD)/top/detailed_route.odb $(top_FLOW)/eco.tcl $(top_FLOW)/hop_midway.tcl tools/laypnr_eco.tcl \
+  tools/laypnr_eco_finish.tcl | $(TOP_TOOL_SETTINGS)
+$(BUILD)/top/eco.odb: private top_env += ECO_HOOK=tools/laypnr_eco.tcl ECO_FINISH_HOOK=tools/laypnr_eco_finish.tcl
 $(BUILD)/top/global_route.odb $(BUILD)/top/detailed_route.odb $(BUILD)/top/eco.odb:
 	$(top_env) $(LAYPNR) -exit $(top_FLOW)/$(basename $(@F)).tcl 2>&1 | tee $(BUILD)/top/$(basename $(@F)).log; \
 	  test $${PIPESTATUS[0]} -eq 0
