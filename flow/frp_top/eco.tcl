@@ -278,6 +278,13 @@ foreach round {1 2 3 4 5 6 7 8} {
     detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 }
 
+# Mend the markers that the last split round's route left
+# The make include may name a script that does this in the layout tool's own commands. In the seventh round the
+# router left one spacing marker beside the clock root's wide M7 wire (run top_hold_extraction).
+if {[info exists ::env(ECO_FINISH_HOOK)]} {
+    source $::env(ECO_FINISH_HOOK)
+}
+
 # Trade hold buffers that cost setup for a fast buffer
 # The repair padded the MAC ready inputs, which had 0.1 ps of hold at FF and 74 ps of setup at SS left, with a
 # buffer of 74 ps at SS. A buffer whose output misses setup takes a fast SLVT buffer of about 25 ps at SS in its

@@ -57,22 +57,34 @@ proc split_slow_hops {limit_ps {count_only 0}} {
             lappend detours $name
             continue
         }
-        set far {}
-        set far_x 0
-        set far_y 0
+        # Split the far loads north and south of the driver apart
+        # With far loads on both sides, their mean lies at the driver's height, and the repeater went next to the
+        # driver. Five rounds stacked repeaters there on the hop into u_port4/spine_data[508], whose pin and channel
+        # repeater stand 91 um north and south of it, and its 362 um of wire reached 342 ps at SS in sign-off (run
+        # top_hold_extraction). Each side now gets its own repeater halfway to its loads.
+        set sides [dict create]
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} continue
             lassign [$term getAvgXY] found x y
             if {abs($y - $driver_y) <= $far_span} continue
-            lappend far "[[$term getInst] getName]/[string map {[ \\[ ] \\]} [[$term getMTerm] getName]]"
-            set far_x [expr {$far_x + $x}]
-            set far_y [expr {$far_y + $y}]
+            set side [expr {$y > $driver_y ? "north" : "south"}]
+            dict lappend sides $side [list "[[$term getInst] getName]/[string map {[ \\[ ] \\]} [[$term getMTerm] getName]]" $x $y]
         }
-        if {![llength $far]} continue
-        set far_x [expr {$far_x / [llength $far]}]
-        set far_y [expr {$far_y / [llength $far]}]
-        set x [expr {$far_x < $spine_middle ? $spine_left + $strip_middle : $spine_right - $strip_middle}]
-        lappend splits [list $name $far $x [expr {($driver_y + $far_y) / 2}]]
+        dict for {side loads} $sides {
+            set far {}
+            set far_x 0
+            set far_y 0
+            foreach load $loads {
+                lassign $load pin x y
+                lappend far $pin
+                set far_x [expr {$far_x + $x}]
+                set far_y [expr {$far_y + $y}]
+            }
+            set far_x [expr {$far_x / [llength $far]}]
+            set far_y [expr {$far_y / [llength $far]}]
+            set x [expr {$far_x < $spine_middle ? $spine_left + $strip_middle : $spine_right - $strip_middle}]
+            lappend splits [list $name $far $x [expr {($driver_y + $far_y) / 2}]]
+        }
     }
     set split_nets {}
     set repeaters {}
