@@ -101,6 +101,88 @@ if {[info exists ::env(ECO_HOOK)]} {
     -top_routing_layer $max_routing_layer
 }
 
+# Size up the drivers of nets over their slew limit, the test controls free
+# The test controls are held by case analysis in this mode, so the repair
+# can leave a weak driver on a long scan enable branch that the stage
+# reports never show. Sign-off times them in both modes and read 573 ps at
+# SS behind an INVx1 driving 138 um, against the library's 320 ps (run
+# port_scan_slew). Each driver over the limit less the slew margin takes a
+# cell of its kind at least three times as strong, the other cells stay
+# locked, and only the nets of the sized cells are routed again.
+proc stronger_cell {master} {
+  if {![regexp {^(INV|BUF)x([0-9]+)(f?)(_ASAP7_75t_\w+)$} [$master getName] -> kind size suffix tail]} {
+    return NULL
+  }
+  foreach larger {2 3 4 5 6 8 10 11 12 13 16 24} {
+    if {$larger < 3 * $size} continue
+    foreach variant [list "" f] {
+      set candidate [[ord::get_db] findMaster "${kind}x${larger}${variant}${tail}"]
+      if {$candidate ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+set slew_limit 320
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {![llength $drivers]} break
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set sized {}
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [stronger_cell [$inst getMaster]]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      puts "eco: round $round, $name over its slew limit has no stronger cell"
+      continue
+    }
+    puts "eco: round $round, $name [[$inst getMaster] getName] sized to [$master getName]"
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+    lappend sized $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_slew_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+  if {![llength $sized]} break
+}
+set_max_transition $slew_limit [current_design]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Reroute nets whose M1 jumper crosses a short horizontal arm of a cell
 # pin. The router may enter one pin from two M2 tracks, up to two track
 # pitches (81 nm) apart, and join the two vias across the arm, and where
