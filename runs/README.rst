@@ -480,6 +480,30 @@ view are estimates.
      - every edge within its free tracks
      - partition 0 (three draws); top 654 (M4.S.2)
      - 7,020 partition, 13,248 top (cells)
+   * - ``top_gds_sram``, SRAM an empty cell in the top's GDS
+     - GDS merge, sign-off lvs; drc stopped after 235 of 644 windows
+     - 
+     - 
+     - 
+     - 
+     - M4.S.2 0 in 235 windows (6 before)
+     - 
+   * - ``top_hold_extraction``, first rebuild, derived hold margins
+     - sign-off slack, electrical and lvs
+     - +7.1
+     - 0
+     - +2.1 FF
+     - 
+     - 1 router marker
+     - 13,034 top (cells), hold buffers 5.79%
+   * - ``top_hold_extraction``, second rebuild, split by side
+     - sign-off slack and electrical; drc running
+     - +4.8
+     - 0
+     - +3.3 FF, +19.5 SS
+     - 
+     - 0 router markers
+     - 13,032 top (cells), hold buffers 5.79%
    * - ``port_upright``, banks upright, no regions, 24 um channels
      - global route, failed
      - 
