@@ -12,7 +12,9 @@ outline sized with its scan flops, the supply pieces in the bank channels,
 the 40 um north band and the 910.71 um die). Rows R21 to R28 come from a
 review of the first full pass and of the upright bank arrangement that
 followed it (R31 too), and rows R29 and R30 from verification, from the
-survivors of a mutant draw and from a measured run. A run still open is named as such.
+survivors of a mutant draw and from a measured run. Rows R32 and R33 come
+from a review of the closure plan, and rows R34 and R35 from the top's
+sign-off on the upright partition. A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +343,74 @@ survivors of a mutant draw and from a measured run. A run still open is named as
        reached at 595.6 ps at SS against 595 ps.
      - medium
      - Open. On the upright partition the latest register is reached at
-       621.5 ps at SS with the flow's extraction, about 281 ps of it in the
-       partition's own tree of eight buffer levels. Faster clock gates and
-       larger sink clusters gave at most 20 ps at the tree stage, and that
-       layout did not route. A shallower tree from a root at the registers'
-       centre is the next step.
+       621.5 ps at SS with the flow's extraction, about 287 ps of it in the
+       partition's own tree. Scripted upper levels (group, region and tap
+       drivers), a tree scripted to the leaves, clock gates sized and
+       copied for their registers, and wide upper nets were tried. None
+       brought the latest register near the 245 ps that 15 ps of margin
+       needs with a layout that routes, so the stock tree stays.
      - clock script on the routed top at SS and FF (runs
-       ``port_clock_latency`` and ``make_signoff_2``); listed in
-       ``signoff/pending``
+       ``port_clock_latency``, ``port_clock_scripted`` and
+       ``closure_1``); listed in ``signoff/pending``
+   * - R32
+     - Review of the closure plan. With the IR shares at 1.5% each, the
+       partition's 0.12 um M5 supply pins carry about 2.4 mA each at the
+       nodes where sign-off feeds the partition's current. The pin loses
+       13.9 mV over 1.5 um at 3.9 ohm/um, and the single-column stack of
+       7.05 ohm another 16.9 mV (30.8 mV against 30.5 mV measured). Twenty
+       rows of cuts still leave about 11 mV (1.58%) and cover about 25 M6
+       tracks a stack.
+     - high
+     - The partition's M5 straps, and so its supply pins, are 0.408 um
+       wide (1.1 ohm/um) and the top's stacks on them take five columns
+       of cuts. A stack at every M8 crossing on the spine-side halves of
+       the pins too left the top's ECO reroute at 3,402 markers among the
+       hops, so those halves keep one stack every 10.8 um.
+     - sign-off ``ir`` at both levels and the own check over both levels
+       at 3% (runs ``top_ir_pins`` and ``closure_1``)
+   * - R33
+     - Review of the closure plan. Clock wires of the default width, which
+       both extractions price alike, put the insertion near the 724 ps
+       that sign-off already reads, and parallel default-width strands
+       add capacitance (the 0.288 um trial made the taps 29 ps later), so
+       either misses 595 ps with a 210 ps partition tree. The hand-set
+       hold adders of the top's ECO (10 and 20 ps) follow the gap between
+       the two extractions and were short by 13.0 ps at FF into the
+       prefetch queue.
+     - high
+     - The wide wires stay, and the insertion is judged on the flow's
+       extraction under the listed fault of the command. The top's ECO
+       derives each capture register's hold margin from the two
+       extractions' clock arrivals at its launch and capture branches.
+     - own clock check at SS and FF, sign-off hold at SS and FF in both
+       modes, flat timing per neighbour pair (runs
+       ``top_hold_extraction`` and ``closure_1``)
+   * - R34
+     - Found in the top's DRC of run ``make_signoff_2``. In the SRAM's
+       abstract, 67 of the 267 signal pins share an M4 track with a supply
+       stripe, 24 nm tip to tip against the 40 nm of ``M4.S.2``. The top's
+       GDS drew the bank from that abstract, and DRC found 654 markers on
+       a fifth of the windows, all between two shapes of the abstract.
+     - high
+     - The SRAM stays an empty reference cell in the top's GDS, as in the
+       partition's, and the integration notes say that the memory's layout
+       is merged at chip assembly and that the 24 nm gap must be checked
+       against it.
+     - top DRC on the default windows and two more draws with no
+       ``M4.S.2`` marker, and top LVS with the empty cell (runs
+       ``top_gds_sram`` and ``closure_1``)
+   * - R35
+     - Found in run ``make_signoff_2``. The first row's east stage drives
+       ``u_port4/spine_data[508]`` at 334.4 ps at SS and 309.7 ps at TT
+       against 302 ps. The ECO had placed the hop's repeater at the mean
+       of its loads, which lie north and south of the driver, so the
+       repeater stood beside the driver and both long arms stayed on it.
+     - medium
+     - The ECO splits such a hop's far loads into a north and a south
+       group, each with its own repeater, and splits every held hop over
+       285 ps (5% under the limit).
+     - sign-off ``electrical`` at SS and TT in both modes (runs
+       ``top_hold_extraction`` and ``closure_1``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it
