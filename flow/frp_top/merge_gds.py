@@ -37,11 +37,23 @@ layout.read(layout_def, options)
 top = layout.top_cell()
 
 # Fill each partition from its own GDS, whose cells take the place of the abstract's
+# Rename the partition's generated via cells first. Both levels generate vias by rule under the same names, with other
+# shapes: the partition's VIA45_1_7_58_58 on its 0.408 um straps has the 96 nm M4 pad of the SRAM's stripes, the top's
+# on its spine pair a 24 nm one, and the partition's would overwrite the top's and touch the top's signal wires.
 for path in port_gds:
+    port = db.Layout()
+    port.read(path)
+    renamed = 0
+    for cell in port.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{port.top_cell().name}_{cell.name}"
+            renamed += 1
+    renamed_path = os.path.join(os.path.dirname(os.path.abspath(layout_gds)), "merge_" + os.path.basename(path))
+    port.write(renamed_path)
     port_options = db.LoadLayoutOptions()
     port_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
-    layout.read(path, port_options)
-    print(f"merge: read {path}")
+    layout.read(renamed_path, port_options)
+    print(f"merge: read {path}, {renamed} via cells renamed")
 
 # Keep the SRAM cells empty
 srams = set()
