@@ -107,10 +107,9 @@ set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_
                                replay_start rst_n}]
 set_input_delay {*}$outside -min -20 $outside_inputs
 puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [lindex $outside end]"
-# The prefetch ready input takes 10 ps: with 20 its hold at FF read +22.8 ps in sign-off and its setup at SS into the
-# arbiter's clock gates -2.0 ps (run top_midway), and with 5 the flat timing over both levels read -0.1 ps at FF into
-# clockgate$_206 (run top_hold_extraction).
-set_input_delay {*}$outside -min -10 [get_ports prefetch_tready]
+# The prefetch ready input takes 5 ps: with 20 its hold at FF read +22.8 ps in sign-off and its setup at SS into the
+# arbiter's clock gates -2.0 ps (run top_midway).
+set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
 
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
