@@ -520,6 +520,14 @@ view are estimates.
      - 
      - 0 router markers
      - 13,032 top (cells), hold buffers 5.79%
+   * - ``closure_1``, both levels on the 0.408 um grid, whole sign-off
+     - sign-off; partition SIGNOFF PASS, top SIGNOFF FAIL (drc, slew)
+     - +57.6 partition, +3.8 top, +17.7 flat
+     - 0
+     - +10.2 partition FF, +3.2 top FF, -2.8 flat FF (outside inputs)
+     - every edge within its free tracks
+     - partition 0 (three draws); top 8,914 (68 M4.S.2, 8,846 M4.W.3)
+     - 7,057 partition, 12,992 top (cells)
    * - ``port_upright``, banks upright, no regions, 24 um channels
      - global route, failed
      - 
