@@ -307,9 +307,10 @@ pitch, over the full height of the die (y from 1.07 to 909.64 um). The
 Below them the block's own M8 straps, 1.6 um wide at a 5.4 um pitch for
 each net, connect M9 to the top's M5 straps and to the partitions' supply
 pins, which end on M5. Those pins are the partitions' full-height M5
-straps, 0.408 um wide, and every crossing of a pin with an M8 strap of its
-net has a stack of five columns of cuts. M6 and M7 carry no supply, because
-the clock tree and the spine buses need them.
+straps, 0.408 um wide. Each crossing of a pin with an M8 strap of its net
+has a stack of five columns of cuts, except over the spine-side half of a
+full-height pin, which keeps one every 10.8 um. M6 and M7 carry no supply,
+because the clock tree and the spine buses need them.
 
 .. list-table::
    :header-rows: 1

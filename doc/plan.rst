@@ -455,10 +455,11 @@ logic strips of its own column, about 1,060 tracks wide, and drops into the
 spine at each row stage. Top signals route up to M7, and M8 and M9 carry the
 supply grid. The M8 straps run every 5.4 um for each net, so that the
 partition's M5 straps meet a strap of each net and get stacks down to them.
-Every crossing of a partition strap with an M8 strap of its net keeps its
-stack, over the spine-side halves too, where the spine buses and the hops
-run on M6 and M7. Each of these stacks has five columns of cuts in four
-rows, about 1.4 ohm from M5 to M8.
+Each stack on a partition strap has five columns of cuts in four rows,
+about 1.4 ohm from M5 to M8. Over the spine-side halves of the partitions,
+where the spine buses and the hops run on M6 and M7, a full-height strap
+keeps one stack every 10.8 um, because a stack at every crossing there left
+the top's ECO unable to route the hops (run ``top_ir_pins``).
 
 The row stages draw up to 40 uA/um2 across the spine, so a wide M5 pair
 (0.408 um, five columns of cuts in each stack) runs down the spine 1.5 um
@@ -599,12 +600,13 @@ analysis each SRAM is taken at 3 mW.
 
 Most of the top's share is spent between M8 and the partitions' own M5
 pins. Each pin carries about 2.4 mA to its nearest stack, so the pins are
-0.408 um wide (1.13 ohm/um) and keep a stack of five columns of cuts at
-every M8 crossing of their net. With 0.12 um pins and single-column stacks
-(7.05 ohm), and every other stack taken off over the spine-side halves,
-the top dropped 30.5 mV at a partition node, 21.2 mV of it on the pin and
-8.5 mV in the stack (run ``top_ir_pins``). With the wider straps the
-partition's own drop is 0.38% (VDD) and 0.36% (VSS).
+0.408 um wide (1.13 ohm/um) and their stacks have five columns of cuts.
+With 0.12 um pins and single-column stacks (7.05 ohm), and every other stack
+taken off over the spine-side halves, the top dropped 30.5 mV at a partition
+node, 21.2 mV of it on the pin and 8.5 mV in the stack (run ``top_ir_pins``).
+With the wider pins and the same thinning the node drops 9.6 mV (1.37%),
+6.8 mV of it on the pin, and the partition's own drop is 0.38% (VDD) and
+0.36% (VSS) (run ``closure_1``).
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, which leaves a path
