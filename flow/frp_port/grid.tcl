@@ -77,6 +77,85 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: cleared $removed strap pieces and vias within $mac_strap_clearance um of the outer edge across the street"
 
+# Make the vias onto the bank stripes clean without the banks' own metal.
+# The top's GDS leaves each bank an empty cell for the memory's layout, so
+# there a via's M4 pad stands alone: at 0.408 x 0.096 um its height is an
+# even multiple of M4's least width, which M4.W.3 bars for shapes under
+# 0.48 um long. Each pad is therefore drawn 0.504 um long, wholly inside the
+# stripe that it lands on. A via where a strap crosses the end of a stripe on
+# the pin edge keeps only part of its cuts, and its pad ends 24 nm from the
+# router's wire onto the pin on the same track (M4.S.2): those vias are
+# removed, and each stripe keeps the vias of its other crossings.
+set m4 [[ord::get_db_tech] findLayer M4]
+set pad_length [expr {int(round(0.504 * $units))}]
+set pad_least [expr {int(round(0.481 * $units))}]
+set stripe_inset [expr {int(round(0.048 * $units))}]
+set pin_edge_clearance [expr {int(round(0.112 * $units))}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set bbox [$inst getBBox]
+  set pins_low ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set pins_low [expr {[$pin_box xMin] - [$bbox xMin] < [$bbox xMax] - [$pin_box xMax]}]
+    break
+  }
+  if {$pins_low eq ""} {
+    error "grid: bank [$inst getName] has no signal pin"
+  }
+  lappend banks [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $pins_low]
+}
+set widened 0
+set dropped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [lmap box [$swire getWires] {set box}] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} continue
+      set pad ""
+      foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] eq $m4} {
+          set pad [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+        }
+      }
+      lassign [$box getViaXY] cx cy
+      lassign $pad px0 py0 px1 py1
+      set px0 [expr {$cx + $px0}]
+      set px1 [expr {$cx + $px1}]
+      set py0 [expr {$cy + $py0}]
+      set py1 [expr {$cy + $py1}]
+      foreach bank $banks {
+        lassign $bank bx0 by0 bx1 by1 pins_low
+        if {$cx < $bx0 || $cx > $bx1 || $cy < $by0 || $cy > $by1} continue
+        if {$pins_low} {
+          set low [expr {$bx0 + $pin_edge_clearance}]
+          set high [expr {$bx1 - $stripe_inset}]
+        } else {
+          set low [expr {$bx0 + $stripe_inset}]
+          set high [expr {$bx1 - $pin_edge_clearance}]
+        }
+        set x0 [expr {max($low, $cx - $pad_length / 2)}]
+        set x1 [expr {min($high, $cx + $pad_length / 2)}]
+        if {$px0 < $low || $px1 > $high || $x1 - $x0 < $pad_least} {
+          odb::dbSBox_destroy $box
+          incr dropped
+        } else {
+          odb::dbSBox_create $swire $m4 $x0 $py0 $x1 $py1 STRIPE
+          incr widened
+        }
+        break
+      }
+    }
+  }
+}
+puts "grid: drew $widened bank stripe via pads [expr {$pad_length / double($units)}] um long, removed $dropped vias at the stripes' pin ends"
+if {$widened == 0} {
+  error "grid: no via onto a bank stripe found"
+}
+
 # Draw the supply pins anew on the straps as they now stand
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
