@@ -29,7 +29,13 @@ if {[llength $typical_only]} {
 
 # Outside clocks at the mean register arrival
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# A timing run over both levels' netlists names the register that the top's own sign-off took, because the
+# partitions' registers would move the mean away from that of the block's own registers.
+if {[info exists ::outside_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::outside_reference_pin]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # DMA ingest, west and east halves
 set ingest_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_west_tlast ingest_west_tvalid

@@ -29,7 +29,13 @@ if {[llength $typical_only]} {
 
 # Tester at the mean register arrival
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# A timing run over both levels' netlists names the register that the top's own sign-off took, because the
+# partitions' registers would move the mean away from that of the block's own registers.
+if {[info exists ::outside_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::outside_reference_pin]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # Scan chains
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*] scan_en test_mode}]

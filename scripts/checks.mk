@@ -57,7 +57,11 @@ $(CHECKS)/liberty/%/stamp:
 	done
 	touch $@
 
+# Outside reference of the top's sign-off, by mode and corner
+top_reference_sdc = $(BUILD)/signoff/frp_top/timing/$(1)/$(2)/effective.sdc
+
 flat_env = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=constraints/frp_top_$(1).sdc \
+  FLAT_REFERENCE_SDC=$(call top_reference_sdc,$(1),$(2)) \
   FLAT_LIBS="$(call flat_libs,$(2))" FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(port_MACRO_LEFS)" \
   TOP_NETLIST=$(OWN_TOP_NETLIST) PORT_NETLIST=$(OWN_PORT_NETLIST) \
   TOP_SPEF=$(call own_spef,top,$(2)) PORT_SPEF=$(call own_spef,port,$(2))
