@@ -36,14 +36,14 @@ $(CHECKS)/views/top.spef: $(CHECKS)/views/top.v
 
 # Flat timing and clock tree, one session for each mode and corner
 define own_flat_rules
-$(CHECKS)/flat/$(1)_$(2).passed: scripts/flat_timing.tcl scripts/flat_load.tcl constraints/frp_top_$(1).sdc \
+$(CHECKS)/flat/$(1)_$(2).passed: scripts/flat_timing.tcl scripts/flat_load.tcl constraints/frp_top_$(1).sdc $(call top_reference_sdc,$(1),$(2)) \
   $(CHECKS)/liberty/$(2)/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST) $(call own_spef,top,$(2)) $(call own_spef,port,$(2))
 	mkdir -p $$(@D)
 	$(call flat_env,$(1),$(2)) FLAT_REPORT=$$(@D)/$(1)_$(2).tsv $(OWN_TIMER) scripts/flat_timing.tcl 2>&1 | \
 	  tee $$(@D)/$(1)_$(2).log; test $$$${PIPESTATUS[0]} -eq 0 && grep -q '^flat: PASS' $$(@D)/$(1)_$(2).log
 	touch $$@
 
-$(CHECKS)/clock/$(1)_$(2).passed: scripts/clock_tree.tcl scripts/flat_load.tcl constraints/frp_top_$(1).sdc \
+$(CHECKS)/clock/$(1)_$(2).passed: scripts/clock_tree.tcl scripts/flat_load.tcl constraints/frp_top_$(1).sdc $(call top_reference_sdc,$(1),$(2)) \
   $(CHECKS)/liberty/$(2)/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST) $(call own_spef,top,$(2)) $(call own_spef,port,$(2))
 	mkdir -p $$(@D)
 	$(call flat_env,$(1),$(2)) CLOCK_REPORT=$$(@D)/$(1)_$(2).tsv SLEW_SDCS="$$(wildcard constraints/*.sdc) $$(EXTRA_SLEW_SDCS)" \
@@ -102,7 +102,7 @@ own-bad-reset: $(CHECKS)/reset_x/files.f
 	grep -q 'reset_watch: unknown .* mac3_tvalid' $(CHECKS)/reset_bad/sim.log
 	@echo "own-bad-reset: the unknown valid failed as it must"
 
-own-bad-flat: $(CHECKS)/liberty/SS/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST)
+own-bad-flat: $(CHECKS)/liberty/SS/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST) $(call top_reference_sdc,func,SS)
 	mkdir -p $(CHECKS)/bad_flat
 	! { $(call flat_env,func,SS) FLAT_SDC=tests/cases/flat_late_port.sdc FLAT_REPORT=$(CHECKS)/bad_flat/late_port.tsv \
 	  $(OWN_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad_flat/late_port.log; \
@@ -112,7 +112,11 @@ own-bad-flat: $(CHECKS)/liberty/SS/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST)
 	  $(OWN_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad_flat/missing.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^flat: PASS' $(CHECKS)/bad_flat/missing.log; }
 	grep -q '^Error: flat: TOP_SPEF' $(CHECKS)/bad_flat/missing.log
-	@echo "own-bad-flat: the late partition clock and the missing parasitics failed as they must"
+	! { $(call flat_env,func,SS) FLAT_REFERENCE_SDC=tests/cases/flat_two_references.sdc FLAT_REPORT=$(CHECKS)/bad_flat/references.tsv \
+	  $(OWN_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/bad_flat/references.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^flat: PASS' $(CHECKS)/bad_flat/references.log; }
+	grep -q '^Error: flat: .* names 2 outside reference registers' $(CHECKS)/bad_flat/references.log
+	@echo "own-bad-flat: the late partition clock, the missing parasitics and two reference registers failed as they must"
 
 own-bad-clock: $(CHECKS)/liberty/SS/stamp $(OWN_TOP_NETLIST) $(OWN_PORT_NETLIST)
 	mkdir -p $(CHECKS)/bad_clock
