@@ -106,7 +106,7 @@ def main():
           f" {share:.2f}%, limit under {arguments.hold_max_pct}%, {verdict}")
 
     # Measure the utilization over the core, the box around the rows
-    def utilization(components_here, rows_here):
+    def utilization(components_here, rows_here, skip=()):
         if not rows_here:
             sys.exit("metrics: FAIL, the layout has no rows")
         corners = []
@@ -119,19 +119,21 @@ def main():
         used = 0.0
         for _, master, _ in components_here:
             kind = sizes.get(master, (0, 0, "CORE"))[2]
-            if kind in ("CORE", "BLOCK") and not any(fnmatch.fnmatch(master, p) for p in FILL):
+            if kind in ("CORE", "BLOCK") and not any(fnmatch.fnmatch(master, p) for p in FILL + tuple(skip)):
                 used += area(master)
         return 100.0 * used / core, core
 
     if arguments.start_def:
         percent, core = utilization(components, rows)
         print(f"metrics: utilization {percent:.1f}% of a {core:.0f} um2 core")
+        # Count the synthesized cells and the macros at the start, as the outline was sized, without the well taps
         start_components, start_rows = read_def(arguments.start_def)
-        start, _ = utilization(start_components, start_rows)
+        start, _ = utilization(start_components, start_rows, ("TAPCELL*",))
+        with_taps, _ = utilization(start_components, start_rows)
         verdict = "ok" if start <= arguments.start_max_pct else "over"
         faults += verdict != "ok"
-        print(f"metrics: starting utilization {start:.1f}% in {arguments.start_def},"
-              f" target {arguments.start_max_pct}%, {verdict}")
+        print(f"metrics: starting utilization {start:.2f}% of the synthesized cells and macros in {arguments.start_def}"
+              f" ({with_taps:.2f}% with the well taps), target {arguments.start_max_pct}%, {verdict}")
 
     # Measure the channels between neighbouring partitions
     if arguments.partition:
