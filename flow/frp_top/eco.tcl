@@ -244,16 +244,21 @@ if {[info exists ::env(ECO_HOOK)]} {
 
 # Split the hops that the routed wires leave near the slew limit
 # See hop_midway.tcl. Each round reads OpenROAD's extraction, splits the held nets over 285 ps, 5% under the lowest
-# limit of a partition pin (302 ps), and routes them again, until a round finds none or seven rounds have run. With
+# limit of a partition pin (302 ps), and routes them again, until a round finds none or eleven rounds have run. With
 # this tool's extraction, three rounds at 290 ps ahead of the repair left 6 pins over in sign-off, up to 426 ps (run
 # top_midway), so the rounds now judge the repaired wires. Five rounds at 300 ps still left 8 held nets over in the
 # last count, among them a half routed 90 um out of its way in the fourth round that reached 334 ps at
 # u_port4/spine_data[508] in sign-off (run top_hold_extraction). Cells that stand are locked while the repeaters are
 # legalized, and only the split nets are routed again.
+# The route of each round is mended before the next extraction. In run closure_1 the fourth round's route ended with
+# 13,193 markers, the fifth round's route then rerouted the nets around them, and 14 held nets came out over the
+# limit again after a round that had split one; seven rounds left 12, and hop_split11032 read 399.5 ps in sign-off
+# on a 254 um wire between pins 157 um apart.
 set slew_limit 285
-foreach round {1 2 3 4 5 6 7 8} {
+set split_rounds 11
+for {set round 1} {$round <= $split_rounds + 1} {incr round} {
     read_open_parasitics $build $rules
-    if {$round == 8} {
+    if {$round > $split_rounds} {
         split_slow_hops $slew_limit 1
         break
     }
@@ -276,14 +281,14 @@ foreach round {1 2 3 4 5 6 7 8} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    if {[info exists ::env(ECO_FINISH_HOOK)]} {
+        source $::env(ECO_FINISH_HOOK)
+    }
 }
 
-# Mend the markers that the last split round's route left
-# The make include may name a script that does this in the layout tool's own commands. In the seventh round the
-# router left one spacing marker beside the clock root's wide M7 wire (run top_hold_extraction).
-if {[info exists ::env(ECO_FINISH_HOOK)]} {
-    source $::env(ECO_FINISH_HOOK)
-}
+# The make include may name a script that mends the router's markers in the layout tool's own commands; it runs after
+# each split round's route. In the seventh round of run top_hold_extraction the router left one spacing marker beside
+# the clock root's wide M7 wire.
 
 # Trade hold buffers that cost setup for a fast buffer
 # The repair padded the MAC ready inputs, which had 0.1 ps of hold at FF and 74 ps of setup at SS left, with a
