@@ -7,24 +7,26 @@ from collections import defaultdict
 PIN = re.compile(r"^\s*- (\S+) \+ NET (\S+)(.*?);", re.S | re.M)
 SHAPE = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PLACED = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
+EDGES = {"north": 0, "west": 1, "east": 2, "south": 3}
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: pin_map.py FINAL.def")
-    path = sys.argv[1]
+def read_pins(path):
+    """Die box, signal buses by edge and supply pin boxes by net and layer of a DEF"""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         sys.exit(f"pins: FAIL, cannot read {path}: {error}")
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        sys.exit(f"pins: FAIL, {path} gives no units or die area")
+    units = float(units.group(1))
+    die = [int(value) / units for value in area.groups()]
     start = text.find("\nPINS")
     end = text.find("END PINS")
     if start < 0 or end < 0:
         sys.exit(f"pins: FAIL, {path} has no PINS section")
-    print(f"pins: {path}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
 
     # Collect each pin's shapes at its placement
     buses = defaultdict(list)
@@ -42,7 +44,7 @@ def main():
             else:
                 buses[re.sub(r"\[\d+\]$", "", name)].append((layer, box))
 
-    # Report each bus by edge, with its span along the edge
+    # Place each bus on one edge, with its span along the edge
     rows = []
     for bus, shapes in buses.items():
         edges = set()
@@ -57,20 +59,46 @@ def main():
         along = [(box[0] + box[2]) / 2 if edge in ("north", "south") else (box[1] + box[3]) / 2 for _, box in shapes]
         layers = "/".join(sorted({layer for layer, _ in shapes}))
         rows.append((edge, min(along), bus, len(shapes), layers, max(along)))
-    order = {"north": 0, "west": 1, "east": 2, "south": 3}
+    rows.sort(key=lambda row: (EDGES[row[0]], row[1]))
+    return die, rows, dict(supplies)
+
+
+def straps(boxes):
+    """Count, widths, pitches and extent of a set of parallel straps"""
+    upright = all(x1 - x0 <= y1 - y0 for x0, y0, x1, y1 in boxes)
+    starts = sorted(box[0] if upright else box[1] for box in boxes)
+    return {
+        "count": len(boxes),
+        "upright": upright,
+        "widths": sorted({round(min(x1 - x0, y1 - y0), 3) for x0, y0, x1, y1 in boxes}),
+        "pitches": sorted({round(b - a, 3) for a, b in zip(starts, starts[1:])}),
+        "x": (min(box[0] for box in boxes), max(box[2] for box in boxes)),
+        "y": (min(box[1] for box in boxes), max(box[3] for box in boxes)),
+        "first": starts[0],
+        "last": starts[-1],
+    }
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: pin_map.py FINAL.def")
+    path = sys.argv[1]
+    die, rows, supplies = read_pins(path)
+    print(f"pins: {path}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+
+    # Report each bus by edge
     print(f"{'edge':6s} {'pins':>5s} {'layer':6s} {'from um':>8s} {'to um':>8s}  bus")
-    for edge, low, bus, count, layers, high in sorted(rows, key=lambda row: (order[row[0]], row[1])):
+    for edge, low, bus, count, layers, high in rows:
         print(f"{edge:6s} {count:5d} {layers:6s} {low:8.2f} {high:8.2f}  {bus}")
 
     # Report the supply pins
     for (net, layer), boxes in sorted(supplies.items()):
-        widths = sorted({round(min(x1 - x0, y1 - y0), 3) for x0, y0, x1, y1 in boxes})
-        lefts = sorted(x0 for x0, _, _, _ in boxes)
-        pitch = sorted({round(b - a, 3) for a, b in zip(lefts, lefts[1:])})
-        print(f"supply {net} {layer}: {len(boxes)} straps, width {'/'.join(map(str, widths))} um, "
-              f"pitch {'/'.join(map(str, pitch)) or '-'} um, x {lefts[0]:.2f} to {lefts[-1]:.2f} um, "
-              f"y {min(b[1] for b in boxes):.2f} to {max(b[3] for b in boxes):.2f} um")
-    print(f"pins: {sum(len(shapes) for shapes in buses.values())} signal pins in {len(buses)} buses")
+        summary = straps(boxes)
+        print(f"supply {net} {layer}: {summary['count']} straps, width {'/'.join(map(str, summary['widths']))} um, "
+              f"pitch {'/'.join(map(str, summary['pitches'])) or '-'} um, "
+              f"x {summary['first']:.2f} to {summary['last']:.2f} um, "
+              f"y {summary['y'][0]:.2f} to {summary['y'][1]:.2f} um")
+    print(f"pins: {sum(row[3] for row in rows)} signal pins in {len(rows)} buses")
 
 
 if __name__ == "__main__":

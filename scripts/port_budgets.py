@@ -154,8 +154,59 @@ def clock_log(path):
     match = re.search(r"^clock: (\d+) sinks .*late arrival ([0-9.]+) to ([0-9.]+) ps, early from ([0-9.]+) ps", text, re.M)
     if not match:
         fail(f"{path} gives no sink arrivals")
+    latest = re.search(r"^clock:\s+latest at (\S+),", text, re.M)
+    taps = {owner: float(late) for owner, late in re.findall(r"^clock: (u_port\d+)/clk late ([0-9.]+) ps", text, re.M)}
     return {"sinks": int(match.group(1)), "soonest": float(match.group(2)), "latest": float(match.group(3)),
-            "early": float(match.group(4))}
+            "early": float(match.group(4)), "latest_pin": latest.group(1) if latest else None, "taps": taps}
+
+
+INTERFACE_HEADER = ["Instance", "Interface", "Budget (ps)", "Top SS", "Setup SS", "Hold SS",
+                    "Top FF", "Setup FF", "Hold FF"]
+SHARE_HEADER = ["Instance", "Tap SS", "Inside SS", "Tap FF", "Inside FF", "VDD top %", "VDD own %",
+                "VSS top %", "VSS own %", "Current (mA)"]
+
+
+def interface_table(rows, budgets):
+    """Budget, late arrival and flat slack of every interface of every instance, and the pairs with a negative slack"""
+    table = []
+    negative = 0
+    measured = 0
+    for instance in INSTANCES:
+        for key, label, patterns, mode in INTERFACES:
+            cells = [instance, label, budget_of(budgets[mode], patterns)]
+            for corner in ("SS", "FF"):
+                row = rows.get((mode, corner, instance, key))
+                if row is None:
+                    fail(f"no boundary row for {instance} {key} in {mode} at {corner}")
+                setup, hold = number(row["setup_ps"]), number(row["hold_ps"])
+                negative += any(value is not None and value < 0 for value in (setup, hold))
+                measured += 1
+                cells += [show(number(row["late_ps"])), show(setup), show(hold)]
+            table.append(cells)
+    return table, negative, measured
+
+
+def share_table(rows, top_ir_folder, port_report_path):
+    """Clock latency, IR share and supply current of every instance, with the partition's power and the supply"""
+    volts, drops = top_ir(top_ir_folder)
+    own_drops = level_drops(port_report_path)
+    power = figure(read_report(port_report_path), "power_mw")
+    current = power / volts
+    table = []
+    for instance in INSTANCES:
+        cells = [instance]
+        for corner in ("SS", "FF"):
+            row = rows.get(("func", corner, instance, "spine"))
+            if row is None:
+                fail(f"no boundary row for {instance} spine in func at {corner}")
+            tap, mean = number(row["tap_late_ps"]), number(row["mean_late_ps"])
+            cells += [show(tap), show(None if tap is None or mean is None else mean - tap)]
+        for rail in ("VDD", "VSS"):
+            top_share = drops[instance, rail] / (volts * 1000.0) * 100.0
+            cells += [f"{top_share:.3f}", f"{own_drops.get(rail, own_drops['worst']):.3f}"]
+        cells.append(f"{current:.1f}")
+        table.append(cells)
+    return table, power, volts
 
 
 def main():
@@ -173,7 +224,6 @@ def main():
     rows = read_boundary(args.boundary)
     budgets = {"func": read_budgets(args.port_sdc), "shift": read_budgets(args.port_shift_sdc)}
     top = read_report(args.top_report)
-    port = read_report(args.port_report)
     print(f"Figures of run {args.run}.")
     print()
 
@@ -191,44 +241,13 @@ def main():
     print()
 
     # Budgets of each interface
-    table = []
-    negative = 0
-    measured = 0
-    for instance in INSTANCES:
-        for key, label, patterns, mode in INTERFACES:
-            cells = [instance, label, budget_of(budgets[mode], patterns)]
-            for corner in ("SS", "FF"):
-                row = rows.get((mode, corner, instance, key))
-                if row is None:
-                    fail(f"no boundary row for {instance} {key} in {mode} at {corner}")
-                setup, hold = number(row["setup_ps"]), number(row["hold_ps"])
-                negative += any(value is not None and value < 0 for value in (setup, hold))
-                measured += 1
-                cells += [show(number(row["late_ps"])), show(setup), show(hold)]
-            table.append(cells)
-    print(simple_table(["Instance", "Interface", "Budget (ps)", "Top SS", "Setup SS", "Hold SS",
-                        "Top FF", "Setup FF", "Hold FF"], table))
+    table, negative, measured = interface_table(rows, budgets)
+    print(simple_table(INTERFACE_HEADER, table))
     print()
 
     # Clock latency, IR drop and supply current of each partition
-    volts, drops = top_ir(args.top_ir)
-    own_drops = level_drops(args.port_report)
-    power = figure(port, "power_mw")
-    current = power / volts
-    table = []
-    for instance in INSTANCES:
-        cells = [instance]
-        for corner in ("SS", "FF"):
-            row = rows.get(("func", corner, instance, "spine"))
-            tap, mean = number(row["tap_late_ps"]), number(row["mean_late_ps"])
-            cells += [show(tap), show(None if tap is None or mean is None else mean - tap)]
-        for rail in ("VDD", "VSS"):
-            top_share = drops[instance, rail] / (volts * 1000.0) * 100.0
-            cells += [f"{top_share:.3f}", f"{own_drops.get(rail, own_drops['worst']):.3f}"]
-        cells.append(f"{current:.1f}")
-        table.append(cells)
-    print(simple_table(["Instance", "Tap SS", "Inside SS", "Tap FF", "Inside FF", "VDD top %", "VDD own %",
-                        "VSS top %", "VSS own %", "Current (mA)"], table))
+    table, power, volts = share_table(rows, args.top_ir, args.port_report)
+    print(simple_table(SHARE_HEADER, table))
     print()
     print(f"Each partition draws its own sign-off power, {power:.1f} mW at {volts:.2f} V.")
     if negative:

@@ -90,16 +90,20 @@ def main():
     # Check the partitions' chains reach their own ports
     for index in range(8):
         pins = by_name["u_port%d" % index][1]
+        reached = True
         for bit, net in zip((2 * index + 1, 2 * index), bits_of(pins["scan_in"])):
             drivers = [name for name in reach("scan_in[%d]" % bit)[1]]
             if net not in drivers:
                 print("scan: FAIL, u_port%d scan_in bit for scan_in[%d] is on %s, not reached from the port" % (
                     index, bit, net))
-                failed = True
+                reached = False
         for bit, net in zip((2 * index + 1, 2 * index), bits_of(pins["scan_out"])):
             if "scan_out[%d]" % bit not in reach(net)[1]:
                 print("scan: FAIL, u_port%d scan_out bit on %s does not reach scan_out[%d]" % (index, net, bit))
-                failed = True
+                reached = False
+        if reached:
+            print("scan: u_port%d carries chains %d and %d" % (index, 2 * index, 2 * index + 1))
+        failed |= not reached
     print("scan: %s" % ("FAIL" if failed else "PASS, 2 top chains and 16 partition chains on their ports"))
     return 1 if failed else 0
 
