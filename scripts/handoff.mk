@@ -51,4 +51,54 @@ budgets: $(BOUNDARY_REPORTS) scripts/port_budgets.py
 	  --clock-logs $(CHECKS)/clock/func_SS.log $(CHECKS)/clock/func_FF.log \
 	  2>&1 | tee $(CHECKS)/budgets.rst; test $${PIPESTATUS[0]} -eq 0
 
+# Measured tables of the integration notes
+# The layouts, the hand-off and the clock checks are read as they stand, because as prerequisites make would
+# rebuild them with the flow. The tables read sign-off's views, so the own checks must run with OWN_VIEWS=signoff.
+HANDOFF_COMMIT ?=
+FLOW_CHECKS ?= $(BUILD)/checks_flow
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+SCAN_PORTS := $(CHECKS)/scan_top/ports.log
+integration_tables = $(PYTHON) scripts/integration_tables.py --build $(1) --checks $(2) --flow-checks $(3) \
+  --handoff $(4) --out $(5) --run "$(6)" --commit "$(7)" \
+  --limits signoff/frp_top.limits.toml signoff/frp_port.limits.toml --tech-lef $(TECH_LEF)
+
+# Chains of the top's netlist by partition
+$(SCAN_PORTS): $(OWN_TOP_NETLIST) flow/frp_top/check_scan.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/frp_top/check_scan.py $(OWN_TOP_NETLIST) 2>&1 | tee $@.part; test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+.PHONY: integration-tables integration-tables-bad
+integration-tables: $(BOUNDARY_REPORTS) $(SCAN_PORTS) scripts/integration_tables.py scripts/port_budgets.py \
+  scripts/pin_map.py
+	@test "$(origin HANDOFF_RUN)" != file -a -n "$(HANDOFF_COMMIT)" -a "$(OWN_VIEWS)" = signoff || \
+	  { echo "integration-tables: FAIL, give HANDOFF_RUN and HANDOFF_COMMIT, and leave OWN_VIEWS at signoff"; exit 1; }
+	$(call integration_tables,$(BUILD),$(CHECKS),$(FLOW_CHECKS),$(HANDOFF),$(INTEGRATION_TABLES),$\
+	  $(HANDOFF_RUN),$(HANDOFF_COMMIT))
+
+# Bad inputs: the own clock check at FF missing, then a chain missing from the scan verdict
+TABLES_BAD := $(BUILD)/tables_bad
+TABLES_BAD_CHECKS := $(TABLES_BAD)/build/$(notdir $(CHECKS))
+tables_bad_run = $(call integration_tables,$(TABLES_BAD)/build,$(TABLES_BAD_CHECKS),$\
+  $(TABLES_BAD)/build/$(notdir $(FLOW_CHECKS)),$(HANDOFF),$(TABLES_BAD)/tables.rst,bad_inputs,$\
+  $(shell git rev-parse --short HEAD))
+integration-tables-bad:
+	rm -rf $(TABLES_BAD) && mkdir -p $(TABLES_BAD)/build
+	cp -as $(addprefix $(abspath $(BUILD))/,port top signoff) $(abspath $(CHECKS)) $(abspath $(FLOW_CHECKS)) \
+	  $(TABLES_BAD)/build/
+	rm $(TABLES_BAD_CHECKS)/clock/func_FF.log
+	! $(call tables_bad_run) > $(TABLES_BAD)/clock.log 2>&1
+	cat $(TABLES_BAD)/clock.log
+	grep -q 'tables: FAIL, cannot read .*/clock/func_FF.log (make own-clock writes it)' $(TABLES_BAD)/clock.log
+	test ! -e $(TABLES_BAD)/tables.rst
+	@echo "integration-tables-bad: the missing clock check failed as it must"
+	ln -sf $(abspath $(CHECKS))/clock/func_FF.log $(TABLES_BAD_CHECKS)/clock/func_FF.log
+	rm $(TABLES_BAD_CHECKS)/scan_top/verdict.log
+	grep -v '^scan: chain  5 ' $(CHECKS)/scan_top/verdict.log > $(TABLES_BAD_CHECKS)/scan_top/verdict.log
+	! $(call tables_bad_run) > $(TABLES_BAD)/scan.log 2>&1
+	cat $(TABLES_BAD)/scan.log
+	grep -q 'tables: FAIL, .*verdict.log lists 17 chains of 18' $(TABLES_BAD)/scan.log
+	test ! -e $(TABLES_BAD)/tables.rst
+	@echo "integration-tables-bad: the chain missing from the scan verdict failed as it must"
+
 -include tools/handoff.mk
