@@ -528,6 +528,14 @@ view are estimates.
      - every edge within its free tracks
      - partition 0 (three draws); top 8,914 (68 M4.S.2, 8,846 M4.W.3)
      - 7,057 partition, 12,992 top (cells)
+   * - ``integration_tables``, measured tables of the ``closure_1`` build
+     - hand-off, budgets and the integration tables; bad inputs failed as they must
+     - +117.8 (flat, at the partition pins, SS)
+     - 0
+     - +5.3 (flat, at the partition pins, FF)
+     - 
+     - 
+     - 
    * - ``port_upright``, banks upright, no regions, 24 um channels
      - global route, failed
      - 

@@ -92,8 +92,10 @@ Closed:
 - the top floorplan, power grid, scripted trunk and H-tree, scan chains,
   routing and ECO, and the flat GDS, built on the upright partition;
 - `make handoff` and `make budgets` for the hand-off views and the budgets
-  per partition (runs `handoff` and `top_htree_rebuild`), so far on the
-  turned-bank layout.
+  per partition (runs `handoff` and `top_htree_rebuild`), and `make
+  integration-tables`, which writes every measured table of the integration
+  notes from a build, so far from that of run `closure_1` (run
+  `integration_tables`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -114,8 +116,8 @@ Open, each listed in `signoff/pending` with its figure:
   metrics check has read since run `make_signoff_2`;
 - the top's `--record` row in `runs/signoff.csv`, which waits for a pass;
 - a `make signoff` from a clean checkout with these scripts;
-- the hand-off's figures in `doc/integration.rst`, which still come from
-  the turned-bank layout (run `make_signoff`).
+- the integration notes' tables, which come from run `closure_1` and are
+  regenerated from the closing run with `make integration-tables`.
 
 Listed as a fault of the sign-off command, with the project's own check
 standing in: sign-off's extraction takes the clock trunk's 0.16 um wires at
