@@ -254,6 +254,13 @@ if {[info exists ::env(ECO_HOOK)]} {
 # 13,193 markers, the fifth round's route then rerouted the nets around them, and 14 held nets came out over the
 # limit again after a round that had split one; seven rounds left 12, and hop_split11032 read 399.5 ps in sign-off
 # on a 254 um wire between pins 157 um apart.
+proc route_markers {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
 set slew_limit 285
 set split_rounds 11
 for {set round 1} {$round <= $split_rounds + 1} {incr round} {
@@ -281,6 +288,16 @@ for {set round 1} {$round <= $split_rounds + 1} {incr round} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+    # Route on from the wires left while the router has not closed
+    # In run closure_2 the fifth round's route began with 1,558 markers among the spine's hops on M6 and M7, grew to
+    # 11,487, and the mending left them all. A second call went on from such wires to none in run closure_1.
+    set routes 1
+    while {[route_markers $build/eco_midway_drc.rpt] > 50 && $routes < 4} {
+        puts "eco: round $round route left [route_markers $build/eco_midway_drc.rpt] markers, routing on"
+        detailed_route -output_drc $build/eco_midway_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+        incr routes
+    }
     if {[info exists ::env(ECO_FINISH_HOOK)]} {
         source $::env(ECO_FINISH_HOOK)
     }
@@ -336,6 +353,16 @@ if {[llength $traded] || [llength $over]} {
     global_route -end_incremental
     detailed_route -output_drc $build/eco_trade_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -droute_time_limit 300
+    set routes 1
+    while {[route_markers $build/eco_trade_drc.rpt] > 50 && $routes < 4} {
+        puts "eco: trade route left [route_markers $build/eco_trade_drc.rpt] markers, routing on"
+        detailed_route -output_drc $build/eco_trade_drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer
+        incr routes
+    }
+    if {[info exists ::env(ECO_FINISH_HOOK)]} {
+        source $::env(ECO_FINISH_HOOK)
+    }
 }
 puts "eco: [llength $traded] hold buffers on late paths traded for [$small getName]"
 
