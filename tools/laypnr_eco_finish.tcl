@@ -1,3 +1,3 @@
-# Markers of a split round's route, mended in the layout tool
+# Last markers of an ECO route, mended in the layout tool
 
-puts "eco: [finish_route] markers left after the split round's route"
+puts "eco: [finish_route] markers left after the ECO route"
