@@ -95,21 +95,17 @@ if {$added} {
     global_route -end_incremental
 }
 
-# Aim the repair of the outside inputs' hold 20 ps further over
-# Sign-off picks the reference register of the outside clock at each corner in a session of its own. At FF the ingest
-# inputs came out 20.5 ps short there (run top_signoff), where this two-corner session had found them met. For the
-# repair only, their minimum input delay stands 20 ps below the SDC's. The final step reads the SDC as it is. The
-# MAC ready inputs keep theirs, because their setup at SS has only about 15 ps to give.
+# Take the outside reference register once
+# The outside inputs' hold and setup margins below are derived against it from the two extractions. A fixed 20 ps
+# hold aim stood in for them until run closure_2, and its padding cost the ingest inputs their setup at SS (-2.5 ps
+# into u_ingest_east.buffer_data[0][17]), while the trade of such buffers left -18.9 ps of hold at FF.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set reference [get_full_name [lindex $outside end]]
 set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_west_tlast ingest_west_tvalid
                                ingest_east_tdata[*] ingest_east_tkeep[*] ingest_east_tlast ingest_east_tvalid
-                               replay_start rst_n}]
-set_input_delay {*}$outside -min -20 $outside_inputs
-puts "eco: [llength $outside_inputs] outside inputs repaired for hold against [lindex $outside end]"
-# The prefetch ready input takes 5 ps: with 20 its hold at FF read +22.8 ps in sign-off and its setup at SS into the
-# arbiter's clock gates -2.0 ps (run top_midway).
-set_input_delay {*}$outside -min -5 [get_ports prefetch_tready]
+                               replay_start rst_n prefetch_tready}]
+puts "eco: [llength $outside_inputs] outside inputs repaired against $reference"
 
 # Repair setup, hold at both corners and slews on extracted wires
 # Hold pads with the kit's delay cells, which are barred elsewhere. The make include may name a script that
@@ -153,6 +149,30 @@ proc hold_clock_skews {slack_ps {ends {}} {starts {}}} {
     return $skews
 }
 
+# Gather the clock arrival of every register clock pin, by corner and pin name, in ps
+proc register_arrivals {} {
+    set found [dict create]
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        dict for {pin time} $pins {
+            dict set found $corner [get_full_name $pin] $time
+        }
+    }
+    return $found
+}
+
+# Name the register nearest the mean arrival of one corner
+proc nearest_mean {arrivals} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest ""
+    dict for {name time} $arrivals {
+        if {$nearest eq "" || abs($time - $mean) < $gap} {
+            set nearest $name
+            set gap [expr {abs($time - $mean)}]
+        }
+    }
+    return $nearest
+}
+
 # Derive the hold margin of each capture clock pin from the two extractions
 # Sign-off's extraction prices the clock tree's wide wires at the layer's default width, where the flow's takes their
 # drawn width, so the tree's branches come out apart by a different amount in each. For the repair only, the capture
@@ -166,13 +186,20 @@ if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $sdc] -> base]} {
     error "eco: no hold uncertainty in $::env(LEVEL_SDC)"
 }
 close $sdc
+set sdc [open $::env(LEVEL_SDC)]
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} [read $sdc] -> setup_base]} {
+    error "eco: no setup uncertainty in $::env(LEVEL_SDC)"
+}
+close $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_open_parasitics $build $rules
+set open_arrivals [register_arrivals]
 set open_skews [hold_clock_skews $hold_target]
 set ends [lsort -unique [lmap key [dict keys $open_skews] { lindex $key 1 }]]
 puts [format "eco: %d hold paths to %d ends under %.0f ps in sign-off's extraction" [dict size $open_skews] \
     [llength $ends] $hold_target]
 extract_parasitics -for_timing -ext_model_file $rules
+set flow_arrivals [register_arrivals]
 set flow_skews [hold_clock_skews $hold_target $ends]
 set margins [dict create]
 set missing 0
@@ -193,6 +220,50 @@ dict for {key entry} $open_skews {
     }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Derive the outside inputs' margins from the two extractions
+# Sign-off takes as the outside reference the register nearest the mean arrival of each corner, on its own
+# extraction. Each capture clock pin of an outside input carries, for the repair only, the rise of its arrival over
+# that reference from this session's view (its reference, the flow's extraction) to sign-off's: at the fast corner as
+# hold uncertainty, and the fall at the slow corner as setup uncertainty.
+set outside_clocks [dict create]
+foreach end [find_timing_paths -path_delay min -corner fast -from $outside_inputs -group_path_count 10000000 \
+                 -endpoint_path_count 1] {
+    set clock_path [$end target_clk_path]
+    if {$clock_path in {NULL {}}} continue
+    dict set outside_clocks [get_full_name [$clock_path pin]] [$clock_path pin]
+}
+set open_reference [dict create]
+foreach corner {fast slow} {
+    dict set open_reference $corner [nearest_mean [dict get $open_arrivals $corner]]
+    puts "eco: sign-off's outside reference at the $corner corner [dict get $open_reference $corner]"
+}
+set outside_setup [dict create]
+dict for {name pin} $outside_clocks {
+    if {![dict exists $open_arrivals fast $name] || ![dict exists $flow_arrivals fast $name]} continue
+    foreach corner {fast slow} {
+        set open_skew [expr {[dict get $open_arrivals $corner $name] \
+            - [dict get $open_arrivals $corner [dict get $open_reference $corner]]}]
+        set flow_skew [expr {[dict get $flow_arrivals $corner $name] - [dict get $flow_arrivals $corner $reference]}]
+        if {$corner eq "fast"} {
+            set gap [expr {$open_skew - $flow_skew}]
+            if {![dict exists $margins $pin] || $gap > [dict get $margins $pin]} {
+                dict set margins $pin $gap
+            }
+        } else {
+            dict set outside_setup $pin [expr {$flow_skew - $open_skew}]
+        }
+    }
+}
+set setup_widened 0
+dict for {pin gap} $outside_setup {
+    if {$gap <= 0} continue
+    set_clock_uncertainty -setup [expr {$setup_base + $gap}] $pin
+    incr setup_widened
+}
+puts [format "eco: %d capture clock pins of the outside inputs, %d of them repaired for setup with a wider margin" \
+    [dict size $outside_clocks] $setup_widened]
+
 set widened 0
 set widest 0.0
 dict for {clock gap} $margins {
