@@ -14,7 +14,8 @@ review of the first full pass and of the upright bank arrangement that
 followed it (R31 too), and rows R29 and R30 from verification, from the
 survivors of a mutant draw and from a measured run. Rows R32 and R33 come
 from a review of the closure plan, and rows R34 and R35 from the top's
-sign-off on the upright partition. A run still open is named as such.
+sign-off on the upright partition. Rows R36 to R38 come from run
+``closure_1``. A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +412,48 @@ sign-off on the upright partition. A run still open is named as such.
        285 ps (5% under the limit).
      - sign-off ``electrical`` at SS and TT in both modes (runs
        ``top_hold_extraction`` and ``closure_1``)
+   * - R36
+     - Found in the top's DRC of run ``closure_1``. The partition's vias
+       from its 0.408 um M5 straps onto the bank stripes carry M4 pads of
+       0.408 x 0.096 um, whose 96 nm height M4.W.3 bars under 0.48 um of
+       length. In the partition's own run the bank's abstract stripe is
+       drawn under each pad, so no marker shows, but the top's GDS leaves
+       the bank an empty cell: 8,846 markers on a fifth of the windows. The
+       218 partial vias where a strap crosses a stripe's pin end left pads
+       24 nm from the router's pin wires (68 ``M4.S.2`` markers).
+     - high
+     - Each pad onto a bank stripe is drawn 0.504 um long, inside the
+       stripe, and the partial vias at the stripes' pin ends are removed.
+     - top DRC on the default windows and two more draws, partition DRC
+       (runs ``closure_2`` and ``make_signoff_3``)
+   * - R37
+     - Found in run ``closure_1``. A split round's route in the top's ECO
+       ended with 13,193 markers, and the next round's route rerouted the
+       spine's hops around them, so 14 held nets came out over 285 ps
+       after a round that split one, and ``hop_split11032`` reached
+       399.5 ps at SS in sign-off.
+     - medium
+     - A round whose route leaves over 50 markers routes on from its wires
+       (up to four calls), and the rest are mended before the next round's
+       extraction; up to eleven rounds run.
+     - sign-off ``electrical`` at SS and TT in both modes (runs
+       ``closure_2`` and ``make_signoff_3``)
+   * - R38
+     - Found in the flat timing of run ``closure_1``. The flat run took the
+       outside reference register as the mean over both levels' registers,
+       6.8 ps earlier at FF than the register that the top's sign-off
+       takes, so the ingest inputs read -2.8 ps of hold where the top's
+       sign-off reads +4.0 ps. With the top's register the flat run's
+       timer takes the register's late arrival for the hold of the MAC
+       outputs (516.3 ps), where sign-off's takes its early arrival
+       (453.6 ps), and three outputs of ``u_port6`` read -0.9 ps against
+       +36.4 ps in sign-off.
+     - medium
+     - The flat run takes the reference register of the top's sign-off at
+       each mode and corner, as the hand-off's constraints do. The
+       difference between the two timers at the outputs is listed.
+     - flat timing at SS and FF in both modes (runs ``closure_2`` and
+       ``make_signoff_3``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

@@ -528,6 +528,22 @@ view are estimates.
      - every edge within its free tracks
      - partition 0 (three draws); top 8,914 (68 M4.S.2, 8,846 M4.W.3)
      - 7,057 partition, 12,992 top (cells)
+   * - ``closure_2``, bank via pads, split-round routes, flat reference, whole sign-off
+     - sign-off; partition SIGNOFF PASS, top SIGNOFF FAIL (slack on 2 ingest paths)
+     - +58.1 partition, -2.5 top, -2.6 flat
+     - -4.2 top
+     - +9.6 partition FF, -18.9 top FF, -18.8 flat FF (ingest inputs)
+     - every edge within its free tracks
+     - partition 0 (three draws); top 0
+     - 7,135 partition, 12,111 top (cells)
+   * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
+     - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
+     - as ``closure_2``
+     - 
+     - as ``closure_2``
+     - 
+     - partition 0
+     - 
    * - ``integration_tables``, measured tables of the ``closure_1`` build
      - hand-off, budgets and the integration tables; bad inputs failed as they must
      - +117.8 (flat, at the partition pins, SS)

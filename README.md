@@ -11,42 +11,46 @@ clock, `clk`, at 1.0625 GHz (941 ps) in ASAP7.
 
 <img src="doc/layout_port.png" alt="Routed partition" width="200">
 
-The picture is the routed partition of run `closure_1`: the eight SRAM
+The picture is the routed partition of run `closure_2`: the eight SRAM
 banks upright in four columns, the two bank channels, the street between
 the north and south banks, the logic strip on the spine side (east) and the
 0.408 um M5 supply straps, drawn by `make picture-port`. The routed top of
 the same run is in `doc/layout_top.png` (`make picture-top`).
 
-**Status: not signed off.** The figures below come from run `closure_1`
-(`runs/closure_1.rst`), which rebuilt both levels with the scripts of
-commit 4600f8e and ran the whole sign-off of each level and the project's
-own checks. It was built in a copy of the build of run `make_signoff_2`,
-not by `make signoff` from a clean checkout. The partition passes its whole
-sign-off (SIGNOFF PASS), and its DRC also passes on two more drawn windows.
-The top's run ended SIGNOFF FAIL on DRC (8,914 markers of M4.S.2 and
-M4.W.3 at the partitions' new via pads), one slew, its `--record` row and a
-pending row that LVS no longer needed. Its setup, hold, static drop, LVS
-shorts and routing now pass. What stays open is listed below and in `signoff/pending`.
+**Status: not signed off.** The figures below come from run `closure_2`
+(`runs/closure_2.rst`), which rebuilt both levels with the scripts of
+commit 20ee973 and ran the whole sign-off of each level and the project's
+own checks. `make signoff` from a clean checkout of the same commit (run
+`make_signoff_3`) built the same partition and the same top DEF, byte for
+byte, and its partition sign-off and `signoff run --release` of the
+partition ended SIGNOFF PASS. The partition passes its whole sign-off, and
+its DRC also passes on two more drawn windows. The top's run ended SIGNOFF
+FAIL on slack alone: 2 ingest paths miss setup at SS by up to 2.5 ps and 2
+miss hold at FF by up to 18.9 ps. Its DRC, slew, LVS, static drop and
+routing pass (the DRC and slew groups failed only on their pending rows,
+now removed). The ECO that should close the ingest paths is commit 79f65e8
+(run `closure_3`). What stays open is listed below and in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +57.6 ps; top +3.8 ps; flat over both levels +17.7 ps | runs/closure_1.rst |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition +25.2 ps SS, +10.2 ps FF; top +14.8 ps SS, +3.2 ps FF; flat: every neighbour pair met, -2.8 ps FF on 60 ends from outside inputs (open) | runs/closure_1.rst |
-| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL (open) | runs/closure_1.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +58.1 ps; top -2.5 ps on 2 ingest paths (open); flat: every neighbour pair met, -2.6 ps on the same 2 ends | runs/closure_2.rst |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition +26.7 ps SS, +9.6 ps FF; top +24.3 ps SS, -18.9 ps FF on 2 ingest paths (open); flat: every neighbour pair met, -18.8 ps FF on 67 ends from the ingest inputs | runs/closure_2.rst |
+| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS (also `--release`); top SIGNOFF FAIL on slack (open) | runs/closure_2.rst, runs/make_signoff_3.rst |
 | Partition cells | about 27,000 (limit 54,000) | 33,002 after synthesis at 8 venues | runs/closure_1.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 37,002 (300,983 over both levels) after synthesis | runs/closure_1.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2 | runs/port_rebuild.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.83% of synthesized cells and banks (52.28% with the well taps) | runs/closure_2.rst |
 | Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/make_signoff_2.rst |
-| SLVT share per level | at most 32% | partition 7.05%; top 9.91% | runs/closure_1.rst |
-| Insertion, pin to any flop | at most 595 ps | 635.1 ps SS (open), 426.8 ps FF with the flow's extraction | runs/closure_1.rst |
-| Skew | at most 100 ps | 79.9 ps SS, 47.8 ps FF over the flat design, flow's extraction | runs/closure_1.rst |
-| Tap arrival spread, SS and FF | at most 25 ps | 13.4 ps SS, 11.9 ps FF, flow's extraction | runs/closure_1.rst |
-| Hold buffers | under 10% of cell area | partition 7.04%; top 5.11% | runs/closure_1.rst |
-| Static IR drop per rail | 1.5% top, 1.5% partition, 3% in all | partition 0.379% VDD, 0.364% VSS; top 1.36% VDD and 1.37% VSS at the partitions' nodes, 1.25% and 1.43% at its own cells; 1.74% VDD and 1.80% VSS over both levels | runs/closure_1.rst |
-| Slew | the library's limit at each pin (320 ps, 302 ps at the partition pins) | partition no pin over; top one pin over, 399.5 ps SS at `g_row[2].u_east_stage.out_data[170]` (open) | runs/closure_1.rst |
-| Scan chains | 18, every flop on a chain | 18 chains shift 94,523 flops in the routed netlists | runs/closure_1.rst |
+| SLVT share per level | at most 32% | partition 7.16%; top 8.29% | runs/closure_2.rst |
+| Insertion, pin to any flop | at most 595 ps | 560.5 ps SS, 395.8 ps FF with the flow's extraction; 675.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_2.rst |
+| Skew | at most 100 ps | 57.1 ps SS, 51.8 ps FF over the flat design, flow's extraction | runs/closure_2.rst |
+| Tap arrival spread, SS and FF | at most 25 ps | 17.1 ps SS, 14.8 ps FF, flow's extraction | runs/closure_2.rst |
+| Hold buffers | under 10% of cell area | partition 8.05%; top 9.10% | runs/closure_2.rst |
+| Static IR drop per rail | 1.5% top, 1.5% partition, 3% in all | partition 0.40% VDD, 0.49% VSS; top 1.36% VDD, 1.41% VSS; 1.76% VDD and 1.91% VSS over both levels | runs/closure_2.rst |
+| Slew | the library's limit at each pin (320 ps, 302 ps at the partition pins) | no pin over at either level; top's least slack 31.8 ps (288.2 ps at SS) | runs/closure_2.rst |
+| DRC | no marker beyond a stock block's | partition 0 on three draws; top 0 on the default windows | runs/closure_2.rst |
+| Scan chains | 18, every flop on a chain | 18 chains shift 94,523 flops in the routed netlists | runs/closure_2.rst |
 | MAC beats per 1,000 cycles per port | at least 750 | 750 | testbench run `workload` |
 | Decisions per 1,000 cycles per port | at least 250 | 250 | testbench run `workload` |
 
@@ -54,8 +58,9 @@ The SRAM has a typical-only timing view (timed with a 10% derate), so every
 figure on paths through it is an estimate. Insertion, skew and tap spread
 are read with the flow's extraction, because sign-off's takes the clock
 trunk's wide wires at the default width (`signoff/pending`, row
-`top_insertion`). With sign-off's extraction the insertion reads 729.7 ps
-at SS and 534.7 ps at FF.
+`top_insertion`). The partition's tree reached its latest register at
+242.0 ps in this run, against 304.4 ps in run `closure_1`: the tree builder
+gave a shorter tree on the new placement, with the same scripts.
 
 ## Closed and open
 
@@ -63,7 +68,7 @@ Closed:
 
 - the specification (`doc/interface.rst`), the plan with its floorplan and
   clocking (`doc/plan.rst`), the review table (`doc/design_review.rst`,
-  rows R1 to R35) and the integration notes (`doc/integration.rst`);
+  rows R1 to R38) and the integration notes (`doc/integration.rst`);
 - the RTL of both levels at full size, 8 venues per partition; the one
   change after the freeze puts each bank channel's lane and read selection
   in a module of its own (`frp_bank_select`), which the upright floorplan
@@ -76,21 +81,20 @@ Closed:
   CI; the empty-venue run keeps 750 beats per 1,000 cycles (run
   `tb_empty_venues`);
 - the partition from RTL to GDS with its banks upright and the kit's
-  abstract as it is, 0.408 um M5 supply straps, 0 router violations, and
-  its whole sign-off (SIGNOFF PASS), DRC on the default windows and on
-  `--seed 2` and `--seed 3` (run `closure_1`);
+  abstract as it is, 0.408 um M5 supply straps, via pads onto the bank
+  stripes that stay clean without the banks' metal, and its whole sign-off
+  (SIGNOFF PASS) from a clean checkout, `--release` included, with DRC on
+  `--seed 2` and `--seed 3` (runs `closure_2` and `make_signoff_3`);
 - the floorplan check in CI, which refuses a bank turned by 90 degrees and
   an edited SRAM view (`make check-floorplan-port-bad`);
-- the top's static drop under its 1.5% share per rail and under 3% over
-  both levels, on 0.408 um partition pins with five-column stacks (runs
-  `top_ir_pins` and `closure_1`);
-- the top's hold at SS and FF in sign-off's extraction, with margins that
-  the ECO derives from the two extractions (run `top_hold_extraction`);
-- the top's GDS with the SRAM as an empty reference cell and the
-  partition's via cells kept apart from the top's, and its LVS (runs
-  `top_gds_sram` and `closure_1`);
+- the top's DRC on the default windows, its slew, LVS, routing and static
+  drop, under its 1.5% share per rail and under 3% over both levels (run
+  `closure_2`);
+- the insertion delay on the flow's extraction, 560.5 ps at SS (run
+  `closure_2`);
 - the top floorplan, power grid, scripted trunk and H-tree, scan chains,
-  routing and ECO, and the flat GDS, built on the upright partition;
+  routing and ECO, and the flat GDS with the SRAM as an empty reference
+  cell, built on the upright partition;
 - `make handoff` and `make budgets` for the hand-off views and the budgets
   per partition (runs `handoff` and `top_htree_rebuild`), and `make
   integration-tables`, which writes every measured table of the integration
@@ -99,31 +103,25 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the insertion delay, 635.1 ps at SS with the flow's extraction: the
-  partition's own tree takes 304.4 ps to its latest register against its
-  210 ps share, and no tree tried brought it near 245 ps with a layout
-  that routes (runs `port_clock_latency` and `port_clock_scripted`);
-- one slew at the top, 399.5 ps at SS on a 254 um hop net that the ECO's
-  reroutes left with a detour after its split rounds had judged it;
-- the flat hold at FF, -2.8 ps on 60 ends from the outside ingest inputs,
-  which the ECO repairs against the top's own clock reference;
-- the top's DRC, 68 `M4.S.2` and 8,846 `M4.W.3` markers on a fifth of the
-  windows: the partition's rail vias on its 0.408 um straps have M4 pads
-  0.408 x 0.096 um, four times the least width, which the top's deck
-  judges and the partition's own run does not list, and one such pad
-  stands 24 nm from an SRAM pin's access wire;
-- the partition's starting utilization, 52.3% against 52.0%, which the own
-  metrics check has read since run `make_signoff_2`;
+- the top's slack on the ingest inputs, -2.5 ps of setup at SS and
+  -18.9 ps of hold at FF on 2 paths each, which the ECO of commit 79f65e8
+  addresses (run `closure_3`, a trial whose whole sign-off has not run);
+- the flat timing's all-paths figures on the same ingest paths;
+- the insertion delay on sign-off's extraction, 675.2 ps, a fault of the
+  command listed with its `tool:` reason;
 - the top's `--record` row in `runs/signoff.csv`, which waits for a pass;
-- a `make signoff` from a clean checkout with these scripts;
+- the top's DRC on two more `--seed` draws, which were not run;
+- a `make signoff` and `--release` of the top that pass, from a clean
+  checkout;
 - the integration notes' tables, which come from run `closure_1` and are
   regenerated from the closing run with `make integration-tables`.
 
 Listed as a fault of the sign-off command, with the project's own check
 standing in: sign-off's extraction takes the clock trunk's 0.16 um wires at
-the rules file's one width (2,195.5 against 583.6 ohm for
-`clk_trunk_0_net`, run `top_trunk_extraction`); the flow's extraction
-stands in (`make OWN_VIEWS=flow own-clock`).
+the rules file's one width (2,198.4 against 584.3 ohm for
+`clk_trunk_0_net`, runs `top_trunk_extraction` and `closure_2`); the flow's
+extraction stands in (`make CHECKS=build/checks_flow OWN_VIEWS=flow
+own-clock`).
 
 ## Use
 
