@@ -166,9 +166,10 @@ Clock
 generator. The block has no other functional clock, and scan shift uses the
 same pin at 100 MHz. Inside, a trunk runs to the spine and an H-tree to the
 eight partitions. The target for the insertion delay from the pin to any
-register is 595 ps. In run |run| the latest register comes |latest_ss|
-after the pin at SS with sign-off's extraction and |latest_ss_flow| with the
-layout flow's, so the target is open (see the README).
+register is 595 ps. In run |run| the latest register comes |latest_ss_flow|
+after the pin at SS with the layout flow's extraction and |latest_ss| with
+sign-off's, which takes the trunk's wide wires at the default width (see the
+README).
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, not from the ``clk`` pin. The SDC takes that arrival as a
@@ -338,7 +339,10 @@ paths still close in the flat run when the partition's own side of each is
 shorter than its budget allowed, as the least setup slack of each shows,
 and that is why the flat run, not the budgets alone, holds the block. In
 run |run| the least hold slack is |least_hold_ff| at FF and
-|least_hold_ss| at SS.
+|least_hold_ss| at SS. A negative figure here comes from the flat run's
+timer, which takes the outside reference register's late arrival for an
+output's hold, where sign-off's timer takes its early arrival and finds
+these MAC outputs met.
 
 .. include:: integration_tables.rst
    :start-after: .. begin over

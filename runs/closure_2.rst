@@ -221,7 +221,8 @@ Own checks
      - fails on the insertion at SS (listed, ``tool:``)
    * - flat timing, SS and FF, both modes
      - every neighbour pair met; all paths -2.6 ps setup at SS (2 ends),
-       -18.8 ps hold at FF (67 ends), all from the ingest inputs
+       -18.8 ps hold at FF (67 ends), from the ingest inputs and into the
+       MAC outputs of ``u_port6``
      - fails at func SS and at FF in both modes
    * - IR over both levels
      - VDD 1.358% + 0.397% = 1.755%, VSS 1.414% + 0.493% = 1.907%
@@ -248,7 +249,16 @@ reference register (``u_prefetch_arbiter.queue[5][75]`` at SS,
 ends to -0.9 ps on 3 MAC outputs of ``u_port6``, which sign-off reads at
 +36.4 ps: the flat run's timer takes the reference register's late arrival
 for an output's hold (516.3 ps), sign-off's its early arrival (453.6 ps).
-On this run's layout no MAC output is among the failing ends.
+On this run's layout the flat boundary runs read -5.0 ps of hold at FF
+into the MAC outputs of ``u_port6`` (``mac_tdata[55]``), which sign-off
+reads at +32.1 ps or more, for the same reason; they are among the 67
+failing ends beside the ingest inputs.
 
-Not run: the top's DRC on ``--seed`` draws, and the integration tables
-from this build (they stay those of run ``closure_1``).
+The hand-off script (``scripts/handoff.py``, 31 views, the partition's
+verdict PASS and the top's FAIL) and ``make integration-tables
+HANDOFF_RUN=closure_2 HANDOFF_COMMIT=20ee973`` ran on this build, and
+``doc/integration_tables.rst`` now holds its tables. ``make handoff`` was
+not used, because its rule would have run the top's ECO again with the
+scripts of commit 79f65e8.
+
+Not run: the top's DRC on ``--seed`` draws.

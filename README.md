@@ -36,7 +36,7 @@ now removed). The ECO that should close the ingest paths is commit 79f65e8
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +58.1 ps; top -2.5 ps on 2 ingest paths (open); flat: every neighbour pair met, -2.6 ps on the same 2 ends | runs/closure_2.rst |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition +26.7 ps SS, +9.6 ps FF; top +24.3 ps SS, -18.9 ps FF on 2 ingest paths (open); flat: every neighbour pair met, -18.8 ps FF on 67 ends from the ingest inputs | runs/closure_2.rst |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition +26.7 ps SS, +9.6 ps FF; top +24.3 ps SS, -18.9 ps FF on 2 ingest paths (open); flat: every neighbour pair met, -18.8 ps FF on 67 ends from the ingest inputs and into the MAC outputs of `u_port6` | runs/closure_2.rst |
 | Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS (also `--release`); top SIGNOFF FAIL on slack (open) | runs/closure_2.rst, runs/make_signoff_3.rst |
 | Partition cells | about 27,000 (limit 54,000) | 33,002 after synthesis at 8 venues | runs/closure_1.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 37,002 (300,983 over both levels) after synthesis | runs/closure_1.rst |
@@ -98,23 +98,26 @@ Closed:
 - `make handoff` and `make budgets` for the hand-off views and the budgets
   per partition (runs `handoff` and `top_htree_rebuild`), and `make
   integration-tables`, which writes every measured table of the integration
-  notes from a build, so far from that of run `closure_1` (run
-  `integration_tables`).
+  notes from a build, now from that of run `closure_2` (runs
+  `integration_tables` and `closure_2`).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - the top's slack on the ingest inputs, -2.5 ps of setup at SS and
   -18.9 ps of hold at FF on 2 paths each, which the ECO of commit 79f65e8
   addresses (run `closure_3`, a trial whose whole sign-off has not run);
-- the flat timing's all-paths figures on the same ingest paths;
+- the flat timing's all-paths figures on the same ingest paths, and -5.0 ps
+  of hold at FF into the MAC outputs of `u_port6`, which sign-off reads at
+  +32.1 ps (the two timers take the outside reference register's late and
+  early arrival for an output's hold);
 - the insertion delay on sign-off's extraction, 675.2 ps, a fault of the
   command listed with its `tool:` reason;
 - the top's `--record` row in `runs/signoff.csv`, which waits for a pass;
 - the top's DRC on two more `--seed` draws, which were not run;
 - a `make signoff` and `--release` of the top that pass, from a clean
   checkout;
-- the integration notes' tables, which come from run `closure_1` and are
-  regenerated from the closing run with `make integration-tables`.
+- the integration notes' tables and the hand-off views from the closing
+  layout; today's come from run `closure_2`, whose top does not pass.
 
 Listed as a fault of the sign-off command, with the project's own check
 standing in: sign-off's extraction takes the clock trunk's 0.16 um wires at
