@@ -536,6 +536,14 @@ view are estimates.
      - every edge within its free tracks
      - partition 0 (three draws); top 0
      - 7,135 partition, 12,111 top (cells)
+   * - ``closure_3``, trial of the outside-input margins on the ``closure_2`` top
+     - slack and electrical groups only; electrical pass, hold misses at FF
+     - +34.1 top
+     - 0
+     - -4.4 top FF (126 ingest ends)
+     - 
+     - not run
+     - 
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``

@@ -28,8 +28,9 @@ its DRC also passes on two more drawn windows. The top's run ended SIGNOFF
 FAIL on slack alone: 2 ingest paths miss setup at SS by up to 2.5 ps and 2
 miss hold at FF by up to 18.9 ps. Its DRC, slew, LVS, static drop and
 routing pass (the DRC and slew groups failed only on their pending rows,
-now removed). The ECO that should close the ingest paths is commit 79f65e8
-(run `closure_3`). What stays open is listed below and in `signoff/pending`.
+now removed). The ECO of commit 79f65e8 takes the ingest paths to +34.1 ps
+of setup and -4.4 ps of hold at FF in a trial (run `closure_3`). What stays
+open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -104,8 +105,11 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 - the top's slack on the ingest inputs, -2.5 ps of setup at SS and
-  -18.9 ps of hold at FF on 2 paths each, which the ECO of commit 79f65e8
-  addresses (run `closure_3`, a trial whose whole sign-off has not run);
+  -18.9 ps of hold at FF on 2 paths each; the ECO of commit 79f65e8
+  derives their margins from the two extractions, and its trial on the
+  same top (run `closure_3`, slack and electrical groups only) passes setup
+  (+34.1 ps) and electrical but misses hold at FF by 4.4 ps on 126 ingest
+  paths, since the derivation takes midway clock arrivals;
 - the flat timing's all-paths figures on the same ingest paths, and -5.0 ps
   of hold at FF into the MAC outputs of `u_port6`, which sign-off reads at
   +32.1 ps (the two timers take the outside reference register's late and
