@@ -144,7 +144,9 @@ its synthesized netlist. It takes about 16 minutes.
 
 `make signoff` builds every level to GDS and runs the whole sign-off of both
 levels and the project's own checks (`make signoff-own`). It runs outside
-CI and took 157 minutes with `SIGNOFF_CORES=6`. The layout steps run
+CI. It took 157 minutes with `SIGNOFF_CORES=6` in run `make_signoff_2`;
+in run `make_signoff_3`, beside other runs and with the top's ECO now
+taking eleven split rounds, it reached the top's sign-off after 2 h 38 min. The layout steps run
 at six threads, the Makefile's default, at which every run repeats exactly.
 
 The project needs the `signoff` command (the sign-off of record), the
