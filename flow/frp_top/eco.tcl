@@ -99,12 +99,26 @@ if {$added} {
 # The outside inputs' hold and setup margins below are derived against it from the two extractions. A fixed 20 ps
 # hold aim stood in for them until run closure_2, and its padding cost the ingest inputs their setup at SS (-2.5 ps
 # into u_ingest_east.buffer_data[0][17]), while the trade of such buffers left -18.9 ps of hold at FF.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set reference [get_full_name [lindex $outside end]]
+# The SDC took its reference when this session read it, before the wires were extracted, so the register is read
+# back from the launch clock path of an outside input's hold report.
 set outside_inputs [get_ports {ingest_west_tdata[*] ingest_west_tkeep[*] ingest_west_tlast ingest_west_tvalid
                                ingest_east_tdata[*] ingest_east_tkeep[*] ingest_east_tlast ingest_east_tvalid
                                replay_start rst_n prefetch_tready}]
+proc session_reference {port} {
+    with_output_to_variable text [list report_checks -path_delay min -corner fast -from $port -format full_clock_expanded]
+    set previous ""
+    foreach line [split $text "\n"] {
+        if {[string match "*input external delay*" $line]} {
+            if {[regexp {\s(\S+/CLK)\s+\(} $previous -> name] && [llength [get_pins -quiet $name]] == 1} {
+                return $name
+            }
+            break
+        }
+        if {[string trim $line] ne ""} { set previous $line }
+    }
+    error "eco: no reference register in the hold report from [get_full_name $port]:\n$text"
+}
+set reference [session_reference [get_ports replay_start]]
 puts "eco: [llength $outside_inputs] outside inputs repaired against $reference"
 
 # Repair setup, hold at both corners and slews on extracted wires
@@ -149,28 +163,71 @@ proc hold_clock_skews {slack_ps {ends {}} {starts {}}} {
     return $skews
 }
 
-# Gather the clock arrival of every register clock pin, by corner and pin name, in ps
-proc register_arrivals {} {
+# Gather the early and late clock arrival of every register clock pin, by corner and pin name, in ps
+# Registers clocked on the rising edge only; the SRAMs and the clock gates are left out, as the outside reference's
+# choice leaves them out. Each time is read from the timer's arrival report at one corner: early before the colon,
+# late after it.
+proc register_edges {} {
     set found [dict create]
-    dict for {corner pins} [::clock_arrival::sinks clk] {
-        dict for {pin time} $pins {
-            dict set found $corner [get_full_name $pin] $time
+    set head "(clk ^) r "
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set gates 0
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set gates 1 }
         }
+        if {!$gates} { lappend pins $pin }
+    }
+    foreach corner {slow fast} {
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            set at [string first $head $text]
+            if {$at < 0} continue
+            if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+                dict set found $corner [get_full_name $pin] [list $early $late]
+            }
+        }
+    }
+    foreach corner {slow fast} {
+        if {![dict exists $found $corner]} {
+            error "eco: no register clock arrival read at the $corner corner"
+        }
+        puts "eco: clock arrivals of [dict size [dict get $found $corner]] of [llength $pins] registers read at the $corner corner"
     }
     return $found
 }
 
-# Name the register nearest the mean arrival of one corner
-proc nearest_mean {arrivals} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set nearest ""
-    dict for {name time} $arrivals {
-        if {$nearest eq "" || abs($time - $mean) < $gap} {
-            set nearest $name
-            set gap [expr {abs($time - $mean)}]
-        }
+# Give the registers that may be the outside reference at one corner
+# The SDC takes the register nearest the mean of the arrivals midway between early and late. Between this layout
+# and the repaired one the mean moves by a fraction of a picosecond, and about 1,500 registers lie within a
+# picosecond of it (run closure_3 predicted u_config_decoder.east_queue[0][40] at FF, and sign-off took
+# u_ingest_west.buffer_data[2][96]). So every register whose midway arrival lies within the window of the mean is
+# a candidate, and the margins below take the worst of them.
+proc reference_candidates {edges window} {
+    set midway [dict map {name pair} $edges { expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0} }]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $midway]] / [dict size $midway]}]
+    set found {}
+    dict for {name time} $midway {
+        if {abs($time - $mean) <= $window} { lappend found $name }
     }
-    return $nearest
+    if {![llength $found]} {
+        error "eco: no register within $window ps of the mean arrival $mean ps"
+    }
+    return $found
+}
+
+# Give the earliest early and the latest late arrival among some registers
+proc edge_bounds {edges names} {
+    set early {}
+    set late {}
+    foreach name $names {
+        lassign [dict get $edges $name] one two
+        set early [expr {$early eq "" ? $one : min($early, $one)}]
+        set late [expr {$late eq "" ? $two : max($late, $two)}]
+    }
+    list $early $late
 }
 
 # Derive the hold margin of each capture clock pin from the two extractions
@@ -193,13 +250,13 @@ if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} [read $sdc] -> setup_b
 close $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_open_parasitics $build $rules
-set open_arrivals [register_arrivals]
+set open_edges [register_edges]
 set open_skews [hold_clock_skews $hold_target]
 set ends [lsort -unique [lmap key [dict keys $open_skews] { lindex $key 1 }]]
 puts [format "eco: %d hold paths to %d ends under %.0f ps in sign-off's extraction" [dict size $open_skews] \
     [llength $ends] $hold_target]
 extract_parasitics -for_timing -ext_model_file $rules
-set flow_arrivals [register_arrivals]
+set flow_edges [register_edges]
 set flow_skews [hold_clock_skews $hold_target $ends]
 set margins [dict create]
 set missing 0
@@ -221,11 +278,20 @@ dict for {key entry} $open_skews {
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Derive the outside inputs' margins from the two extractions
-# Sign-off takes as the outside reference the register nearest the mean arrival of each corner, on its own
-# extraction. Each capture clock pin of an outside input carries, for the repair only, the rise of its arrival over
-# that reference from this session's view (its reference, the flow's extraction) to sign-off's: at the fast corner as
-# hold uncertainty, and the fall at the slow corner as setup uncertainty.
+# Derive the outside inputs' and outputs' margins from the two extractions
+# An outside input's hold check takes its capture register's late arrival and the reference register's early
+# arrival; no common branch is credited (the hold report of run closure_3 shows no reconvergence pessimism on these
+# paths). Its setup check takes the capture's early and the reference's late arrival. Run closure_3 took both
+# registers' midway arrivals instead, and sign-off's extraction, whose clock paths are about 120 ps longer at FF,
+# spreads early and late further apart: hold then missed by 4.4 ps on 126 ingest ends. This session's SDC takes
+# its reference on the flow's extraction, sign-off takes one of the candidates on its own, and the flat check over
+# both levels takes sign-off's register on the flow's extraction. Each capture clock pin of an outside input
+# carries, for the repair only, the largest rise of its hold skew from this session's view to either of the other
+# two, as hold uncertainty at the fast corner, and the largest fall of its setup skew as setup uncertainty at the
+# slow corner. The flat check's timer takes the reference's late arrival for an output's hold (run closure_2:
+# -5.0 ps into u_port6's MAC outputs); the margin of that is put on the reference register's clock pin and shown
+# below on one output.
+set window 1.0
 set outside_clocks [dict create]
 foreach end [find_timing_paths -path_delay min -corner fast -from $outside_inputs -group_path_count 10000000 \
                  -endpoint_path_count 1] {
@@ -233,27 +299,38 @@ foreach end [find_timing_paths -path_delay min -corner fast -from $outside_input
     if {$clock_path in {NULL {}}} continue
     dict set outside_clocks [get_full_name [$clock_path pin]] [$clock_path pin]
 }
-set open_reference [dict create]
+set bounds [dict create]
 foreach corner {fast slow} {
-    dict set open_reference $corner [nearest_mean [dict get $open_arrivals $corner]]
-    puts "eco: sign-off's outside reference at the $corner corner [dict get $open_reference $corner]"
+    set candidates [reference_candidates [dict get $open_edges $corner] $window]
+    dict set bounds $corner open [edge_bounds [dict get $open_edges $corner] $candidates]
+    dict set bounds $corner flat [edge_bounds [dict get $flow_edges $corner] $candidates]
+    dict set bounds $corner flow [dict get $flow_edges $corner $reference]
+    puts [format "eco: %d candidates for sign-off's outside reference at the %s corner, early %.1f and late %.1f ps in its extraction, early %.1f and late %.1f ps in the flow's; this session's reference early %.1f and late %.1f ps" \
+        [llength $candidates] $corner {*}[dict get $bounds $corner open] {*}[dict get $bounds $corner flat] \
+        {*}[dict get $bounds $corner flow]]
 }
 set outside_setup [dict create]
+set outside_widest 0.0
 dict for {name pin} $outside_clocks {
-    if {![dict exists $open_arrivals fast $name] || ![dict exists $flow_arrivals fast $name]} continue
-    foreach corner {fast slow} {
-        set open_skew [expr {[dict get $open_arrivals $corner $name] \
-            - [dict get $open_arrivals $corner [dict get $open_reference $corner]]}]
-        set flow_skew [expr {[dict get $flow_arrivals $corner $name] - [dict get $flow_arrivals $corner $reference]}]
-        if {$corner eq "fast"} {
-            set gap [expr {$open_skew - $flow_skew}]
-            if {![dict exists $margins $pin] || $gap > [dict get $margins $pin]} {
-                dict set margins $pin $gap
-            }
-        } else {
-            dict set outside_setup $pin [expr {$flow_skew - $open_skew}]
-        }
+    if {![dict exists $open_edges fast $name] || ![dict exists $flow_edges fast $name]} continue
+    # Hold at the fast corner: capture late less reference early
+    set capture_open [lindex [dict get $open_edges fast $name] 1]
+    set capture_flow [lindex [dict get $flow_edges fast $name] 1]
+    set view [expr {$capture_flow - [lindex [dict get $bounds fast flow] 0]}]
+    set signoff [expr {$capture_open - [lindex [dict get $bounds fast open] 0]}]
+    set flat [expr {$capture_flow - [lindex [dict get $bounds fast flat] 0]}]
+    set gap [expr {max($signoff, $flat) - $view}]
+    if {![dict exists $margins $pin] || $gap > [dict get $margins $pin]} {
+        dict set margins $pin $gap
     }
+    set outside_widest [expr {max($outside_widest, $gap)}]
+    # Setup at the slow corner: capture early less reference late
+    set capture_open [lindex [dict get $open_edges slow $name] 0]
+    set capture_flow [lindex [dict get $flow_edges slow $name] 0]
+    set view [expr {$capture_flow - [lindex [dict get $bounds slow flow] 1]}]
+    set signoff [expr {$capture_open - [lindex [dict get $bounds slow open] 1]}]
+    set flat [expr {$capture_flow - [lindex [dict get $bounds slow flat] 1]}]
+    dict set outside_setup $pin [expr {$view - min($signoff, $flat)}]
 }
 set setup_widened 0
 dict for {pin gap} $outside_setup {
@@ -261,8 +338,8 @@ dict for {pin gap} $outside_setup {
     set_clock_uncertainty -setup [expr {$setup_base + $gap}] $pin
     incr setup_widened
 }
-puts [format "eco: %d capture clock pins of the outside inputs, %d of them repaired for setup with a wider margin" \
-    [dict size $outside_clocks] $setup_widened]
+puts [format "eco: %d capture clock pins of the outside inputs, up to %.1f ps of hold margin, %d of them repaired for setup with a wider margin" \
+    [dict size $outside_clocks] $outside_widest $setup_widened]
 
 set widened 0
 set widest 0.0
@@ -277,6 +354,23 @@ foreach {clock gap} [lrange [lsort -stride 2 -index 1 -real -decreasing $margins
 }
 puts [format "eco: %d capture clock pins repaired for hold with up to %.1f ps over the SDC's %.1f ps, %d paths not found in the flow's extraction" \
     $widened $widest $base $missing]
+
+# An output's hold at the fast corner: the flat check takes the reference's late arrival, in the flow's extraction
+set output_gap [expr {[lindex [dict get $bounds fast flat] 1] - [lindex [dict get $bounds fast flow] 1]}]
+set reference_pin [get_pins $reference]
+set probe [get_ports {mac6_tdata[55]}]
+with_output_to_variable before [list report_checks -path_delay min -corner fast -to $probe -format end]
+if {$output_gap > 0} {
+    set own 0.0
+    dict for {clock gap} $margins {
+        if {[get_full_name $clock] eq $reference} { set own [expr {max($own, $gap)}] }
+    }
+    set_clock_uncertainty -hold [expr {$base + max($own, $output_gap)}] $reference_pin
+}
+with_output_to_variable after [list report_checks -path_delay min -corner fast -to $probe -format end]
+puts [format "eco: outputs' hold margin %.1f ps on the reference register's clock pin" $output_gap]
+puts "eco: mac_tdata\[55\] hold before it:\n$before"
+puts "eco: mac_tdata\[55\] hold after it:\n$after"
 
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
