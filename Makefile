@@ -177,8 +177,11 @@ signoff-port: $(BUILD)/port/final.gds $(BUILD)/port/views/slow.lib $(BUILD)/port
 # Sign-off of the top after the partition's, then the own checks. make
 # signoff rebuilds every level from a clean checkout; it runs outside CI.
 .PHONY: signoff-top signoff
+# SIGNOFF_TOP_FLAGS=--record writes the top's figures into runs/signoff.csv,
+# for the first run that passes and after a change that moves them.
+SIGNOFF_TOP_FLAGS ?=
 signoff-top: $(BUILD)/top/final.gds
-	$(SIGNOFF) run signoff/frp_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/frp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_TOP_FLAGS)
 
 # Every own check runs even when the top's sign-off or another own check
 # fails, and make then fails with the first failing status
