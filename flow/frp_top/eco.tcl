@@ -230,6 +230,19 @@ proc edge_bounds {edges names} {
     list $early $late
 }
 
+# Gather the hold slack of every output port at the fast corner, by port name, in ps
+proc output_hold_slacks {} {
+    set found [dict create]
+    foreach end [find_timing_paths -path_delay min -corner fast -to [all_outputs] -group_path_count 10000000 \
+                     -endpoint_path_count 1] {
+        dict set found [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+    if {![dict size $found]} {
+        error "eco: no output port with a hold check"
+    }
+    return $found
+}
+
 # Derive the hold margin of each capture clock pin from the two extractions
 # Sign-off's extraction prices the clock tree's wide wires at the layer's default width, where the flow's takes their
 # drawn width, so the tree's branches come out apart by a different amount in each. For the repair only, the capture
@@ -252,12 +265,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 read_open_parasitics $build $rules
 set open_edges [register_edges]
 set open_skews [hold_clock_skews $hold_target]
+set open_outputs [output_hold_slacks]
 set ends [lsort -unique [lmap key [dict keys $open_skews] { lindex $key 1 }]]
 puts [format "eco: %d hold paths to %d ends under %.0f ps in sign-off's extraction" [dict size $open_skews] \
     [llength $ends] $hold_target]
 extract_parasitics -for_timing -ext_model_file $rules
 set flow_edges [register_edges]
 set flow_skews [hold_clock_skews $hold_target $ends]
+set flow_outputs [output_hold_slacks]
 set margins [dict create]
 set missing 0
 dict for {key entry} $open_skews {
@@ -281,16 +296,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Derive the outside inputs' and outputs' margins from the two extractions
 # An outside input's hold check takes its capture register's late arrival and the reference register's early
 # arrival; no common branch is credited (the hold report of run closure_3 shows no reconvergence pessimism on these
-# paths). Its setup check takes the capture's early and the reference's late arrival. Run closure_3 took both
-# registers' midway arrivals instead, and sign-off's extraction, whose clock paths are about 120 ps longer at FF,
-# spreads early and late further apart: hold then missed by 4.4 ps on 126 ingest ends. This session's SDC takes
-# its reference on the flow's extraction, sign-off takes one of the candidates on its own, and the flat check over
-# both levels takes sign-off's register on the flow's extraction. Each capture clock pin of an outside input
-# carries, for the repair only, the largest rise of its hold skew from this session's view to either of the other
-# two, as hold uncertainty at the fast corner, and the largest fall of its setup skew as setup uncertainty at the
-# slow corner. The flat check's timer takes the reference's late arrival for an output's hold (run closure_2:
-# -5.0 ps into u_port6's MAC outputs); the margin of that is put on the reference register's clock pin and shown
-# below on one output.
+# paths, in either timer). Its setup check takes the capture's early and the reference's late arrival. Run
+# closure_3 took both registers' midway arrivals instead, and sign-off's extraction, whose clock paths are about
+# 120 ps longer at FF, spreads early and late further apart: hold then missed by 4.4 ps on 126 ingest ends. This
+# session's SDC takes its reference on the flow's extraction, and sign-off takes one of the candidates on its own;
+# the flat check over both levels takes sign-off's register and extraction, so the same view. Each capture clock
+# pin of an outside input carries, for the repair only, the rise of its hold skew from this session's view to
+# sign-off's, as hold uncertainty at the fast corner, and the fall of its setup skew as setup uncertainty at the
+# slow corner.
 set window 1.0
 set outside_clocks [dict create]
 foreach end [find_timing_paths -path_delay min -corner fast -from $outside_inputs -group_path_count 10000000 \
@@ -303,11 +316,11 @@ set bounds [dict create]
 foreach corner {fast slow} {
     set candidates [reference_candidates [dict get $open_edges $corner] $window]
     dict set bounds $corner open [edge_bounds [dict get $open_edges $corner] $candidates]
-    dict set bounds $corner flat [edge_bounds [dict get $flow_edges $corner] $candidates]
     dict set bounds $corner flow [dict get $flow_edges $corner $reference]
-    puts [format "eco: %d candidates for sign-off's outside reference at the %s corner, early %.1f and late %.1f ps in its extraction, early %.1f and late %.1f ps in the flow's; this session's reference early %.1f and late %.1f ps" \
-        [llength $candidates] $corner {*}[dict get $bounds $corner open] {*}[dict get $bounds $corner flat] \
-        {*}[dict get $bounds $corner flow]]
+    dict set bounds $corner session [dict get $open_edges $corner $reference]
+    puts [format "eco: %d candidates for sign-off's outside reference at the %s corner, early %.1f and late %.1f ps in its extraction; this session's reference early %.1f and late %.1f ps in the flow's, %.1f and %.1f ps in sign-off's" \
+        [llength $candidates] $corner {*}[dict get $bounds $corner open] {*}[dict get $bounds $corner flow] \
+        {*}[dict get $bounds $corner session]]
 }
 set outside_setup [dict create]
 set outside_widest 0.0
@@ -318,8 +331,7 @@ dict for {name pin} $outside_clocks {
     set capture_flow [lindex [dict get $flow_edges fast $name] 1]
     set view [expr {$capture_flow - [lindex [dict get $bounds fast flow] 0]}]
     set signoff [expr {$capture_open - [lindex [dict get $bounds fast open] 0]}]
-    set flat [expr {$capture_flow - [lindex [dict get $bounds fast flat] 0]}]
-    set gap [expr {max($signoff, $flat) - $view}]
+    set gap [expr {$signoff - $view}]
     if {![dict exists $margins $pin] || $gap > [dict get $margins $pin]} {
         dict set margins $pin $gap
     }
@@ -329,8 +341,7 @@ dict for {name pin} $outside_clocks {
     set capture_flow [lindex [dict get $flow_edges slow $name] 0]
     set view [expr {$capture_flow - [lindex [dict get $bounds slow flow] 1]}]
     set signoff [expr {$capture_open - [lindex [dict get $bounds slow open] 1]}]
-    set flat [expr {$capture_flow - [lindex [dict get $bounds slow flat] 1]}]
-    dict set outside_setup $pin [expr {$view - min($signoff, $flat)}]
+    dict set outside_setup $pin [expr {$view - $signoff}]
 }
 set setup_widened 0
 dict for {pin gap} $outside_setup {
@@ -355,11 +366,32 @@ foreach {clock gap} [lrange [lsort -stride 2 -index 1 -real -decreasing $margins
 puts [format "eco: %d capture clock pins repaired for hold with up to %.1f ps over the SDC's %.1f ps, %d paths not found in the flow's extraction" \
     $widened $widest $base $missing]
 
-# An output's hold at the fast corner: the flat check takes the reference's late arrival, in the flow's extraction
-set output_gap [expr {[lindex [dict get $bounds fast flat] 1] - [lindex [dict get $bounds fast flow] 1]}]
+# An output's hold at the fast corner, as the flat check reads it
+# The flat check's timer takes the outside reference register's late arrival for an output's hold, less the
+# pessimism of the common clock branch, where sign-off's takes its early arrival (run closure_2: -6.4 ps into
+# scan_out[16] and -5.0 ps into mac6_tdata[61] in the flat check, at least +32.1 ps in sign-off). This session's
+# timer reads outputs as the flat check does, so each output's rise in need from this view to the flat one is its
+# fall in slack from the flow's extraction to sign-off's here, plus the rise of sign-off's latest candidate's late
+# arrival over this session's reference in sign-off's extraction. The largest rise among the outputs that come
+# within the margin of the paths gathered above (30 ps) in that prediction is put on the reference register's clock
+# pin as hold uncertainty, for the repair only: the output checks take the uncertainty of that pin (a 50 ps
+# uncertainty there took 42 ps from mac6_tdata[55] in the flat check's timer).
+set shift [expr {[lindex [dict get $bounds fast open] 1] - [lindex [dict get $bounds fast session] 1]}]
+set output_gap 0.0
+set output_near 0
+set output_worst ""
+dict for {name open_slack} $open_outputs {
+    if {![dict exists $flow_outputs $name]} continue
+    set predicted [expr {$open_slack - $shift}]
+    if {$predicted >= $hold_target} continue
+    incr output_near
+    set gap [expr {[dict get $flow_outputs $name] - $predicted}]
+    if {$gap > $output_gap} {
+        set output_gap $gap
+        set output_worst $name
+    }
+}
 set reference_pin [get_pins $reference]
-set probe [get_ports {mac6_tdata[55]}]
-with_output_to_variable before [list report_checks -path_delay min -corner fast -to $probe -format end]
 if {$output_gap > 0} {
     set own 0.0
     dict for {clock gap} $margins {
@@ -367,10 +399,8 @@ if {$output_gap > 0} {
     }
     set_clock_uncertainty -hold [expr {$base + max($own, $output_gap)}] $reference_pin
 }
-with_output_to_variable after [list report_checks -path_delay min -corner fast -to $probe -format end]
-puts [format "eco: outputs' hold margin %.1f ps on the reference register's clock pin" $output_gap]
-puts "eco: mac_tdata\[55\] hold before it:\n$before"
-puts "eco: mac_tdata\[55\] hold after it:\n$after"
+puts [format "eco: %d outputs within %.0f ps of hold in the flat view (reference %.1f ps later), margin %.1f ps on the reference register's clock pin, most at %s" \
+    $output_near $hold_target $shift $output_gap $output_worst]
 
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
