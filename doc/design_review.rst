@@ -15,7 +15,8 @@ followed it (R31 too), and rows R29 and R30 from verification, from the
 survivors of a mutant draw and from a measured run. Rows R32 and R33 come
 from a review of the closure plan, and rows R34 and R35 from the top's
 sign-off on the upright partition. Rows R36 to R38 come from run
-``closure_1``. A run still open is named as such.
+``closure_1``, and row R39 from run ``closure_3``. A run still open is
+named as such.
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +455,30 @@ sign-off on the upright partition. Rows R36 to R38 come from run
        difference between the two timers at the outputs is listed.
      - flat timing at SS and FF in both modes (runs ``closure_2`` and
        ``make_signoff_3``)
+
+   * - R39
+     - Found in run ``closure_3``. The top's ECO derived the outside inputs'
+       hold margins from each register's clock arrival midway between early
+       and late, while a hold check takes the capture register's late and
+       the reference register's early arrival, with no common branch
+       credited. Sign-off's extraction makes the clock paths about 120 ps
+       longer at FF, so the derates spread the two ends further apart there:
+       126 ingest ends missed hold at FF by up to 4.4 ps. The ECO also named
+       the register nearest the mean arrival as sign-off's reference, but
+       about 1,300 registers lie within 1 ps of the mean and sign-off took
+       another one, and it took its own session's reference from a second
+       call on the extracted wires, while its SDC had taken one before
+       extraction.
+     - high
+     - The ECO derives each input's hold margin from the capture's late and
+       the reference's early arrival (setup: the reverse) in both
+       extractions, takes the worst of every register within 1 ps of the
+       mean as sign-off's reference, and reads its own session's reference
+       back from a hold report. The flat check's output hold, which takes
+       the reference's late arrival, gets its margin from each output's
+       slack in both extractions.
+     - sign-off hold at SS and FF and setup at SS in both modes, flat timing
+       at SS and FF (run ``closure_4``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

@@ -162,6 +162,13 @@ own-bad-metrics:
 	cat $(CHECKS)/bad_metrics.log; test $$(grep -c ', over$$' $(CHECKS)/bad_metrics.log) -eq 4
 	@echo "own-bad-metrics: the SLVT share, hold buffers and wide channel failed as they must"
 
+# The clock check on the flow's extraction, which stands in for the one on
+# sign-off's while sign-off's extraction takes the clock trunk's wide wires
+# at the layer's default width (signoff/pending, row top_insertion)
+.PHONY: own-clock-flow
+own-clock-flow:
+	$(MAKE) CHECKS=$(BUILD)/checks_flow OWN_VIEWS=flow own-clock
+
 # Every own check
 .PHONY: signoff-own
-signoff-own: own-flat own-clock own-metrics own-scan own-reset own-ir
+signoff-own: own-flat own-clock own-clock-flow own-metrics own-scan own-reset own-ir
