@@ -5,7 +5,7 @@ set build $::env(LEVEL_BUILD)
 source $flow/open.tcl
 source $flow/report.tcl
 set_thread_count $::env(THREADS)
-open_stage eco
+open_stage eco_slew
 
 # Fill every free site, so that each row is whole for the deck
 # The top holds cells of all three thresholds, and a gap beside each takes fill of its own implant.
