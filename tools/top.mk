@@ -39,7 +39,7 @@ $(PORT_VIEW_CLIPPED): $(PORT_VIEW_LEF) $(top_FLOW)/clip_obstruction.tcl
 	tclsh $(top_FLOW)/clip_obstruction.tcl $< $@
 
 .PHONY: synth-top floorplan-top place-top picture-top htree-top clock-top global-route-top detailed-route-top \
-  eco-top final-top gds-top route-top early-top ci-top
+  eco-top eco-slew-top final-top gds-top route-top early-top ci-top
 
 synth-top: $(BUILD)/top/synth/synth.v
 floorplan-top: $(BUILD)/top/floorplan.def
@@ -50,6 +50,7 @@ clock-top: $(BUILD)/top/clock_slow.rpt $(BUILD)/top/clock_fast.rpt
 global-route-top: $(BUILD)/top/global_route.odb
 detailed-route-top: $(BUILD)/top/detailed_route.odb
 eco-top: $(BUILD)/top/eco.odb
+eco-slew-top: $(BUILD)/top/eco_slew.odb
 final-top: $(BUILD)/top/final.def
 gds-top: $(BUILD)/top/final.gds
 route-top: clock-top gds-top $(BUILD)/top/final_clock_slow.rpt $(BUILD)/top/final_clock_fast.rpt
@@ -120,12 +121,15 @@ $(BUILD)/top/detailed_route.odb: $(BUILD)/top/global_route.odb $(top_FLOW)/detai
 $(BUILD)/top/eco.odb: $(BUILD)/top/detailed_route.odb $(top_FLOW)/eco.tcl $(top_FLOW)/hop_midway.tcl tools/laypnr_eco.tcl \
   tools/laypnr_eco_finish.tcl | $(TOP_TOOL_SETTINGS)
 $(BUILD)/top/eco.odb: private top_env += ECO_HOOK=tools/laypnr_eco.tcl ECO_FINISH_HOOK=tools/laypnr_eco_finish.tcl
-$(BUILD)/top/global_route.odb $(BUILD)/top/detailed_route.odb $(BUILD)/top/eco.odb:
+$(BUILD)/top/eco_slew.odb: $(BUILD)/top/eco.odb $(top_FLOW)/eco_slew.tcl $(top_FLOW)/hop_midway.tcl tools/laypnr_eco_finish.tcl \
+  | $(TOP_TOOL_SETTINGS)
+$(BUILD)/top/eco_slew.odb: private top_env += ECO_FINISH_HOOK=tools/laypnr_eco_finish.tcl
+$(BUILD)/top/global_route.odb $(BUILD)/top/detailed_route.odb $(BUILD)/top/eco.odb $(BUILD)/top/eco_slew.odb:
 	$(top_env) $(LAYPNR) -exit $(top_FLOW)/$(basename $(@F)).tcl 2>&1 | tee $(BUILD)/top/$(basename $(@F)).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # Fill, the final views, and the GDS merged with the partitions' and the SRAMs'
-$(BUILD)/top/final.def: $(BUILD)/top/eco.odb $(top_FLOW)/final.tcl
+$(BUILD)/top/final.def: $(BUILD)/top/eco_slew.odb $(top_FLOW)/final.tcl
 	$(top_env) $(LAYPNR) -exit $(top_FLOW)/final.tcl 2>&1 | tee $(BUILD)/top/final.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
