@@ -163,23 +163,11 @@ proc hold_clock_skews {slack_ps {ends {}} {starts {}}} {
     return $skews
 }
 
-# Gather the early and late clock arrival of every register clock pin, by corner and pin name, in ps
-# Registers clocked on the rising edge only; the SRAMs and the clock gates are left out, as the outside reference's
-# choice leaves them out. Each time is read from the timer's arrival report at one corner: early before the colon,
-# late after it.
-proc register_edges {} {
+# Gather the early and late clock arrival of some clock pins, by corner and pin name, in ps
+# Each time is read from the timer's arrival report at one corner: early before the colon, late after it.
+proc pin_edges {pins} {
     set found [dict create]
     set head "(clk ^) r "
-    set pins {}
-    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
-        set gates 0
-        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            if {[sta::is_clock $out]} { set gates 1 }
-        }
-        if {!$gates} { lappend pins $pin }
-    }
     foreach corner {slow fast} {
         foreach pin $pins {
             with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
@@ -190,6 +178,24 @@ proc register_edges {} {
             }
         }
     }
+    return $found
+}
+
+# Gather the early and late clock arrival of every register clock pin
+# Registers clocked on the rising edge only; the SRAMs and the clock gates are left out, as the outside reference's
+# choice leaves them out.
+proc register_edges {} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set gates 0
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set gates 1 }
+        }
+        if {!$gates} { lappend pins $pin }
+    }
+    set found [pin_edges $pins]
     foreach corner {slow fast} {
         if {![dict exists $found $corner]} {
             error "eco: no register clock arrival read at the $corner corner"
@@ -262,8 +268,35 @@ if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} [read $sdc] -> setup_b
 }
 close $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The outside inputs' paths, by input port and capture clock pin, and the capture pins that are no register's
+# (the clock gates that an input enables), whose arrivals are read beside the registers'
+set outside_pairs [dict create]
+set outside_ports [dict create]
+set outside_clocks [dict create]
+foreach end [find_timing_paths -path_delay min -corner fast -from $outside_inputs -group_path_count 10000000 \
+                 -endpoint_path_count 4] {
+    set clock_path [$end target_clk_path]
+    if {$clock_path in {NULL {}}} continue
+    set name [get_full_name [$clock_path pin]]
+    set start [get_property $end startpoint]
+    dict set outside_pairs [get_full_name $start] $name 1
+    if {![dict exists $outside_ports [get_full_name $start]]} {
+        set port [get_ports -quiet [get_full_name $start]]
+        if {[llength $port] != 1} {
+            error "eco: the outside input [get_full_name $start] is not found as one port"
+        }
+        dict set outside_ports [get_full_name $start] $port
+    }
+    dict set outside_clocks $name [$clock_path pin]
+}
+
 read_open_parasitics $build $rules
 set open_edges [register_edges]
+set open_gates [pin_edges [lmap name [dict keys $outside_clocks] {
+    if {[dict exists $open_edges fast $name]} continue
+    dict get $outside_clocks $name
+}]]
 set open_skews [hold_clock_skews $hold_target]
 set open_outputs [output_hold_slacks]
 set ends [lsort -unique [lmap key [dict keys $open_skews] { lindex $key 1 }]]
@@ -271,6 +304,10 @@ puts [format "eco: %d hold paths to %d ends under %.0f ps in sign-off's extracti
     [llength $ends] $hold_target]
 extract_parasitics -for_timing -ext_model_file $rules
 set flow_edges [register_edges]
+set flow_gates [pin_edges [lmap name [dict keys $outside_clocks] {
+    if {[dict exists $flow_edges fast $name]} continue
+    dict get $outside_clocks $name
+}]]
 set flow_skews [hold_clock_skews $hold_target $ends]
 set flow_outputs [output_hold_slacks]
 set margins [dict create]
@@ -300,18 +337,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # closure_3 took both registers' midway arrivals instead, and sign-off's extraction, whose clock paths are about
 # 120 ps longer at FF, spreads early and late further apart: hold then missed by 4.4 ps on 126 ingest ends. This
 # session's SDC takes its reference on the flow's extraction, and sign-off takes one of the candidates on its own;
-# the flat check over both levels takes sign-off's register and extraction, so the same view. Each capture clock
-# pin of an outside input carries, for the repair only, the rise of its hold skew from this session's view to
-# sign-off's, as hold uncertainty at the fast corner, and the fall of its setup skew as setup uncertainty at the
-# slow corner.
+# the flat check over both levels takes sign-off's register and extraction, so the same view. For the repair only,
+# each outside input takes the largest rise of its capture pins' hold skew from this session's view to sign-off's,
+# at the fast corner, and each capture clock pin the fall of its setup skew as setup uncertainty at the slow
+# corner.
 set window 1.0
-set outside_clocks [dict create]
-foreach end [find_timing_paths -path_delay min -corner fast -from $outside_inputs -group_path_count 10000000 \
-                 -endpoint_path_count 1] {
-    set clock_path [$end target_clk_path]
-    if {$clock_path in {NULL {}}} continue
-    dict set outside_clocks [get_full_name [$clock_path pin]] [$clock_path pin]
-}
 set bounds [dict create]
 foreach corner {fast slow} {
     set candidates [reference_candidates [dict get $open_edges $corner] $window]
@@ -322,26 +352,52 @@ foreach corner {fast slow} {
         [llength $candidates] $corner {*}[dict get $bounds $corner open] {*}[dict get $bounds $corner flow] \
         {*}[dict get $bounds $corner session]]
 }
+proc capture_edge {registers gates corner name} {
+    if {[dict exists $registers $corner $name]} { return [dict get $registers $corner $name] }
+    if {[dict exists $gates $corner $name]} { return [dict get $gates $corner $name] }
+    return {}
+}
+set hold_gaps [dict create]
 set outside_setup [dict create]
-set outside_widest 0.0
 dict for {name pin} $outside_clocks {
-    if {![dict exists $open_edges fast $name] || ![dict exists $flow_edges fast $name]} continue
-    # Hold at the fast corner: capture late less reference early
-    set capture_open [lindex [dict get $open_edges fast $name] 1]
-    set capture_flow [lindex [dict get $flow_edges fast $name] 1]
-    set view [expr {$capture_flow - [lindex [dict get $bounds fast flow] 0]}]
-    set signoff [expr {$capture_open - [lindex [dict get $bounds fast open] 0]}]
-    set gap [expr {$signoff - $view}]
-    if {![dict exists $margins $pin] || $gap > [dict get $margins $pin]} {
-        dict set margins $pin $gap
+    set open_fast [capture_edge $open_edges $open_gates fast $name]
+    set flow_fast [capture_edge $flow_edges $flow_gates fast $name]
+    set open_slow [capture_edge $open_edges $open_gates slow $name]
+    set flow_slow [capture_edge $flow_edges $flow_gates slow $name]
+    if {![llength $open_fast] || ![llength $flow_fast] || ![llength $open_slow] || ![llength $flow_slow]} {
+        puts "eco: no clock arrival at $name, its outside paths keep the SDC's margins"
+        continue
     }
-    set outside_widest [expr {max($outside_widest, $gap)}]
+    # Hold at the fast corner: capture late less reference early
+    set view [expr {[lindex $flow_fast 1] - [lindex [dict get $bounds fast flow] 0]}]
+    set signoff [expr {[lindex $open_fast 1] - [lindex [dict get $bounds fast open] 0]}]
+    dict set hold_gaps $name [expr {$signoff - $view}]
     # Setup at the slow corner: capture early less reference late
-    set capture_open [lindex [dict get $open_edges slow $name] 0]
-    set capture_flow [lindex [dict get $flow_edges slow $name] 0]
-    set view [expr {$capture_flow - [lindex [dict get $bounds slow flow] 1]}]
-    set signoff [expr {$capture_open - [lindex [dict get $bounds slow open] 1]}]
+    set view [expr {[lindex $flow_slow 0] - [lindex [dict get $bounds slow flow] 1]}]
+    set signoff [expr {[lindex $open_slow 0] - [lindex [dict get $bounds slow open] 1]}]
     dict set outside_setup $pin [expr {$view - $signoff}]
+}
+
+# The hold margin of each outside input, the largest rise among its capture pins, stands as its minimum input delay
+# below the SDC's 0 ps, for the repair only. As hold uncertainty on the capture clock pins, in the trial of commit
+# 00bc105 (run closure_4), the margins padded the registers' own internal paths too, and the top's hold buffers
+# came to 11.86% of its cell area against the limit of 10%.
+set reference_pin [get_pins $reference]
+set port_gaps [dict create]
+dict for {port captures} $outside_pairs {
+    set gap 0.0
+    foreach name [dict keys $captures] {
+        if {[dict exists $hold_gaps $name]} { set gap [expr {max($gap, [dict get $hold_gaps $name])}] }
+    }
+    dict set port_gaps $port $gap
+}
+set lowered 0
+set outside_widest 0.0
+dict for {port gap} $port_gaps {
+    if {$gap <= 0} continue
+    set_input_delay -clock clk -reference_pin $reference_pin -min [expr {-$gap}] [dict get $outside_ports $port]
+    incr lowered
+    set outside_widest [expr {max($outside_widest, $gap)}]
 }
 set setup_widened 0
 dict for {pin gap} $outside_setup {
@@ -349,8 +405,8 @@ dict for {pin gap} $outside_setup {
     set_clock_uncertainty -setup [expr {$setup_base + $gap}] $pin
     incr setup_widened
 }
-puts [format "eco: %d capture clock pins of the outside inputs, up to %.1f ps of hold margin, %d of them repaired for setup with a wider margin" \
-    [dict size $outside_clocks] $outside_widest $setup_widened]
+puts [format "eco: %d outside inputs to %d capture clock pins, %d of them repaired for hold with up to %.1f ps more, %d capture pins for setup with a wider margin" \
+    [dict size $outside_pairs] [dict size $outside_clocks] $lowered $outside_widest $setup_widened]
 
 set widened 0
 set widest 0.0
@@ -391,7 +447,6 @@ dict for {name open_slack} $open_outputs {
         set output_worst $name
     }
 }
-set reference_pin [get_pins $reference]
 if {$output_gap > 0} {
     set own 0.0
     dict for {clock gap} $margins {
