@@ -33,7 +33,7 @@ layout_env = LEVEL=$* LEVEL_BUILD=$(BUILD)/$* LEVEL_TOP=$($*_TOP) LEVEL_FLOW=$($
   MACRO_LEFS="$(or $($*_MACRO_LEFS),$(MACRO_LEFS))" FAST_MACRO_LIBS="$(or $($*_FAST_MACRO_LIBS),$(MACRO_LIBS))"
 
 # Scripts of the steps after placement, which the floorplan does not read
-LATE_SCRIPTS := clock.tcl global_route.tcl detailed_route.tcl eco.tcl hop_midway.tcl final.tcl views.tcl \
+LATE_SCRIPTS := clock.tcl global_route.tcl detailed_route.tcl eco.tcl eco_slew.tcl hop_midway.tcl final.tcl views.tcl \
   corners.tcl open.tcl report.tcl
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/synth/synth.v \
