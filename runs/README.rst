@@ -544,6 +544,30 @@ view are estimates.
      - 
      - not run
      - 
+   * - ``closure_4`` trial a, margins from early and late arrivals, last slew stage
+     - slack and electrical groups, own flat and metrics checks; hold buffers 11.86% (over 10%)
+     - +26.3 top, +23.9 flat
+     - 0
+     - +1.4 top FF, +1.4 flat FF
+     - 
+     - as ``make_signoff_4``
+     - 12,493 top (cells)
+   * - ``closure_4`` trial b, input margins as minimum input delays
+     - slack, electrical and the groups after layout but DRC; own flat, clock and metrics checks pass
+     - +6.8 top, +6.8 flat
+     - 0
+     - +2.2 top FF, +2.4 flat FF
+     - 
+     - not run
+     - 12,213 top (cells)
+   * - ``make_signoff_4``, ``make signoff`` from a clean checkout of 00bc105, the top finished at 05f217c
+     - partition SIGNOFF PASS; top SIGNOFF PASS (trial a of ``closure_4``), with ``--record``
+     - +58.1 partition, +26.3 top
+     - 0
+     - +9.6 partition FF, +1.4 top FF
+     - 
+     - partition 0 (three items); top 0
+     - 7,135 partition, 12,493 top (cells)
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``
