@@ -553,7 +553,7 @@ view are estimates.
      - as ``make_signoff_4``
      - 12,493 top (cells)
    * - ``closure_4`` trial b, input margins as minimum input delays
-     - slack, electrical and the groups after layout but DRC; own flat, clock and metrics checks pass
+     - every sign-off group on the layout but DRC passed (20); own flat, clock, metrics, IR, scan and reset checks pass
      - +6.8 top, +6.8 flat
      - 0
      - +2.2 top FF, +2.4 flat FF

@@ -27,9 +27,10 @@ first SIGNOFF PASS (setup +26.3 ps at SS, hold +1.4 ps at FF, DRC 0, IR
 1.36% and 1.42%). That top (trial a of run `closure_4`) fails one own check:
 its hold buffers are 11.86% of its cell area, over 10%. This commit's ECO
 (trial b, commit 5b80065) pads only the outside inputs' own paths: on the
-same routed top it passes sign-off's slack and electrical groups (setup
-+6.8 ps, hold +2.2 ps), the flat timing over both levels and every own
-check it was given (hold buffers 9.79%), but its whole sign-off has not run.
+same routed top it passes every sign-off group that judges the layout but
+DRC, which was not run (setup +6.8 ps, hold +2.2 ps, IR 1.36% and 1.42%,
+LVS), and every own check but the clock check on sign-off's extraction
+(a fault of the command, listed): flat timing, hold buffers 9.79%.
 The figures below name their runs; what stays open is listed below and in
 `signoff/pending`.
 
@@ -39,7 +40,7 @@ The figures below name their runs; what stays open is listed below and in
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +58.1 ps; top +26.3 ps (trial a, whole sign-off), +6.8 ps (trial b, slack group); flat: all paths met, +23.9 ps (a) and +6.8 ps (b) | runs/make_signoff_4.rst, runs/closure_4.rst |
 | Hold at SS and FF, 8 ps uncertainty | no violation | partition +26.7 ps SS, +9.6 ps FF; top +26.3 ps SS, +1.4 ps FF (a), +29.8 ps SS, +2.2 ps FF (b); flat: all paths met, +1.4 ps (a) and +2.4 ps (b) at FF | runs/make_signoff_4.rst, runs/closure_4.rst |
-| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS (trial a); the top of this commit (trial b) passed the slack and electrical groups, its whole sign-off not run (open) | runs/make_signoff_4.rst, runs/closure_4.rst |
+| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS (trial a); the top of this commit (trial b) passed 20 groups, DRC not run (open) | runs/make_signoff_4.rst, runs/closure_4.rst |
 | Partition cells | about 27,000 (limit 54,000) | 33,002 after synthesis at 8 venues | runs/closure_1.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 37,002 (300,983 over both levels) after synthesis | runs/closure_1.rst, runs/make_signoff_4.rst |
 | Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.83% of synthesized cells and banks (52.28% with the well taps) | runs/closure_2.rst |
@@ -110,8 +111,8 @@ fails:
 - one `make signoff` from a clean checkout of this commit with SIGNOFF
   PASS at both levels, the top's `--record` row (`frp_top:record`) and
   `signoff run --release` at both levels; the top of this commit (trial b)
-  has passed the slack and electrical groups and the own checks, not yet
-  its whole sign-off;
+  has passed every sign-off group on the layout but DRC, and the own
+  checks, not yet its whole sign-off;
 - the ingest setup at SS (+6.8 ps) and the hold at FF (+2.2 ps) of trial b
   pass with little to spare;
 - the insertion delay on sign-off's extraction, 672.7 ps, a fault of the
