@@ -24,8 +24,9 @@ checkout.** `make signoff` from a clean checkout of commit 00bc105 (run
 `make_signoff_4`) gave SIGNOFF PASS for the partition, and its top, finished
 from its ECO's database with the scripts of commit 05f217c, gave the top's
 first SIGNOFF PASS (setup +26.3 ps at SS, hold +1.4 ps at FF, DRC 0, IR
-1.36% and 1.42%). That top (trial a of run `closure_4`) fails one own check:
-its hold buffers are 11.86% of its cell area, over 10%. This commit's ECO
+1.36% and 1.42%). That top (trial a of run `closure_4`) fails one own check
+beside the listed fault of the command: its hold buffers are 11.86% of its
+cell area, over 10%. This commit's ECO
 (trial b, commit 5b80065) pads only the outside inputs' own paths: on the
 same routed top it passes every sign-off group that judges the layout but
 DRC, which was not run (setup +6.8 ps, hold +2.2 ps, IR 1.36% and 1.42%,
