@@ -211,7 +211,7 @@ module frp_ring_node
       PREG_BUCKET_RATE: read_data = {16'd0, cfg_bucket_rate};
       PREG_BUCKET_DEPTH: read_data = {12'd0, cfg_bucket_depth};
       PREG_CONTROL: read_data = {31'd0, cfg_bucket_enable};
-      PREG_STATUS: read_data = {30'd0, refused, refill_done};
+      PREG_STATUS: read_data = {30'd0, refused, refill_done && !cfg_flush};
       PREG_RELEASED: read_data = released_count;
       PREG_LATE: read_data = late_count;
       PREG_BEATS: read_data = beat_count;
