@@ -207,7 +207,12 @@ module frp_ingest
       decode_eog[lane] = decode_source[128*lane + HDR_END_OF_GRANT];
       decode_port[lane] = decode_source[128*lane + HDR_PORT_LSB +: 3];
       decode_venue[lane] = decode_source[128*lane + HDR_VENUE_LSB +: 5];
-      decode_lines[lane] = RECORD_BITS'((17'(length) + 17'd31) >> 4);
+      // Markers carry no payload lanes, whatever their length field says
+      if (kind == TYPE_MARKER || kind == TYPE_FLUSH) begin
+        decode_lines[lane] = RECORD_BITS'(1);
+      end else begin
+        decode_lines[lane] = RECORD_BITS'((17'(length) + 17'd31) >> 4);
+      end
       decode_ends[lane] = decode_lines[lane] <= room;
       decode_more[lane] = decode_lines[lane] < room;
       decode_rest[lane] = decode_lines[lane] - room;
@@ -329,7 +334,6 @@ module frp_ingest
   logic record_write;
   logic record_config;
   logic record_end;
-  logic beat_sent;
   logic beat_counted;
 
   // open grant at the head and the one behind it
@@ -508,7 +512,7 @@ module frp_ingest
     if (!flushed || beat_lanes == '0) begin
       beat_done = beat_valid;
     end else begin
-      beat_done = beat_valid && segment_done;
+      beat_done = beat_valid && segment_done && !merge_closed;
     end
   end
 
@@ -562,19 +566,27 @@ module frp_ingest
 
   logic active;
   logic segment_sent;
-  logic second_sent;
   logic next_take;
   logic next_load;
   logic [1:0] load_row;
   logic [4:0] load_venue;
 
-  assign active = beat_valid && flushed && beat_lanes != '0 && !stall;
+  logic merge_closed;
+
+  assign active = beat_valid && flushed && beat_lanes != '0 && !stall && !merge_closed;
   assign segment_sent = lane_write != '0 || grant_end;
-  assign second_sent = segment_sent && beat_sent && !beat_counted;
+  // A grant that finds the queue empty loads straight from the request
+  // that left, so a record taken in the next cycle already meets it. The
+  // queue still writes its entry, and the read pointer steps over it.
+  logic queue_empty;
+  logic [LINE_BITS-1:0] load_lines;
+
+  assign queue_empty = queue_count == '0;
   assign next_take = (active && grant_end) || (!head_valid && next_valid);
-  assign next_load = (!next_valid || next_take) && queue_count != '0;
-  assign load_row = queue_row[queue_read];
-  assign load_venue = queue_venue[queue_read];
+  assign next_load = (!next_valid || next_take) && (!queue_empty || grant_push);
+  assign load_row = queue_empty ? grant_row : queue_row[queue_read];
+  assign load_venue = queue_empty ? grant_venue : queue_venue[queue_read];
+  assign load_lines = queue_empty ? grant_lines : queue_lines[queue_read];
 
   // Keep venue numbers of VENUES and up off the pointer array. They name no
   // entry, and a wider index would otherwise alias into the next row.
@@ -589,8 +601,6 @@ module frp_ingest
       record_write <= 1'b0;
       record_config <= 1'b0;
       record_end <= 1'b0;
-      beat_sent <= 1'b0;
-      beat_counted <= 1'b0;
     end else begin
       if (beat_valid && !flushed && beat_last) begin
         flushed <= 1'b1;
@@ -598,8 +608,6 @@ module frp_ingest
       if (active) begin
         start <= segment_done ? 2'd0 : stop[1:0];
         remaining <= remaining_next;
-        beat_sent <= !segment_done && (beat_sent || segment_sent);
-        beat_counted <= !segment_done && (beat_counted || second_sent);
         if (header_taken) begin
           record_write <= header_accept;
           record_config <= header_config;
@@ -649,7 +657,7 @@ module frp_ingest
     if (next_load) begin
       next_row <= load_row;
       next_venue <= load_venue;
-      next_lines <= queue_lines[queue_read];
+      next_lines <= load_lines;
       next_offset <= load_known ? ring_pointer[32'(load_row) * VENUES + 32'(load_venue)] : '0;
       next_base <= ADDR_BITS'(load_venue) * ADDR_BITS'(RING_WORDS);
     end
@@ -735,6 +743,102 @@ module frp_ingest
   end
 
   // ---------------------------------------------------------------
+  // spine beat of the ingest beat
+
+  // The segments of one beat gather into one spine beat, which leaves when
+  // the beat is parsed. A segment that would add a second write to a bank
+  // of one port, or a second grant end, sends what has gathered first. When
+  // that happens on the beat's last segment, the segment goes out in the
+  // next cycle and the next beat waits for it.
+  logic merge_valid;
+  logic [3:0] merge_write;
+  logic [3:0] merge_start;
+  logic [3:0] merge_end;
+  logic [ADDR_BITS-1:0] merge_address [4];
+  logic [1:0] merge_row [4];
+  logic [4:0] merge_ring [4];
+  logic merge_grant;
+  logic [1:0] merge_grant_row;
+  logic [4:0] merge_grant_venue;
+  logic [LINE_BITS-1:0] merge_grant_lines;
+
+  logic segment_new;
+  logic beat_close;
+  logic bank_clash;
+  logic merge_conflict;
+  logic send_merged;
+  logic send_joined;
+  logic keep_segment;
+  logic join_segment;
+
+  always_comb begin
+    bank_clash = 1'b0;
+    for (int old_lane = 0; old_lane < 4; old_lane++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bank_clash |= merge_write[old_lane] && lane_write[lane] && merge_row[old_lane] == lane_row[lane]
+                      && merge_address[old_lane][2:0] == lane_address[lane][2:0];
+      end
+    end
+  end
+
+  assign segment_new = active && segment_sent;
+  assign beat_close = active && segment_done;
+  assign merge_conflict = merge_valid && (bank_clash || (merge_grant && grant_end));
+  assign send_merged = merge_closed || (segment_new && merge_conflict);
+  assign send_joined = beat_close && !send_merged && (merge_valid || segment_sent);
+  assign keep_segment = segment_new && merge_conflict;
+  assign join_segment = segment_new && !merge_conflict && !beat_close;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_closed <= 1'b0;
+      beat_counted <= 1'b0;
+    end else begin
+      if (send_merged) begin
+        merge_valid <= keep_segment;
+        merge_closed <= keep_segment && beat_close;
+      end else if (beat_close) begin
+        merge_valid <= 1'b0;
+        merge_closed <= 1'b0;
+      end else if (join_segment) begin
+        merge_valid <= 1'b1;
+      end
+      if (beat_close) begin
+        beat_counted <= 1'b0;
+      end else if (keep_segment) begin
+        beat_counted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_segment || (join_segment && !merge_valid)) begin
+      merge_write <= lane_write;
+      merge_start <= lane_start;
+      merge_end <= lane_end;
+      merge_grant <= grant_end;
+    end else if (join_segment) begin
+      merge_write <= merge_write | lane_write;
+      merge_start <= merge_start | lane_start;
+      merge_end <= merge_end | lane_end;
+      merge_grant <= merge_grant | grant_end;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if ((keep_segment || join_segment) && (lane_write[lane] || (join_segment && !merge_valid))) begin
+        merge_address[lane] <= lane_address[lane];
+        merge_row[lane] <= lane_row[lane];
+        merge_ring[lane] <= lane_ring[lane];
+      end
+    end
+    if ((keep_segment || join_segment) && grant_end) begin
+      merge_grant_row <= head_row;
+      merge_grant_venue <= head_venue;
+      merge_grant_lines <= head_written;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // outputs
 
   always_ff @(posedge clk) begin
@@ -743,24 +847,43 @@ module frp_ingest
       spine_grant_valid <= 1'b0;
       config_valid <= 1'b0;
     end else begin
-      spine_valid <= active ? lane_write : 4'd0;
-      spine_grant_valid <= active && grant_end;
+      if (send_merged) begin
+        spine_valid <= merge_write;
+        spine_grant_valid <= merge_grant;
+      end else if (send_joined) begin
+        spine_valid <= (merge_valid ? merge_write : 4'd0) | lane_write;
+        spine_grant_valid <= (merge_valid && merge_grant) || grant_end;
+      end else begin
+        spine_valid <= '0;
+        spine_grant_valid <= 1'b0;
+      end
       config_valid <= active && config_tail;
     end
   end
 
+  // The data of a segment sent a cycle late is still in the register
   always_ff @(posedge clk) begin
-    spine_data <= beat_data;
-    spine_start <= lane_start;
-    spine_end <= lane_end;
-    for (int lane = 0; lane < 4; lane++) begin
-      spine_row[2*lane +: 2] <= lane_row[lane];
-      spine_venue[5*lane +: 5] <= lane_ring[lane];
-      spine_addr[ADDR_BITS*lane +: ADDR_BITS] <= lane_address[lane];
+    if (!merge_closed) begin
+      spine_data <= beat_data;
     end
-    spine_grant_row <= head_row;
-    spine_grant_venue <= head_venue;
-    spine_grant_lines <= head_written;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic from_merge;
+      from_merge = send_merged || (merge_valid && merge_write[lane]);
+      spine_start[lane] <= from_merge ? merge_start[lane] : lane_start[lane];
+      spine_end[lane] <= from_merge ? merge_end[lane] : lane_end[lane];
+      spine_row[2*lane +: 2] <= from_merge ? merge_row[lane] : lane_row[lane];
+      spine_venue[5*lane +: 5] <= from_merge ? merge_ring[lane] : lane_ring[lane];
+      spine_addr[ADDR_BITS*lane +: ADDR_BITS] <= from_merge ? merge_address[lane] : lane_address[lane];
+    end
+    if (send_merged || (merge_valid && merge_grant)) begin
+      spine_grant_row <= merge_grant_row;
+      spine_grant_venue <= merge_grant_venue;
+      spine_grant_lines <= merge_grant_lines;
+    end else begin
+      spine_grant_row <= head_row;
+      spine_grant_venue <= head_venue;
+      spine_grant_lines <= head_written;
+    end
     config_access <= beat_data[128*start +: 45];
   end
 
@@ -787,8 +910,8 @@ module frp_ingest
     end else begin
       drop_event <= active && header_taken && ((header_data && !header_accept) || header_other);
       grant_event <= active && grant_end;
-      spine_event <= active && segment_sent;
-      split_event <= active && second_sent;
+      spine_event <= send_merged || send_joined;
+      split_event <= keep_segment && !beat_counted;
       drop_count <= drop_count + 32'(drop_event);
       grant_count <= grant_count + 32'(grant_event);
       spine_beat_count <= spine_beat_count + 32'(spine_event);
