@@ -26,8 +26,9 @@ module frp_header_fetch
   output logic [VENUE_BITS-1:0]        upcoming_venue,
 
   // lookahead
-  input  logic [VENUES-1:0][1:0]       held,
+  input  logic [VENUES-1:0][2:0]       held,
   output logic                         refill_done,
+  output logic                         refill_hold,
 
   // pacer
   input  logic                         decision,
@@ -41,7 +42,7 @@ module frp_header_fetch
   localparam int RING_WORDS = ring_words(VENUES);
   localparam int MAX_RECORDS = RING_WORDS / int'(record_lines(16'(MIN_DATA_BYTES)));
   localparam int COUNT_BITS = $clog2(MAX_RECORDS + 1);
-  localparam int LOOKAHEAD = 3;
+  localparam int LOOKAHEAD = 4;
 
   // ring end of a venue
   function automatic logic [ADDR_BITS:0] ring_end(input logic [VENUE_BITS-1:0] venue);
@@ -79,7 +80,8 @@ module frp_header_fetch
 
   // per venue state
   logic [VENUES-1:0][COUNT_BITS-1:0] unfetched;
-  logic [VENUES-1:0][1:0]            claimed;
+  logic [VENUES-1:0][2:0]            claimed;
+  logic [VENUES-1:0]                 urgent;
   logic [VENUES-1:0]                 busy;
   logic [VENUES-1:0]                 eligible;
   logic [VENUES-1:0][ADDR_BITS-1:0]  fetch_ptr;
@@ -133,6 +135,8 @@ module frp_header_fetch
   logic [VENUES-1:0] later;
   logic [VENUES-1:0] first_later;
   logic [VENUES-1:0] first_any;
+  logic [VENUES-1:0] urgent_candidates;
+  logic [VENUES-1:0] first_urgent;
   logic [VENUES-1:0] pick;
   logic              pick_bypass;
   logic [VENUE_BITS-1:0] pick_venue;
@@ -142,7 +146,19 @@ module frp_header_fetch
   assign later = candidates & rotate_mask;
   assign first_later = later & ~below_set(later);
   assign first_any = candidates & ~below_set(candidates);
-  assign pick = (|later) ? first_later : first_any;
+  assign urgent_candidates = candidates & urgent;
+  assign first_urgent = urgent_candidates & ~below_set(urgent_candidates);
+
+  // A venue that has just won a decision goes ahead of the round robin
+  always_comb begin
+    if (|urgent_candidates) begin
+      pick = first_urgent;
+    end else if (|later) begin
+      pick = first_later;
+    end else begin
+      pick = first_any;
+    end
+  end
   assign pick_bypass = |(pick & returning);
 
   always_comb begin
@@ -219,22 +235,25 @@ module frp_header_fetch
     logic room;
 
     assign busy_next_cycle = busy[v] & !returning[v] & !returning_soon[v];
-    assign room = (claimed[v] != 2'(LOOKAHEAD)) | decided[v];
+    assign room = (claimed[v] != 3'(LOOKAHEAD)) | decided[v];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         unfetched[v] <= '0;
         claimed[v] <= '0;
+        urgent[v] <= 1'b0;
         busy[v] <= 1'b0;
         eligible[v] <= 1'b0;
       end else if (flush) begin
         unfetched[v] <= unfetched[v] + COUNT_BITS'(landed[v]) + COUNT_BITS'(claimed[v]);
         claimed[v] <= '0;
+        urgent[v] <= 1'b0;
         busy[v] <= 1'b0;
         eligible[v] <= 1'b0;
       end else begin
         unfetched[v] <= unfetched[v] + COUNT_BITS'(landed[v]) - COUNT_BITS'(issued[v]);
-        claimed[v] <= claimed[v] + 2'(issued[v]) - 2'(decided[v]);
+        claimed[v] <= claimed[v] + 3'(issued[v]) - 3'(decided[v]);
+        urgent[v] <= (urgent[v] | decided[v]) & !issued[v];
         busy[v] <= issued[v] | (busy[v] & !returning[v]);
         eligible[v] <= !issued[v] & ((unfetched[v] != '0) | landed[v]) & !busy_next_cycle & room;
       end
@@ -257,7 +276,7 @@ module frp_header_fetch
     end
   end
 
-  // Refill is done when every venue holds min(3, records buffered) rescaled
+  // Refill is done when every venue holds min(4, records buffered) rescaled
   // headers. It is registered twice so that it rises with the root that
   // the tree builds from those leaves.
   logic [VENUES-1:0] settled;
@@ -265,7 +284,7 @@ module frp_header_fetch
 
   always_comb begin
     for (int v = 0; v < VENUES; v++) begin
-      settled[v] = (held[v] == 2'(LOOKAHEAD)) | ((unfetched[v] == '0) & (claimed[v] == held[v]));
+      settled[v] = (held[v] == 3'(LOOKAHEAD)) | ((unfetched[v] == '0) & (claimed[v] == held[v]));
     end
   end
 
@@ -281,5 +300,47 @@ module frp_header_fetch
       refill_done <= refill_done | refill_ready;
     end
   end
+
+  // Hold the next decision while the released venue's next fetched head is
+  // still on its way to the leaf, and for the cycle after it lands, so that
+  // the root that the tree builds next holds it.
+  logic                  hold_active;
+  logic                  hold_settle;
+  logic [VENUE_BITS-1:0] hold_venue;
+  logic [2:0]            popped_claimed;
+  logic [2:0]            hold_held;
+
+  always_comb begin
+    popped_claimed = '0;
+    hold_held = '0;
+    for (int v = 0; v < VENUES; v++) begin
+      popped_claimed = popped_claimed | ({3{popped[v]}} & claimed[v]);
+      hold_held = hold_held | ({3{hold_venue == VENUE_BITS'(v)}} & held[v]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_active <= 1'b0;
+      hold_settle <= 1'b0;
+    end else if (flush) begin
+      hold_active <= 1'b0;
+      hold_settle <= 1'b0;
+    end else if (release_valid) begin
+      hold_active <= popped_claimed != '0;
+      hold_settle <= 1'b0;
+    end else begin
+      hold_active <= hold_active & (hold_held == '0);
+      hold_settle <= hold_active & (hold_held != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      hold_venue <= release_venue;
+    end
+  end
+
+  assign refill_hold = hold_active | hold_settle;
 
 endmodule

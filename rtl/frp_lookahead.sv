@@ -20,12 +20,12 @@ module frp_lookahead
   output logic [TIME_BITS-1:0] leaf_due,
   output logic [ADDR_BITS-1:0] leaf_addr,
   output logic [15:0]          leaf_length,
-  output logic [1:0]           held
+  output logic [2:0]           held
 );
 
-  // Slot 0 is the leaf, slots 1 and 2 wait behind it. The valid bits are a
+  // Slot 0 is the leaf, slots 1 to 3 wait behind it. The valid bits are a
   // thermometer, and a pop shifts every slot down by one.
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
 
   logic [SLOTS-1:0]                valid;
   logic [SLOTS-1:0][TIME_BITS-1:0] due;
@@ -79,6 +79,6 @@ module frp_lookahead
   assign leaf_due = due[0];
   assign leaf_addr = addr[0];
   assign leaf_length = length[0];
-  assign held = {valid[1], valid[0] ^ valid[1] ^ valid[2]};
+  assign held = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
 
 endmodule

@@ -64,7 +64,8 @@ module frp_release
   logic [VENUE_BITS-1:0] return_venue;
   logic [ADDR_BITS-1:0]  return_addr;
   logic [VENUE_BITS-1:0] upcoming_venue;
-  logic [VENUES-1:0][1:0] held;
+  logic [VENUES-1:0][2:0] held;
+  logic                  refill_hold;
   logic                  decision;
   logic                  root_valid;
   logic [TIME_BITS-1:0]  root_due;
@@ -88,6 +89,7 @@ module frp_release
     .upcoming_venue(upcoming_venue),
     .held(held),
     .refill_done(refill_done),
+    .refill_hold(refill_hold),
     .decision(decision),
     .decision_venue(root_venue),
     .release_valid(release_valid),
@@ -176,6 +178,7 @@ module frp_release
     .cfg_bucket_enable(cfg_bucket_enable),
     .flush(cfg_flush),
     .refill_done(refill_done),
+    .refill_hold(refill_hold),
     .root_valid(root_valid),
     .root_due(root_due),
     .root_venue(root_venue),
