@@ -301,20 +301,20 @@ module frp_header_fetch
     end
   end
 
-  // Hold the next decision while the released venue's next fetched head is
-  // still on its way to the leaf, and for the cycle after it lands, so that
-  // the root that the tree builds next holds it.
+  // Hold the next decision while the released venue's next record in the
+  // ring is still on its way to the leaf, and for the cycle after it lands
+  // there, so that the root that the tree builds next holds it.
   logic                  hold_active;
   logic                  hold_settle;
   logic [VENUE_BITS-1:0] hold_venue;
-  logic [2:0]            popped_claimed;
+  logic                  popped_more;
   logic [2:0]            hold_held;
 
   always_comb begin
-    popped_claimed = '0;
+    popped_more = 1'b0;
     hold_held = '0;
     for (int v = 0; v < VENUES; v++) begin
-      popped_claimed = popped_claimed | ({3{popped[v]}} & claimed[v]);
+      popped_more = popped_more | (popped[v] & ((claimed[v] != '0) | (unfetched[v] != '0) | landed[v]));
       hold_held = hold_held | ({3{hold_venue == VENUE_BITS'(v)}} & held[v]);
     end
   end
@@ -327,7 +327,7 @@ module frp_header_fetch
       hold_active <= 1'b0;
       hold_settle <= 1'b0;
     end else if (release_valid) begin
-      hold_active <= popped_claimed != '0;
+      hold_active <= popped_more;
       hold_settle <= 1'b0;
     end else begin
       hold_active <= hold_active & (hold_held == '0);
