@@ -107,9 +107,10 @@ The DMA sends records lane-packed on each ingest stream. Lane J of a beat is
 lanes of a beat are a contiguous run from lane 0, and ``tkeep`` has all 16
 bits of a lane set or clear. A beat with no valid lane is ignored.
 
-A record is a one-lane header followed by ``ceil(length / 16)`` payload lanes.
-A record starts on any lane, and one beat can hold the end of one record and
-the start of the next.
+A record is a one-lane header followed by ``ceil(length / 16)`` payload
+lanes, except that a grant marker and a flush marker take their header lane
+alone, whatever their length field says. A record starts on any lane, and
+one beat can hold the end of one record and the start of the next.
 
 .. list-table:: Header lane
    :header-rows: 1
@@ -140,10 +141,8 @@ the start of the next.
      - sent as 0, ignored
 
 A data record carries 60 to 1,518 bytes of payload, so it spans 5 to 96
-lines. A grant marker and a flush marker have no payload lanes, whatever
-their length field says. A grant marker with ``end_of_grant`` clear changes
-nothing. Once a half is flushed, ``tlast`` is ignored and the beat is parsed
-as usual.
+lines. A grant marker with ``end_of_grant`` clear changes nothing. Once a
+half is flushed, ``tlast`` is ignored and the beat is parsed as usual.
 A config record carries one register access in each payload lane, and its
 length is 16 times the number of accesses (1 to 16).
 
@@ -194,6 +193,13 @@ Prefetch messages
 Unused bits are 0. The DMA answers the requests of ports 0 to 3 on the west
 stream and those of ports 4 to 7 on the east stream.
 
+A config record waits on its ingest stream until its read responses have
+room, and the responses queue behind the data requests already on
+``prefetch_tdata``. The DMA must therefore take every prefetch message
+without waiting on its ingest streams, which needs room for 32 open requests
+a half and for the responses of its own reads. A DMA that holds
+``prefetch_tready`` low until it has answered requests deadlocks the block.
+
 Grants
 ------
 
@@ -212,11 +218,18 @@ Each port follows these rules for its requests:
 * After a grant of that venue came back empty (0 lines written), the next
   request waits until the venue has at least 96 free lines, the largest
   record, so that a large record is never locked out by small claims.
+* A venue that may ask does so. The port visits its venues in turn, one a
+  cycle, and a venue that may ask sends its request at its visit. It waits
+  there while the port has 8 requests open, or until data requests start
+  after the flush.
 
 A request is open from the cycle it leaves on ``prefetch_tdata`` until its
-grant ends. Free lines are the ring size less the lines written and not yet
-freed, less the claim of the open request. A record's lines are freed once
-the payload streamer has read its last word.
+grant ends. A record whose header lane is taken at any edge after the one at
+which its request was taken on ``prefetch_tdata`` meets that grant. A record
+taken at or before that edge is checked without it. Free lines are the ring
+size less the lines written and not yet freed, less the claim of the open
+request. A record's lines are freed once the payload streamer has read its
+last word.
 
 The top keeps each half's open grants in a FIFO in the order of the
 requests, and checks every record against the grant at its head.
@@ -251,9 +264,10 @@ were written under the grant, and the rest of its claim is released. A
 record with ``end_of_grant`` that does not match the head leaves the grant
 open.
 
-The ingest unit sends a beat to the partitions as two or more spine beats
-where it would otherwise carry two writes to one bank of one port, or the
-ends of two grants. Both outcomes are then taken in stream order.
+The ingest unit sends the lanes of one beat to the partitions as one spine
+beat, unless that beat would carry two writes to one bank of one port or the
+ends of two grants. Such a beat is sent as two or more spine beats, in
+stream order.
 
 Each venue's ring is ``RING_WORDS = floor(2048 / VENUES / 8) * 8`` words of
 the port's memory (256 at 8 venues), from word ``venue * RING_WORDS``.
@@ -285,6 +299,15 @@ counted in ``CONFIG_ERRORS``.
 
 Port accesses travel on two register rings: the west ring from the top
 through ports 0, 1, 2 and 3 and back, and the east ring through ports 4 to 7.
+
+A port access is performed when it reaches its port on the ring, and port
+writes are posted. A later ``TB_CONTROL`` write can therefore take effect
+first: a start right behind a ``RATIO`` write can start replay before the
+write reaches a far port, which then refuses it. A later read of the same
+port on the same stream orders the write, because responses of one target
+keep order. Before you start replay, read each protected write back, and
+before you write a protected register, read ``TB_STATUS`` until it shows
+stopped or paused.
 
 .. list-table:: Ring message (``ring_in_*`` and ``ring_out_*``)
    :header-rows: 1
@@ -409,9 +432,10 @@ leaves the register unchanged and sets ``STATUS`` bit 1.
 
 An accepted write to a protected register empties every leaf, every waiting
 header and the rescale pipeline of that port, and header fetch starts again
-from each venue's oldest unreleased record. ``STATUS`` bit 0 falls at the
-write and rises again when every venue holds as many rescaled headers as it
-has records buffered, up to three. Releases wait for it.
+from each venue's oldest unreleased record. ``STATUS`` bit 0 reads 0 from
+the accepted write on, and rises again when every venue holds as many
+rescaled headers as it has records buffered, up to four. Releases wait for
+it.
 
 Top registers
 -------------
@@ -433,7 +457,8 @@ Top registers
      - ``TB_CONTROL``
      - WO
      -
-     - write 1 to bit 0 start, bit 1 pause, bit 2 resume, bit 3 stop
+     - write 1 to bit 0 start, bit 1 pause, bit 2 resume, bit 3 stop,
+       reads as 0
    * - 0x02
      - ``TB_STATUS``
      - RO
@@ -470,6 +495,9 @@ Top registers
      - 0
      - ingest beats sent as more than one spine beat
 
+Bits outside a register's fields, in the port registers and the top
+registers alike, are ignored on write and read as 0.
+
 Replay time base
 ----------------
 
@@ -497,17 +525,22 @@ replays in real time, and a larger value replays slower.
 Each port keeps its venues' head records in a tournament tree and releases
 the one with the earliest due time (the lowest venue on a tie), in record
 order within a venue. The head stays in the tree until it is released, so a
-record that arrives later with an earlier due time goes first. The port
-releases the head in a cycle where replay is running, the refill is done and
-all of these hold:
+record that arrives later with an earlier due time goes first. Once a head
+is released, the venue's next record, if it is already in the ring, takes
+part in the next decision. That decision waits for the record while it is
+on its way to its leaf, which happens only where spine writes keep its bank
+busy for several cycles. The port releases the head in a cycle where replay
+is running, the refill is done and all of these hold:
 
 * Its due time has come (``due <= time``), or a packet was released before
   and ``due <= last_release + BURST_WINDOW`` (burst compression).
 * At least ``MIN_GAP`` cycles of replay time have passed since the last
-  release.
+  release. A stop forgets the last release (a pause keeps it), so the next
+  run starts with no last release for this rule or for burst compression.
 * With the bucket enabled, the bucket holds at least ``length`` bytes, which
-  the release then takes. Each cycle adds ``BUCKET_RATE`` up to
-  ``BUCKET_DEPTH``.
+  the release then takes. The bucket is full (``BUCKET_DEPTH``) while it is
+  disabled. Once enabled, it gains ``BUCKET_RATE`` in every cycle up to
+  ``BUCKET_DEPTH``, whether replay runs or not.
 * The payload streamer holds fewer than three released packets.
 
 Let S be the cycle in which the starting edge of ``replay_start`` (high
@@ -519,7 +552,7 @@ holds it, it is offered by cycle S + due + 40.
 One release to the next takes at least four cycles. A packet released when
 ``time > due`` counts in ``LATE``. A packet can therefore leave at most its
 pacing constraints' delay after its due time, and never before
-``min(due, last_release + BURST_WINDOW)``.
+``due - BURST_WINDOW``.
 
 The payload leaves on the MAC port in order, 16 bytes a beat, with
 ``tkeep`` set for the bytes of the last beat and ``tlast`` on it. Once the
@@ -572,10 +605,120 @@ and the longest pipeline behind it. The reset reaches every unit through
 its pipeline within 4 cycles of ``rst_n`` falling. From then, while it is
 low, and until the flush starts, ``ingest_*_tready``, ``prefetch_tvalid``
 and every ``macN_tvalid`` are 0, so no port accepts or offers a transfer
-while the logic behind it is in reset. ``replay_start`` is first taken in
-the second cycle after ``rst_n`` rises. A reset clears every grant,
-claim, ring, counter and register to its reset value. It does not reach the
-DMA, which is why the flush follows it.
+while the logic behind it is in reset. A rise of ``replay_start`` is taken
+when its high is sampled at the second or a later clock edge that samples
+``rst_n`` high, and its low at the edge before. A high sampled at the first
+such edge, or held through the reset, starts nothing. A reset clears every
+grant, claim, ring, counter and register to its reset value. It does not
+reach the DMA, which is why the flush follows it.
+
+A reset ends a packet on a MAC port without ``tlast``, and config reads
+taken before it get no response. Each MAC client must therefore be reset
+with the block, or drop its open frame when the block's reset is asserted.
+
+Partition ports
+---------------
+
+Each port is one instance of the hardened partition ``frp_port``. The
+top's row stage passes it only the lanes and grant ends of its own port, so
+it needs no port number of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``clk`` from its row's tap
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``spine_valid``
+     - in
+     - 4
+     - bit J set where lane J holds a lane of a written data record
+   * - ``spine_data``
+     - in
+     - 512
+     - lane J in bits ``128*J+127:128*J``
+   * - ``spine_venue``
+     - in
+     - 20
+     - venue of lane J in bits ``5*J+4:5*J``
+   * - ``spine_addr``
+     - in
+     - 44
+     - absolute word address of lane J in the port's memory, bits
+       ``11*J+10:11*J``
+   * - ``spine_start``
+     - in
+     - 4
+     - lane J is a record's header (not used inside)
+   * - ``spine_end``
+     - in
+     - 4
+     - lane J is a record's last lane
+   * - ``spine_grant_valid``
+     - in
+     - 1
+     - a grant of this port ends, after the lanes of the same spine beat
+   * - ``spine_grant_venue``, ``spine_grant_lines``
+     - in
+     - 5, 12
+     - venue of that grant and the lines written under it
+   * - ``time_now``
+     - in
+     - 48
+     - replay time
+   * - ``time_running``
+     - in
+     - 1
+     - replay is running
+   * - ``request_valid``
+     - out
+     - 1
+     - one-cycle pulse for each data request
+   * - ``request_venue``, ``request_lines``
+     - out
+     - 5, 12
+     - venue and free lines of that request
+   * - ``request_ready``
+     - in
+     - 1
+     - level, requests may be sent
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - 46
+     - ring message (see Config accesses)
+   * - ``mac_tdata``, ``mac_tkeep``, ``mac_tlast``
+     - out
+     - 128, 16, 1
+     - the port's ``macN_`` outputs
+   * - ``mac_tvalid``, ``mac_tready``
+     - out, in
+     - 1
+     - AXI4-Stream handshake of the MAC port
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - the port's two scan chains
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+
+A spine beat carries at most one grant end, which takes effect after that
+beat's lanes are written. ``time_now`` and ``time_running`` pass the band
+register and the row stage on their way from the time base. The request
+port is not a valid and ready handshake. ``request_valid`` is a one-cycle
+pulse that the top always takes, since a port never has more than 8
+requests open. ``request_ready`` is a level that allows requests, and the
+top holds it low until both flush markers are in.
 
 Where the order is free or fixed
 --------------------------------
@@ -591,8 +734,8 @@ Where the order is free or fixed
      - the beat is split, one grant end per spine beat
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
-   * - header fetch and payload read on one bank
-     - the payload read wins
+   * - header read and payload read on one bank
+     - the header read wins
    * - two ports' requests in one cycle
      - round robin over the ports, except that the flush request comes first
        and read responses go ahead of data requests
