@@ -109,12 +109,15 @@ Top units
 
 The ingest unit needs no write queue at the ports because of the bank
 striping described under `Memories`_. The lanes of one record always fall in
-different banks. Where two records of one beat would write one bank of one
-port, the ingest unit sends the beat as two spine beats. It also splits a
-beat that holds the ends of two grants for one port (two adjacent markers,
-or the last record of a grant and a marker), because the spine carries one
-grant end per beat. Every bank therefore takes at most one write a cycle,
-and the partitions do not stall the spine.
+different banks. The ingest unit sends the lanes of one beat as one spine
+beat, unless two records of the beat would write one bank of one port, or
+the beat holds the ends of two grants (two adjacent markers, or the last
+record of a grant and a marker), which the spine's one grant field cannot
+carry. Such a beat goes as two or more spine beats in stream order. Every
+bank therefore takes at most one write a cycle, and the partitions do not
+stall the spine. Config accesses are taken one a cycle, so a beat that holds
+several is parsed over as many cycles, and its spine beat leaves when its
+last lane is parsed.
 
 Partition units
 ---------------
@@ -139,12 +142,12 @@ Partition units
        from SRAM.
    * - Rescale
      - Computes the due time from the capture timestamp, the venue origin
-       and the 16-bit ratio by a pipelined 48 x 16 multiply, about six
-       cycles deep.
+       and the 16-bit ratio by a pipelined 48 x 16 multiply, four cycles
+       deep.
    * - Leaves
-     - One leaf per venue with the head record's due time, and two rescaled
-       headers waiting behind it. An empty leaf does not win and does not
-       block another venue.
+     - One leaf per venue with the head record's due time, and three
+       rescaled headers waiting behind it. An empty leaf does not win and
+       does not block another venue.
    * - Tournament tree
      - Two register stages at every ``VENUES``. Above 16 venues the first
        stage holds three compare levels.
@@ -183,18 +186,29 @@ still waiting. One release to the next takes four cycles:
 
 Four cycles a decision give exactly 250 decisions per 1,000 cycles, the
 target, so the loop must not grow at any ``VENUES``. A replacement header
-needs about six cycles through the rescale path. Two waiting headers cover
-two decisions, eight cycles, which lets one venue win each decision.
+takes nine cycles from the decision to its leaf: one to issue the fetch,
+one for the bank grant, three for the read and four for the rescale. Three
+waiting headers cover three decisions, twelve cycles, which lets one venue
+win every decision. Header fetch serves the venue that has just won ahead
+of the others, and a header read takes its bank ahead of payload reads, so
+only a spine write can hold it back.
+
+A decision also waits while the last winning venue's next fetched head is
+still on its way to its leaf. The winning venue's next head therefore always
+takes part in the next decision. With three waiting headers this wait does
+not occur unless spine writes keep the header's bank busy for several
+cycles.
 
 Payload streamer
 ~~~~~~~~~~~~~~~~
 
 A MAC beat is one word, and the streamer needs one read a cycle on average.
 It reads two consecutive words (two adjacent banks) in a cycle where neither
-bank is written. Reads that lose to spine writes are made up this way, and
-back-to-back packets leave with no idle beat while ``tready`` is high. The
-16-entry FIFO absorbs the spine's write bursts. Header fetch yields a bank to
-a payload read.
+bank is written or taken by a header read. Reads that lose to spine writes
+or header reads are made up this way, and back-to-back packets leave with
+no idle beat while ``tready`` is high. The 16-entry FIFO absorbs the spine's
+write bursts. A payload read yields its bank to a header read, which is on
+the release loop's path.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +515,9 @@ branches north and south to the middle of each row pair, again to the
 middle of each row, and east and west on M6 to the ``clk`` pin of each
 partition. Every branch has the same length and load.
 
-The trunk and the tree use SLVT ``BUFx12f`` repeaters, a few dozen cells.
+The H-tree script places SLVT repeaters: ``BUFx24`` on the trunk, at the
+root and at the two pair branch points, and ``BUFx16f`` at the row taps, on
+the branch to the north band and at the roots of the top's own registers.
 LVT repeaters would spend about 25 ps more on the trunk alone, most of the
 margin in the budget below. The top's own registers in each row hang from
 that row's tap through a local tree matched to the partition's internal
@@ -514,39 +530,44 @@ floorplan, and make rebuilds it.
    * - Segment
      - Length
      - Planned
-     - Measured
    * - port driver (the SDC's driving cell)
      -
      - 25 ps
-     - 6 ps
    * - trunk, pin to root
      - about 607 um
      - 200 ps
-     - 257 ps
    * - H-tree, root to partition pin, three branch points
      - about 327 um
      - 120 ps
-     - 149 ps
    * - partition, pin to its mean register
      -
      - 210 ps
-     - 244 ps
    * - margin
      -
      - 40 ps
-     - -78 ps
-   * - limit
+   * - limit, pin to any register
      -
      - 595 ps
-     - 673 ps to the latest register (a top register)
 
-The measured column gives late arrivals at SS with the 5% OCV derate, from
-the flat run of the routed top and partitions (run ``own_checks_routed``).
-The trunk and the tree spend about 85 ps more than planned and the
-partition's tree about 35 ps more, so the limit is missed. The top's own
-registers are balanced to the partitions' registers, so they come as late.
-A shallower partition tree and a trunk with fewer, stronger stages are the
-next steps.
+.. list-table:: Insertion to the latest register, run ``closure_4`` trial b
+   :header-rows: 1
+
+   * - Extraction
+     - SS
+     - FF
+   * - layout flow's, which the target is judged on
+     - 569.8 ps
+     - 398.1 ps
+   * - sign-off's
+     - 672.7 ps
+     - 515.2 ps
+
+Both rows are late arrivals with the 5% OCV derate, read by the project's
+own clock check on the routed top and partitions. The target is judged on
+the layout flow's extraction, because sign-off's takes the trunk's 0.16 um
+M6 and M7 wires at the rules file's one width (2,198.4 against 584.3 ohm
+for ``clk_trunk_0_net``), a fault of the sign-off command that
+``signoff/pending`` lists under ``top_insertion``.
 
 Tap arrivals must lie within 25 ps of each other at SS and FF, and the skew
 must be within 100 ps. Ring hops, spine-to-partition paths and request
