@@ -210,6 +210,10 @@ cycles with ``clk`` running. While it is low, and until the flush starts,
 from a register of the chip's reset synchronizer that is clocked at the
 block's mean arrival, like the other inputs.
 
+A reset ends a packet on a MAC port without ``tlast``, and config reads
+taken before it get no response. Reset each MAC client with the block, or
+have it drop its open frame when the block's reset is asserted.
+
 ``rst_n`` does not reach the DMA engine, and the block and the DMA are
 brought back into step by a flush:
 
@@ -224,9 +228,15 @@ brought back into step by a flush:
 
 The DMA must set ``tlast`` on the flush marker and on no other beat. It must
 answer each half's requests in the order they left, with whole records that
-fit, as the interface specification describes under Grants. The block
-cannot tell that the DMA was reset on its own. Reset the block whenever you
-reset the DMA, so that the flush clears the grants on both sides.
+fit, as the interface specification describes under Grants. It must also
+take every prefetch message without waiting on its ingest streams, which
+needs room for 32 open requests a half and for the responses of its own
+reads. A config record waits on its ingest stream until its read responses
+have room, and those responses queue behind the data requests on
+``prefetch_tdata``. A DMA that holds ``prefetch_tready`` low until it has
+answered requests therefore deadlocks the block. The block cannot tell that
+the DMA was reset on its own. Reset the block whenever you reset the DMA, so
+that the flush clears the grants on both sides.
 
 Power
 -----
