@@ -528,8 +528,9 @@ order within a venue. The head stays in the tree until it is released, so a
 record that arrives later with an earlier due time goes first. Once a head
 is released, the venue's next record, if it is already in the ring, takes
 part in the next decision. That decision waits for the record while it is
-on its way to its leaf, which happens only where spine writes keep its bank
-busy for several cycles. The port releases the head in a cycle where replay
+on its way to its leaf, which happens only where the record landed shortly
+before the release, or where payload reads and spine writes keep its bank
+busy for more than three cycles. The port releases the head in a cycle where replay
 is running, the refill is done and all of these hold:
 
 * Its due time has come (``due <= time``), or a packet was released before
@@ -734,8 +735,8 @@ Where the order is free or fixed
      - the beat is split, one grant end per spine beat
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
-   * - header read and payload read on one bank
-     - the header read wins
+   * - header fetch and payload read on one bank
+     - the payload read wins
    * - two ports' requests in one cycle
      - round robin over the ports, except that the flush request comes first
        and read responses go ahead of data requests

@@ -189,26 +189,27 @@ target, so the loop must not grow at any ``VENUES``. A replacement header
 takes nine cycles from the decision to its leaf: one to issue the fetch,
 one for the bank grant, three for the read and four for the rescale. Three
 waiting headers cover three decisions, twelve cycles, which lets one venue
-win every decision. Header fetch serves the venue that has just won ahead
-of the others, and a header read takes its bank ahead of payload reads, so
-only a spine write can hold it back.
+win every decision with three cycles to spare for a header read that waits
+on its bank. Header fetch serves the venue that has just won ahead of the
+others.
 
-A decision also waits while the last winning venue's next fetched head is
-still on its way to its leaf. The winning venue's next head therefore always
-takes part in the next decision. With three waiting headers this wait does
-not occur unless spine writes keep the header's bank busy for several
-cycles.
+A decision also waits while the last winning venue's next record is still on
+its way to its leaf, where that record was in the ring at the release. The
+winning venue's next record therefore always takes part in the next
+decision, and the loop grows only where payload reads and spine writes keep
+the header's bank busy for more than three cycles, or where the record
+landed just before the release.
 
 Payload streamer
 ~~~~~~~~~~~~~~~~
 
 A MAC beat is one word, and the streamer needs one read a cycle on average.
 It reads two consecutive words (two adjacent banks) in a cycle where neither
-bank is written or taken by a header read. Reads that lose to spine writes
-or header reads are made up this way, and back-to-back packets leave with
-no idle beat while ``tready`` is high. The 16-entry FIFO absorbs the spine's
-write bursts. A payload read yields its bank to a header read, which is on
-the release loop's path.
+bank is written. Reads that lose to spine writes are made up this way, and
+back-to-back packets leave with no idle beat while ``tready`` is high. The
+16-entry FIFO absorbs the spine's write bursts. Header fetch yields a bank to
+a payload read, since a lost payload read could leave an idle beat inside a
+packet, while the waiting headers cover a late header read.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~
