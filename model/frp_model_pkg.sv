@@ -913,6 +913,20 @@ package frp_model_pkg;
         split_high.add();
     endfunction
 
+    // data record at its header: written under the head grant, or null
+    function frp_packet write_record();
+      frp_grant head;
+      if (grants.size() == 0)
+        return null;
+      head = grants[0];
+      if (head.port != port || head.venue != venue || length < MIN_DATA_BYTES || length > MAX_DATA_BYTES
+          || lanes_of(length) > head.remaining)
+        return null;
+      head.remaining -= lanes_of(length);
+      head.written += lanes_of(length);
+      return ports[port].land(venue, length, timestamp, lanes_of(length));
+    endfunction
+
     // one lane in stream order
     function void take_lane(logic [127:0] lane, output bit is_write, output int bank, output bit ends);
       is_write = 0;
@@ -927,28 +941,18 @@ package frp_model_pkg;
         end_of_grant = lane[HDR_END_OF_GRANT];
         lanes_left = (length + 15) / 16;
         lane_index = 0;
-        writing = 0;
-        packet = null;
         in_record = 1;
-        if (kind == TYPE_DATA) begin
-          frp_grant head = (grants.size() > 0) ? grants[0] : null;
-          if (head != null && head.port == port && head.venue == venue
-              && length >= MIN_DATA_BYTES && length <= MAX_DATA_BYTES
-              && lanes_of(length) <= head.remaining) begin
-            writing = 1;
-            head.remaining -= lanes_of(length);
-            head.written += lanes_of(length);
-            packet = ports[port].land(venue, length, timestamp, lanes_of(length));
-          end else begin
-            drops.add();
-          end
-        end else if (kind != TYPE_CONFIG && kind != TYPE_MARKER) begin
-          drops.add();
-        end
-        if (writing) begin
+        // The decision is a function of its own: with a class handle declared
+        // and set inside this branch, the simulator (version 5.046) lost the
+        // write of the member writing, and a written header never counted
+        // its bank in the split.
+        packet = (kind == TYPE_DATA) ? write_record() : null;
+        writing = packet != null;
+        if (packet != null) begin
           is_write = 1;
           bank = packet.address % BANKS;
-        end
+        end else if (kind != TYPE_CONFIG && kind != TYPE_MARKER)
+          drops.add();
       end else begin
         lane_index++;
         lanes_left--;
@@ -970,10 +974,10 @@ package frp_model_pkg;
           packet.landed = cycle;
         if (end_of_grant && kind != TYPE_CONFIG && grants.size() > 0
             && grants[0].port == port && grants[0].venue == venue) begin
-          frp_grant head = grants.pop_front();
           ends = 1;
           grants_ended.add();
-          ports[port].grant_end(venue, head.written);
+          ports[port].grant_end(venue, grants[0].written);
+          void'(grants.pop_front());
         end
       end
     endfunction
