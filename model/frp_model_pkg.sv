@@ -939,7 +939,8 @@ package frp_model_pkg;
         length = int'(lane[HDR_LENGTH_LSB +: 16]);
         timestamp = lane[HDR_TIMESTAMP_LSB +: 48];
         end_of_grant = lane[HDR_END_OF_GRANT];
-        lanes_left = (length + 15) / 16;
+        // a grant marker and a flush marker have no payload lanes, whatever their length field says
+        lanes_left = (kind == TYPE_MARKER || kind == TYPE_FLUSH) ? 0 : (length + 15) / 16;
         lane_index = 0;
         in_record = 1;
         // The decision is a function of its own: with a class handle declared

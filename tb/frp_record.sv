@@ -24,7 +24,10 @@ package frp_record_pkg;
       end_of_grant = 0;
     endfunction
 
+    // a grant marker and a flush marker have no payload lanes, whatever their length field says
     function int lanes();
+      if (kind == TYPE_MARKER || kind == TYPE_FLUSH)
+        return 1;
       return 1 + (length + 15) / 16;
     endfunction
 
