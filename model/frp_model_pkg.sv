@@ -905,12 +905,16 @@ package frp_model_pkg;
           segment_grant_end = 1;
         end
       end
+      // A beat is split only where it would carry two writes to one bank of
+      // one port or two grant ends, so a beat that the greedy split keeps
+      // whole is one spine beat (none without a write or a grant end). A
+      // split beat may take up to one spine beat per record.
       spine_low.add(segments);
-      spine_high.add(records_touched);
-      if (segments > 1)
+      spine_high.add(segments > 1 && records_touched > segments ? records_touched : segments);
+      if (segments > 1) begin
         split_low.add();
-      if (records_touched > 1)
         split_high.add();
+      end
     endfunction
 
     // data record at its header: written under the head grant, or null
