@@ -266,6 +266,7 @@ package frp_model_pkg;
     bit on_time;
     bit late;
     logic [47:0] due;
+    longint release_low;
   endclass
 
   // open grant at an ingest unit
@@ -306,6 +307,7 @@ package frp_model_pkg;
     int written_total;
     frp_history completed;
     longint last_offered;
+    frp_packet last_packet;
     longint idle_since;
 
     function new();
@@ -321,6 +323,7 @@ package frp_model_pkg;
       written_total = 0;
       completed.reset_to(0);
       last_offered = 0;
+      last_packet = null;
       idle_since = cycle;
     endfunction
 
@@ -649,10 +652,22 @@ package frp_model_pkg;
           if (earlier(other, packet) && available <= release_low)
             fail($sformatf("port %0d: venue %0d (due %0d) released before venue %0d (due %0d, landed %0d)",
                            index, packet.venue, due, v, due_of(other), other.landed));
+          // The winner's next head takes part in the decision after its
+          // predecessor's release. A head that had landed TREE_SLACK cycles
+          // before that release could be made was in the tree from then on,
+          // and this packet was released by a later decision.
+          else if (earlier(other, packet) && venues[v].last_packet != null
+                   && other.landed + TREE_SLACK <= venues[v].last_packet.release_low
+                   && longint'(last_protected_write) + 400 <= venues[v].last_packet.release_low)
+            fail($sformatf("port %0d: venue %0d (due %0d) released before venue %0d (due %0d), whose head had landed at %0d, at least 64 cycles before its previous record (due %0d) could be released (cycle %0d)",
+                           index, packet.venue, due, v, due_of(other), other.landed, venues[v].last_packet.due,
+                           venues[v].last_packet.release_low));
         end
       end
+      packet.release_low = release_low;
       venue_previous = venues[packet.venue].last_offered;
       venues[packet.venue].last_offered = offered;
+      venues[packet.venue].last_packet = packet;
 
       // lateness and the upper bound of the first beat
       // one release to the next takes four cycles, so the n-th release after a
@@ -1315,8 +1330,11 @@ package frp_model_pkg;
       return item;
     endfunction
 
-    // read response on prefetch_tdata
+    // read response on prefetch_tdata; every response is logged in order
     logic [31:0] last_response[TARGETS][256];
+    int response_target[$];
+    int response_address[$];
+    logic [31:0] response_data[$];
     function void response(int target, int address, logic [31:0] data, logic [63:0] message);
       frp_expect item;
       frp_expect_list west_reads;
@@ -1347,6 +1365,9 @@ package frp_model_pkg;
         return;
       end
       last_response[target][address] = data;
+      response_target.push_back(target);
+      response_address.push_back(address);
+      response_data.push_back(data);
       if (item == null) begin
         fail($sformatf("bench: empty expectation for response %016h", message));
         return;
