@@ -17,16 +17,29 @@ package frp_dma_pkg;
     frp_record_list queues[4][32];
     frp_record_list injected[4][32];
     frp_record_list leading[4][32];
+    frp_record_list markers[4][32];
+    frp_record_list trailing[4][32];
     frp_record configs[$];
+
+    // grants of these venues wait at the head until the bench answers them
+    bit hold[4][32];
+    // lanes of the next beats, before lanes_low and lanes_high
+    int beat_plan[$];
 
     int grant_port[$];
     int grant_venue[$];
     int grant_lines[$];
     longint grant_ready[$];
+    longint grant_asked[$];
 
     logic [127:0] lane_data[$];
     int lane_tag[$];
     bit lane_config_end[$];
+    // first lane of a grant's answer: the grant and the cycle its request left
+    int lane_grant[$];
+    longint lane_asked[$];
+    int beat_grant[$];
+    longint beat_asked[$];
     int configs_in_flight;
     bit freeze;
 
@@ -55,6 +68,10 @@ package frp_dma_pkg;
     int beats_sent;
     int lanes_sent;
     int lanes_cut;
+    // answers by the cycles from the request to their first lane's handshake
+    int answer_gap[$];
+    int answer_grant[$];
+    int answers_next_cycle;
 
     function new(int half_index, longint unsigned seed);
       half = half_index;
@@ -62,6 +79,9 @@ package frp_dma_pkg;
         queues[p][v] = new();
         injected[p][v] = new();
         leading[p][v] = new();
+        markers[p][v] = new();
+        trailing[p][v] = new();
+        hold[p][v] = 0;
       end
       valid = 0;
       data = '0;
@@ -85,6 +105,29 @@ package frp_dma_pkg;
       beats_sent = 0;
       lanes_sent = 0;
       lanes_cut = 0;
+      answers_next_cycle = 0;
+    endfunction
+
+    // bench settings back to their defaults, and nothing left to send
+    function void defaults();
+      latency = 4;
+      lanes_low = 4;
+      lanes_high = 4;
+      bubble_percent = 0;
+      empty_beat_percent = 0;
+      config_inside_percent = 0;
+      extra_after_flush = 0;
+      freeze = 0;
+      beat_plan.delete();
+      foreach (queues[p, v]) begin
+        queues[p][v].items.delete();
+        injected[p][v].items.delete();
+        leading[p][v].items.delete();
+        markers[p][v].items.delete();
+        trailing[p][v].items.delete();
+        hold[p][v] = 0;
+      end
+      configs.delete();
     endfunction
 
     // capture data of one venue
@@ -116,6 +159,46 @@ package frp_dma_pkg;
       configs.push_back(record);
     endfunction
 
+    // marker that answers the next empty grant of a venue, with its own
+    // length field, and records sent straight after the grant's last lane
+    function void marker_instead(frp_record marker, int grant_port_index, int grant_venue_index);
+      frp_record_list list = markers[grant_port_index % 4][grant_venue_index];
+      list.items.push_back(marker);
+    endfunction
+
+    function void trail(frp_record record, int grant_port_index, int grant_venue_index);
+      frp_record_list list = trailing[grant_port_index % 4][grant_venue_index];
+      list.items.push_back(record);
+    endfunction
+
+    // grants waiting for an answer, as port * 32 + venue in request order
+    function int waiting_grant(int index);
+      return (index < grant_port.size()) ? grant_port[index] * 32 + grant_venue[index] : -1;
+    endfunction
+
+    function int grants_waiting();
+      return grant_port.size();
+    endfunction
+
+    // take the grant at the head, to be answered by the bench with emit()
+    function void take_grant(output int port, output int venue, output int lines);
+      port = grant_port.pop_front();
+      venue = grant_venue.pop_front();
+      lines = grant_lines.pop_front();
+      void'(grant_ready.pop_front());
+      mark_answer(port, venue, grant_asked.pop_front());
+    endfunction
+
+    // the next lane emitted starts the answer of a grant
+    int answer_port = -1;
+    int answer_venue = -1;
+    longint answer_asked = -1;
+    function void mark_answer(int port, int venue, longint asked);
+      answer_port = port;
+      answer_venue = venue;
+      answer_asked = asked;
+    endfunction
+
     function int queued();
       int total = 0;
       foreach (queues[p, v])
@@ -141,6 +224,7 @@ package frp_dma_pkg;
       grant_venue.push_back(venue);
       grant_lines.push_back(lines);
       grant_ready.push_back(longint'(cycle) + latency);
+      grant_asked.push_back(longint'(cycle));
     endfunction
 
     // flush request: forget every grant, then the marker alone in a beat
@@ -150,9 +234,13 @@ package frp_dma_pkg;
       grant_venue.delete();
       grant_lines.delete();
       grant_ready.delete();
+      grant_asked.delete();
+      answer_port = -1;
       while (lane_data.size() > keep_lanes) begin
         void'(lane_data.pop_back());
         void'(lane_tag.pop_back());
+        void'(lane_grant.pop_back());
+        void'(lane_asked.pop_back());
         if (lane_config_end.pop_back())
           configs_in_flight--;
         lanes_cut++;
@@ -160,6 +248,8 @@ package frp_dma_pkg;
       lane_data.push_back('0);
       lane_tag.push_back(TAG_FLUSH);
       lane_config_end.push_back(0);
+      lane_grant.push_back(-1);
+      lane_asked.push_back(-1);
     endfunction
 
     function void emit(frp_record record);
@@ -168,6 +258,9 @@ package frp_dma_pkg;
         lane_data.push_back(record.lane(j));
         lane_tag.push_back(j == 0 ? tag : TAG_DATA);
         lane_config_end.push_back(record.kind == TYPE_CONFIG && j == record.lanes() - 1);
+        lane_grant.push_back(answer_port >= 0 ? answer_port * 32 + answer_venue : -1);
+        lane_asked.push_back(answer_port >= 0 ? answer_asked : -1);
+        answer_port = -1;
       end
       if (record.kind == TYPE_CONFIG)
         configs_in_flight++;
@@ -192,7 +285,10 @@ package frp_dma_pkg;
       frp_record_list list = queues[port % 4][venue];
       frp_record_list extra_list;
       frp_record_list lead_list = leading[port % 4][venue];
+      frp_record_list marker_list = markers[port % 4][venue];
+      frp_record_list trail_list = trailing[port % 4][venue];
       void'(grant_ready.pop_front());
+      mark_answer(port, venue, grant_asked.pop_front());
       foreach (lead_list.items[i])
         emit(lead_list.items[i]);
       lead_list.items.delete();
@@ -204,11 +300,19 @@ package frp_dma_pkg;
       extra = extra_list.items;
       extra_list.items.delete();
       if (chosen.size() == 0) begin
-        frp_record marker = new(TYPE_MARKER, port, venue, 0, '0);
-        marker.end_of_grant = 1;
+        frp_record marker;
+        if (marker_list.items.size() > 0)
+          marker = marker_list.items.pop_front();
+        else begin
+          marker = new(TYPE_MARKER, port, venue, 0, '0);
+          marker.end_of_grant = 1;
+        end
         foreach (extra[i])
           emit(extra[i]);
         emit(marker);
+        foreach (trail_list.items[i])
+          emit(trail_list.items[i]);
+        trail_list.items.delete();
         return;
       end
       foreach (chosen[i])
@@ -221,6 +325,13 @@ package frp_dma_pkg;
         if (configs.size() > 0 && random.chance(config_inside_percent))
           emit(configs.pop_front());
       end
+      foreach (trail_list.items[i])
+        emit(trail_list.items[i]);
+      trail_list.items.delete();
+    endfunction
+
+    function bit head_ready();
+      return grant_ready.size() > 0 && grant_ready[0] <= longint'(cycle) && !hold[grant_port[0] % 4][grant_venue[0]];
     endfunction
 
     // one clock edge; accepted tells whether the beat on the pins was taken
@@ -230,13 +341,20 @@ package frp_dma_pkg;
         beats_sent++;
         configs_in_flight -= beat_config_ends;
         beat_config_ends = 0;
+        foreach (beat_asked[i]) begin
+          answer_gap.push_back(int'(longint'(cycle) - beat_asked[i]));
+          answer_grant.push_back(beat_grant[i]);
+          if (longint'(cycle) - beat_asked[i] == 1)
+            answers_next_cycle++;
+        end
+        beat_asked.delete();
+        beat_grant.delete();
       end
 
       // keep the lane stream topped up
-      while (lane_data.size() < 16 && (configs.size() > 0
-             || (grant_ready.size() > 0 && grant_ready[0] <= longint'(cycle)))) begin
+      while (lane_data.size() < 16 && (configs.size() > 0 || head_ready())) begin
         emit_configs();
-        if (grant_ready.size() > 0 && grant_ready[0] <= longint'(cycle))
+        if (head_ready())
           answer();
       end
 
@@ -264,6 +382,8 @@ package frp_dma_pkg;
         void'(lane_data.pop_front());
         void'(lane_tag.pop_front());
         void'(lane_config_end.pop_front());
+        void'(lane_grant.pop_front());
+        void'(lane_asked.pop_front());
         data[HDR_TYPE_LSB +: 4] = TYPE_FLUSH;
         keep[15:0] = 16'hFFFF;
         last = 1;
@@ -271,7 +391,7 @@ package frp_dma_pkg;
       end
       mid_record = (lane_tag[0] == TAG_DATA);
       begin
-        int count = random.span(lanes_low, lanes_high);
+        int count = (beat_plan.size() > 0) ? beat_plan.pop_front() : random.span(lanes_low, lanes_high);
         int previous_marker = TAG_DATA;
         for (int j = 0; j < count; j++) begin
           if (lane_data.size() == 0 || lane_tag[0] == TAG_FLUSH)
@@ -283,6 +403,12 @@ package frp_dma_pkg;
           void'(lane_tag.pop_front());
           if (lane_config_end.pop_front())
             beat_config_ends++;
+          if (lane_asked[0] >= 0) begin
+            beat_asked.push_back(lane_asked[0]);
+            beat_grant.push_back(lane_grant[0]);
+          end
+          void'(lane_asked.pop_front());
+          void'(lane_grant.pop_front());
           keep[16*j +: 16] = 16'hFFFF;
           lanes_sent++;
         end
