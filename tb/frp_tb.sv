@@ -92,10 +92,14 @@ module frp_tb;
   int window_end = 0;
   longint next_timestamp[8][VENUES];
 
-  // prefetch stall and message log
+  // prefetch stall and message log; while held, prefetch_allow lets that
+  // many messages through one at a time
   bit prefetch_hold = 0;
+  int prefetch_allow = 0;
   bit prefetch_logging = 0;
   logic [3:0] prefetch_log[$];
+  logic [63:0] prefetch_last = '0;
+  int requests_seen[8][32];
 
   // replay_start pulse after a TB_CONTROL lane
   int start_offset = -1;
@@ -219,9 +223,13 @@ module frp_tb;
         void'(model.prefetch(message));
       if (prefetch_logging)
         prefetch_log.push_back(message[63:60]);
-      if (message[63:60] == KIND_REQUEST)
+      prefetch_last = message;
+      if (prefetch_hold && prefetch_allow > 0)
+        prefetch_allow--;
+      if (message[63:60] == KIND_REQUEST) begin
+        requests_seen[message[58:56]][message[52:48]]++;
         dma[message[58:56] / 4].request(int'(message[58:56]), int'(message[52:48]), int'(message[11:0]));
-      else if (message[63:60] == KIND_FLUSH) begin
+      end else if (message[63:60] == KIND_FLUSH) begin
         dma[0].flush();
         dma[1].flush();
       end
@@ -274,7 +282,7 @@ module frp_tb;
     ingest_tdata[1] <= #(input_delay) dma[1].data;
     ingest_tkeep[1] <= #(input_delay) dma[1].keep;
     ingest_tlast[1] <= #(input_delay) dma[1].last;
-    prefetch_tready <= #(input_delay) prefetch_hold ? 1'b0 : random.chance(prefetch_ready_percent);
+    prefetch_tready <= #(input_delay) prefetch_hold ? (prefetch_allow > 0) : random.chance(prefetch_ready_percent);
     mac_tready[0] <= #(input_delay) sinks[0].next_ready();
     mac_tready[1] <= #(input_delay) sinks[1].next_ready();
     mac_tready[2] <= #(input_delay) sinks[2].next_ready();
@@ -2033,6 +2041,58 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- helpers of the directed runs
+  // bench settings back to their defaults between the tests of one run
+  task automatic fresh_bench();
+    foreach (dma[h])
+      dma[h].defaults();
+    prefetch_ready_percent = 100;
+    prefetch_hold = 0;
+    prefetch_allow = 0;
+    foreach (sinks[p]) begin
+      sinks[p].pattern = READY_ALWAYS;
+      sinks[p].random_percent = 70;
+    end
+    start_at = -1;
+    start_offset = -1;
+    replay_start <= 0;
+    window_start = 0;
+    window_end = 0;
+    foreach (next_timestamp[p, v])
+      next_timestamp[p][v] = 0;
+  endtask
+
+  // read top registers on the east stream, which the west runs leave idle
+  task automatic read_top(int addresses[$], output logic [31:0] values[$]);
+    frp_config config_set = new();
+    foreach (addresses[i])
+      config_set.read(TARGET_TOP, addresses[i]);
+    send_config(config_set, 1);
+    values.delete();
+    foreach (addresses[i])
+      values.push_back(model.last_response[8][addresses[i]]);
+  endtask
+
+  function automatic frp_record make_record(logic [3:0] kind, int port, int venue, int length, bit end_of_grant,
+                                            logic [47:0] timestamp = 48'd0);
+    frp_record record = new(kind, port, venue, length, timestamp);
+    record.end_of_grant = end_of_grant;
+    return record;
+  endfunction
+
+  function automatic frp_record read_record(int target, int address);
+    frp_record record = new(TYPE_CONFIG, 0, 0, 16, '0);
+    record.accesses.push_back(access_lane(target, address, 0, 32'h0));
+    return record;
+  endfunction
+
+  function automatic bit streams_idle();
+    foreach (dma[h])
+      if (dma[h].valid || dma[h].lane_data.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2051,22 +2111,57 @@ module frp_tb;
     rst_n = 0;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     void'($value$plusargs("max_cycles=%d", max_cycles_override));
-    case (test_name)
-      "workload": begin max_cycles = 60000; test_workload(); end
-      "overtake": begin max_cycles = 20000; test_overtake(); end
-      "reset": begin max_cycles = 60000; test_reset(); end
-      "bad_records": begin max_cycles = 30000; test_bad_records(); end
-      "ratio": begin max_cycles = 40000; test_ratio(); end
-      "config": begin max_cycles = 40000; test_config(); end
-      "pause": begin max_cycles = 30000; test_pause(); end
-      "review": begin max_cycles = 60000; test_review(); end
-      "random": begin max_cycles = 60000; test_random(); end
-      "due": begin max_cycles = 100000; test_due(); end
-      "edges": begin max_cycles = 40000; test_edges(); end
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // +test=a,b runs the tests one after another, each from its own reset
+    begin
+      string names[$];
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      max_cycles = 0;
+      foreach (names[i])
+        max_cycles += allowance(names[i]);
+      foreach (names[i]) begin
+        if (i > 0) begin
+          note($sformatf("test %s", names[i]));
+          fresh_bench();
+        end
+        run_test(names[i]);
+      end
+    end
     summary();
     finish_run();
   end
+
+  // cycle allowance of each test
+  function automatic int allowance(string name);
+    case (name)
+      "workload", "reset", "review", "random": return 60000;
+      "overtake": return 20000;
+      "bad_records", "pause": return 30000;
+      "ratio", "config", "edges": return 40000;
+      "due": return 100000;
+      default: return 1000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "overtake": test_overtake();
+      "reset": test_reset();
+      "bad_records": test_bad_records();
+      "ratio": test_ratio();
+      "config": test_config();
+      "pause": test_pause();
+      "review": test_review();
+      "random": test_random();
+      "due": test_due();
+      "edges": test_edges();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
 
 endmodule
