@@ -56,7 +56,7 @@
    "+test=workload",
    "+test=overtake",
    "+test=reset",
-   "+test=bad_records",
+   "+test=bad_records,grant_latency",
    "+test=ratio",
    "+test=config",
    "+test=pause",

@@ -2093,6 +2093,157 @@ module frp_tb;
     return 1;
   endfunction
 
+  // ---------------------------------------------------------------- grant answered in the cycle after its request
+  // One request at a time leaves while prefetch_tready is held, with every
+  // earlier grant ended, and the DMA answers it in the cycle after: the
+  // answer's first lane is taken at the edge after the request's.
+  task automatic test_grant_latency();
+    logic [31:0] values[$];
+    int addresses[$] = '{TREG_DROP_WEST, TREG_DROP_EAST, TREG_GRANTS_WEST, TREG_GRANTS_EAST};
+    int let_through = 0;
+    int answered_records = 0;
+    int answered_markers = 0;
+    bit record_seen[2] = '{0, 0};
+    int record_port[2] = '{0, 5};
+    int record_venue[2] = '{0, 2};
+    int next_cycle_before;
+    int delivered_before[8];
+    int waited;
+
+    bring_up();
+    for (int p = 0; p < 8; p++)
+      delivered_before[p] = model.ports[p].delivered;
+    note("grant_latency: requests held, every grant ended");
+    prefetch_hold = 1;
+    waited = 0;
+    while (!(model.halves[0].grants.size() == 0 && model.halves[1].grants.size() == 0 && streams_idle())
+           && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 3000)
+      fail("grant_latency: bench: the grants open at the hold never ended");
+    tick(20);
+    foreach (dma[h])
+      dma[h].latency = 0;
+    for (int i = 0; i < 2; i++)
+      add_data(record_port[i], record_venue[i], 60, 48'd100);
+
+    // one request a time, each with both grant FIFOs empty
+    note("grant_latency: single requests, each answered in the cycle after");
+    while ((!record_seen[0] || !record_seen[1]) && let_through < 96) begin
+      int port;
+      int venue;
+      int half;
+      int gaps;
+      waited = 0;
+      gaps = dma[0].answer_gap.size() + dma[1].answer_gap.size();
+      prefetch_allow = 1;
+      while (prefetch_allow > 0 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (prefetch_allow > 0) begin
+        note("grant_latency: no further request waits");
+        prefetch_allow = 0;
+        break;
+      end
+      let_through++;
+      tick(40);
+      if (prefetch_last[63:60] != KIND_REQUEST) begin
+        fail($sformatf("grant_latency: bench: message %016h let through instead of a data request", prefetch_last));
+        continue;
+      end
+      port = int'(prefetch_last[58:56]);
+      venue = int'(prefetch_last[52:48]);
+      half = port / 4;
+      if (dma[0].answer_gap.size() + dma[1].answer_gap.size() != gaps + 1 || dma[half].answer_gap[$] != 1
+          || dma[half].answer_grant[$] != port * 32 + venue)
+        fail($sformatf("grant_latency: bench: the answer to port %0d venue %0d was not taken in the cycle after its request",
+                       port, venue));
+      if (model.halves[half].grants.size() != 0)
+        fail($sformatf("grant_latency: bench: the model holds %0d grants after the answer to port %0d venue %0d",
+                       model.halves[half].grants.size(), port, venue));
+      if (model.ports[port].venues[venue].pending.size() > 0) begin
+        answered_records++;
+        for (int i = 0; i < 2; i++)
+          if (port == record_port[i] && venue == record_venue[i])
+            record_seen[i] = 1;
+      end else
+        answered_markers++;
+      if (trace)
+        note($sformatf("grant_latency: port %0d venue %0d answered in the cycle after its request", port, venue));
+    end
+    note($sformatf("grant_latency: %0d requests let through alone, %0d answered by a record, %0d by a bare marker",
+                   let_through, answered_records, answered_markers));
+    if (!record_seen[0] || !record_seen[1])
+      fail("grant_latency: bench: the data requests of port 0 venue 0 and port 5 venue 2 did not both leave alone");
+    if (answered_markers == 0)
+      fail("grant_latency: bench: no empty grant was answered in the cycle after its request");
+
+    // the record was written and the marker ended its grant: nothing dropped,
+    // every grant counted, the venues ask again and the records leave
+    prefetch_hold = 0;
+    tick(400);
+    read_top(addresses, values);
+    if (values[0] != 0 || values[1] != 0)
+      fail($sformatf("grant_latency: DROP_WEST reads %0d and DROP_EAST %0d after answers taken in the cycle after their requests, expected 0",
+                     values[0], values[1]));
+    if (values[2] + values[3] < let_through)
+      fail($sformatf("grant_latency: GRANTS_WEST and GRANTS_EAST read %0d and %0d, fewer than the %0d grants answered alone",
+                     values[2], values[3], let_through));
+    foreach (dma[h])
+      dma[h].latency = 4;
+    pulse_start();
+    wait_drained("answers in the cycle after", 6000);
+    for (int i = 0; i < 2; i++)
+      if (model.ports[record_port[i]].delivered == delivered_before[record_port[i]])
+        fail($sformatf("grant_latency: the record answered in the cycle after its request never left port %0d", record_port[i]));
+
+    // every request answered in the cycle after, from reset on
+    note("grant_latency: every request answered in the cycle after, one 100-byte record in every venue");
+    control(8);
+    foreach (dma[h])
+      dma[h].latency = 0;
+    apply_reset(20);
+    for (int p = 0; p < 8; p++) begin
+      delivered_before[p] = model.ports[p].delivered;
+      for (int v = 0; v < VENUES; v++)
+        add_data(p, v, 100, 48'(300 + v));
+    end
+    next_cycle_before = dma[0].answers_next_cycle + dma[1].answers_next_cycle;
+    wait_flush();
+    tick(1500);
+    read_top(addresses, values);
+    note($sformatf("grant_latency: %0d answers taken in the cycle after their request; DROP %0d and %0d, GRANTS %0d and %0d",
+                   dma[0].answers_next_cycle + dma[1].answers_next_cycle - next_cycle_before,
+                   values[0], values[1], values[2], values[3]));
+    if (dma[0].answers_next_cycle + dma[1].answers_next_cycle - next_cycle_before < 2 * VENUES)
+      fail("grant_latency: bench: too few answers were taken in the cycle after their request");
+    if (values[0] != 0 || values[1] != 0)
+      fail($sformatf("grant_latency: DROP_WEST reads %0d and DROP_EAST %0d with every request answered in the cycle after, expected 0",
+                     values[0], values[1]));
+    // every venue's grant with its record, and the empty grant after it
+    if (values[2] < 8 * VENUES || values[3] < 8 * VENUES)
+      fail($sformatf("grant_latency: GRANTS_WEST reads %0d and GRANTS_EAST %0d after 1,500 cycles, expected at least %0d each",
+                     values[2], values[3], 8 * VENUES));
+    // venues with 96 lines free after their record go on asking
+    if (RING - lanes_of(100) >= MAX_RECORD_LINES) begin
+      logic [31:0] later[$];
+      tick(1000);
+      read_top(addresses, later);
+      if (later[2] <= values[2] || later[3] <= values[3])
+        fail($sformatf("grant_latency: GRANTS_WEST and GRANTS_EAST stopped at %0d and %0d", later[2], later[3]));
+    end
+    pulse_start();
+    wait_drained("every request answered in the cycle after", 8000);
+    for (int p = 0; p < 8; p++)
+      if (model.ports[p].delivered - delivered_before[p] != VENUES)
+        fail($sformatf("grant_latency: port %0d delivered %0d of its %0d records", p,
+                       model.ports[p].delivered - delivered_before[p], VENUES));
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2143,6 +2294,7 @@ module frp_tb;
       "bad_records", "pause": return 30000;
       "ratio", "config", "edges": return 40000;
       "due": return 100000;
+      "grant_latency": return 30000;
       default: return 1000;
     endcase
   endfunction
@@ -2160,6 +2312,7 @@ module frp_tb;
       "random": test_random();
       "due": test_due();
       "edges": test_edges();
+      "grant_latency": test_grant_latency();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
