@@ -56,7 +56,7 @@
    "+test=workload",
    "+test=overtake",
    "+test=reset",
-   "+test=bad_records,grant_latency",
+   "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",
    "+test=config",
    "+test=pause",

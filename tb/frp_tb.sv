@@ -2244,6 +2244,95 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- marker length fields
+  // A grant marker and a flush marker take one lane whatever their length
+  // field, so the config read in the lane after is answered and the grant
+  // ends at the grant marker.
+  task automatic marker_case(int half, bit flush_kind, int length, output bit passed);
+    int port = half ? 6 : 0;
+    int venue = half ? 1 : 3;
+    int answered = 0;
+    int requests_before;
+    int waited = 0;
+    frp_record marker = make_record(flush_kind ? TYPE_FLUSH : TYPE_MARKER, port, venue, length, !flush_kind);
+    frp_record reading = read_record(TARGET_TOP, TREG_INFO);
+    string what = $sformatf("%s marker with length field %0d on the %s stream", flush_kind ? "flush" : "grant",
+                            length, half ? "east" : "west");
+    passed = 1;
+    foreach (model.response_target[i])
+      if (model.response_target[i] == TARGET_TOP && model.response_address[i] == TREG_INFO)
+        answered++;
+    if (flush_kind) begin
+      // inside an empty grant, ahead of its own marker
+      dma[half].inject(marker, port, venue);
+      dma[half].inject(reading, port, venue);
+    end else begin
+      dma[half].marker_instead(marker, port, venue);
+      dma[half].trail(reading, port, venue);
+    end
+    while ((dma[half].injected[port % 4][venue].items.size() > 0 || dma[half].markers[port % 4][venue].items.size() > 0)
+           && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    requests_before = requests_seen[port][venue];
+    if (waited >= 2000) begin
+      fail($sformatf("marker_length: bench: no empty grant of port %0d venue %0d came for the %s", port, venue, what));
+      passed = 0;
+      return;
+    end
+    wait_reads(400);
+    foreach (model.response_target[i])
+      if (model.response_target[i] == TARGET_TOP && model.response_address[i] == TREG_INFO)
+        answered--;
+    if (answered != -1) begin
+      fail($sformatf("marker_length: %s: the INFO read in the lanes after it got no response", what));
+      passed = 0;
+    end
+    // the venue's grant ended at the marker, so the empty venue asks again
+    waited = 0;
+    while (requests_seen[port][venue] == requests_before && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (requests_seen[port][venue] == requests_before) begin
+      fail($sformatf("marker_length: %s: port %0d venue %0d did not ask again within 400 cycles, its grant did not end at the marker",
+                     what, port, venue));
+      passed = 0;
+    end
+  endtask
+
+  task automatic test_marker_length();
+    int lengths[$];
+    int failed = 0;
+    int cases = 0;
+    lengths.push_back(0);
+    for (int k = 1; k <= 32; k++)
+      lengths.push_back(k);
+    lengths.push_back(100);
+    lengths.push_back(65535);
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 1;
+      dma[h].lanes_high = 4;
+    end
+    bring_up();
+    foreach (lengths[i])
+      for (int kind = 0; kind < 2; kind++)
+        for (int half = 0; half < 2; half++) begin
+          bit passed;
+          marker_case(half, kind, lengths[i], passed);
+          cases++;
+          if (!passed) begin
+            // start again from a reset, so that each case is judged alone
+            failed++;
+            bring_up();
+          end
+        end
+    note($sformatf("marker_length: %0d cases, %0d failed", cases, failed));
+    tick(200);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2295,6 +2384,7 @@ module frp_tb;
       "ratio", "config", "edges": return 40000;
       "due": return 100000;
       "grant_latency": return 30000;
+      "marker_length": return 60000;
       default: return 1000;
     endcase
   endfunction
@@ -2313,6 +2403,7 @@ module frp_tb;
       "due": test_due();
       "edges": test_edges();
       "grant_latency": test_grant_latency();
+      "marker_length": test_marker_length();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
