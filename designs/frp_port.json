@@ -60,7 +60,7 @@
    "+test=ratio",
    "+test=config",
    "+test=pause",
-   "+test=review",
+   "+test=review,split_rule",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=due",

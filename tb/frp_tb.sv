@@ -2333,6 +2333,240 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- spine beat split rule
+  localparam int SPLIT_PORT = 0;
+  localparam int SPLIT_A = 1;
+  localparam int SPLIT_B = 2;
+  int split_stamp = 1000;
+
+  // Fill a ring until its venue asks for less than 96 lines after an empty
+  // grant, so that it asks no more while replay is stopped.
+  function automatic void fill_quiet(int port, int venue);
+    int lines = RING - 40;
+    int k = 0;
+    while (lines > 0) begin
+      int take = (lines > MAX_RECORD_LINES) ? MAX_RECORD_LINES : lines;
+      if (lines - take > 0 && lines - take < 5)
+        take = lines - 5;
+      add_data(port, venue, (take == MAX_RECORD_LINES) ? MAX_DATA_BYTES : (take - 1) * 16, 48'(2000 + 10 * k + venue));
+      lines -= take;
+      k++;
+    end
+  endfunction
+
+  function automatic frp_record split_data(int venue, int lines, bit end_of_grant);
+    split_stamp++;
+    return make_record(TYPE_DATA, SPLIT_PORT, venue, (lines - 1) * 16, end_of_grant, 48'(split_stamp));
+  endfunction
+
+  function automatic frp_record split_marker(int venue, bit end_of_grant);
+    return make_record(TYPE_MARKER, SPLIT_PORT, venue, 0, end_of_grant);
+  endfunction
+
+  // Both held venues have asked and nothing else waits at the west DMA; the
+  // one asked first is the head grant, the other the next.
+  task automatic split_ready(output int first, output int second);
+    int waited = 0;
+    while (!(dma[0].grants_waiting() == 2 && model.halves[0].grants.size() == 2 && streams_idle_west())
+           && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    tick(30);
+    first = dma[0].waiting_grant(0) - SPLIT_PORT * 32;
+    second = dma[0].waiting_grant(1) - SPLIT_PORT * 32;
+    if (dma[0].grants_waiting() != 2 || model.halves[0].grants.size() != 2)
+      fail($sformatf("split_rule: bench: %0d grants wait at the west DMA, the model holds %0d, expected the two held venues",
+                     dma[0].grants_waiting(), model.halves[0].grants.size()));
+  endtask
+
+  function automatic bit streams_idle_west();
+    return !dma[0].valid && dma[0].lane_data.size() == 0;
+  endfunction
+
+  // lines of a record of venue a whose last lane falls in a bank that the
+  // first lanes of venue b's next record use (clash) or miss
+  function automatic int clash_lines(int a_venue, int b_venue, bit clash);
+    int a = model.ports[SPLIT_PORT].venues[a_venue].write_pointer;
+    int b = model.ports[SPLIT_PORT].venues[b_venue].write_pointer;
+    for (int lines = 5; lines < 13; lines++) begin
+      int last_bank = (a + lines - 1) % 8;
+      bit hit = 0;
+      for (int k = 0; k < 3; k++)
+        if (last_bank == (b + k) % 8)
+          hit = 1;
+      if (clash ? last_bank == b % 8 : !hit)
+        return lines;
+    end
+    return 5;
+  endfunction
+
+  // beats of four lanes for all but the last lane of a record
+  function automatic void lead_beats(int lines, ref int plan[$]);
+    int left = lines - 1;
+    while (left > 0) begin
+      plan.push_back(left > 4 ? 4 : left);
+      left -= (left > 4 ? 4 : left);
+    end
+  endfunction
+
+  // One beat shape of the rule. The grant asked first (venue a) and the one
+  // behind it (venue b) are answered by records in beats of the given lanes,
+  // and the spine counters' growth is checked exactly.
+  task automatic split_case(int shape);
+    logic [31:0] counts_then[$];
+    logic [31:0] counts_now[$];
+    int addresses[$] = '{TREG_SPINE_BEATS_WEST, TREG_SPLIT_BEATS_WEST};
+    frp_record records[$];
+    int plan[$];
+    string name;
+    int want_spine;
+    int want_split = 0;
+    int grants = 1;
+    int a;
+    int b;
+    int lines;
+    int port;
+    int venue;
+    int total = 0;
+    int waited = 0;
+    split_ready(a, b);
+    case (shape)
+      // the first case of the rule: a grant end and a written header
+      0: begin
+        name = "[marker of grant a, end][header of grant b][payload x2] [payload x2]";
+        records = '{split_marker(a, 1), split_data(b, 5, 1)};
+        plan = '{4, 2};
+        grants = 2;
+      end
+      1: begin
+        name = "[payload x2][marker, no end][written header]";
+        records = '{split_data(a, 5, 0), split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{3, 4, 4};
+      end
+      2: begin
+        name = "[payload][config header][config access][marker, end]";
+        records = '{split_data(a, 5, 0), read_record(TARGET_TOP, TREG_INFO), split_marker(a, 1)};
+        plan = '{4, 4};
+      end
+      3: begin
+        name = "[payload][config header][config access][marker, no end]";
+        records = '{split_data(a, 5, 0), read_record(TARGET_TOP, TREG_INFO), split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{4, 4, 4, 1};
+      end
+      4: begin
+        name = "[marker, no end][written header]";
+        records = '{split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{4, 2};
+      end
+      // a record too short to write ends inside the beat, between two writes
+      5: begin
+        name = "[payload][dropped header][its payload][written header]";
+        records = '{split_data(a, 5, 0), make_record(TYPE_DATA, SPLIT_PORT, a, 16, 0, 48'd1000), split_data(a, 5, 1)};
+        plan = '{4, 4, 4};
+      end
+      6: begin
+        name = "[last lane of grant a][header of grant b], other banks";
+        lines = clash_lines(a, b, 0);
+        records = '{split_data(a, lines, 1), split_data(b, 5, 1)};
+        lead_beats(lines, plan);
+        plan.push_back(4);
+        plan.push_back(2);
+        grants = 2;
+      end
+      // beats that the rule does split
+      7: begin
+        name = "[marker of grant a, end][marker of grant b, end]";
+        records = '{split_marker(a, 1), split_marker(b, 1)};
+        plan = '{2};
+        grants = 2;
+        want_split = 1;
+      end
+      default: begin
+        name = "[last lane of grant a][header of grant b], one bank";
+        lines = clash_lines(a, b, 1);
+        records = '{split_data(a, lines, 1), split_data(b, 5, 1)};
+        lead_beats(lines, plan);
+        plan.push_back(4);
+        plan.push_back(2);
+        grants = 2;
+        want_split = 1;
+      end
+    endcase
+    // one spine beat a beat, and one more for each split beat
+    want_spine = plan.size() + want_split;
+
+    read_top(addresses, counts_then);
+    for (int g = 0; g < grants; g++)
+      dma[0].take_grant(port, venue, lines);
+    foreach (records[i])
+      total += records[i].lanes();
+    foreach (plan[i])
+      total -= plan[i];
+    if (total != 0)
+      fail($sformatf("split_rule: bench: the beats of case %s do not hold its lanes", name));
+    foreach (plan[i])
+      dma[0].beat_plan.push_back(plan[i]);
+    foreach (records[i])
+      dma[0].emit(records[i]);
+    while (!streams_idle_west() && waited < 500) begin
+      tick();
+      waited++;
+    end
+    tick(40);
+    wait_reads();
+    read_top(addresses, counts_now);
+    note($sformatf("split_rule: %s (a = venue %0d, b = venue %0d): SPINE_BEATS_WEST +%0d (expected +%0d), SPLIT_BEATS_WEST +%0d (expected +%0d)",
+                   name, a, b, counts_now[0] - counts_then[0], want_spine, counts_now[1] - counts_then[1], want_split));
+    if (counts_now[0] - counts_then[0] != want_spine || counts_now[1] - counts_then[1] != want_split)
+      fail($sformatf("split_rule: %s: SPINE_BEATS_WEST grew by %0d and SPLIT_BEATS_WEST by %0d, expected %0d and %0d",
+                     name, counts_now[0] - counts_then[0], counts_now[1] - counts_then[1], want_spine, want_split));
+  endtask
+
+  task automatic test_split_rule();
+    bring_up();
+
+    // every west venue but two fills its ring and falls silent
+    note("split_rule: west venues fill their rings and stop asking");
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < VENUES; v++)
+        if (!(p == SPLIT_PORT && (v == SPLIT_A || v == SPLIT_B)))
+          fill_quiet(p, v);
+    begin
+      int waited = 0;
+      bit quiet = 0;
+      while (!quiet && waited < 8000) begin
+        tick(50);
+        waited += 50;
+        quiet = dma[0].queued() == 0;
+        for (int p = 0; p < 4; p++)
+          for (int v = 0; v < VENUES; v++)
+            if (!(p == SPLIT_PORT && (v == SPLIT_A || v == SPLIT_B))
+                && (model.ports[p].venues[v].open || !model.ports[p].venues[v].empty_wait))
+              quiet = 0;
+      end
+      if (!quiet)
+        fail("split_rule: bench: the filled west venues did not fall silent");
+    end
+    // The two empty venues keep asking; their grants now wait for the bench.
+    // The shapes with a bare marker come first, while the rings are empty,
+    // since a venue asks again after an empty grant only with 96 lines free.
+    dma[0].hold[SPLIT_PORT][SPLIT_A] = 1;
+    dma[0].hold[SPLIT_PORT][SPLIT_B] = 1;
+    split_case(7);
+    split_case(0);
+    for (int shape = 1; shape <= 6; shape++)
+      split_case(shape);
+    split_case(8);
+
+    // everything written leaves
+    dma[0].hold[SPLIT_PORT][SPLIT_A] = 0;
+    dma[0].hold[SPLIT_PORT][SPLIT_B] = 0;
+    pulse_start();
+    wait_drained("split rule", 12000);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2385,6 +2619,7 @@ module frp_tb;
       "due": return 100000;
       "grant_latency": return 30000;
       "marker_length": return 60000;
+      "split_rule": return 30000;
       default: return 1000;
     endcase
   endfunction
@@ -2404,6 +2639,7 @@ module frp_tb;
       "edges": test_edges();
       "grant_latency": test_grant_latency();
       "marker_length": test_marker_length();
+      "split_rule": test_split_rule();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
