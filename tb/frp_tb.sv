@@ -2567,6 +2567,182 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- release order
+  // records of one round, in the order they were written
+  int order_port[$];
+  int order_venue[$];
+  logic [47:0] order_stamp[$];
+
+  function automatic void order_record(int port, int venue, int length, logic [47:0] timestamp);
+    add_data(port, venue, length, timestamp);
+    order_port.push_back(port);
+    order_venue.push_back(venue);
+    order_stamp.push_back(timestamp);
+  endfunction
+
+  // shorten the longest records until they all fit one ring
+  function automatic void fit_lengths(ref int lengths[$]);
+    forever begin
+      int lines = 0;
+      int longest = 0;
+      foreach (lengths[i]) begin
+        lines += lanes_of(lengths[i]);
+        if (lengths[i] > lengths[longest])
+          longest = i;
+      end
+      if (lines <= RING - 8 || lengths[longest] <= MIN_DATA_BYTES)
+        return;
+      lengths[longest] = (lengths[longest] * 9 / 10 < MIN_DATA_BYTES) ? MIN_DATA_BYTES : lengths[longest] * 9 / 10;
+    end
+  endfunction
+
+  // Venue x: one record due at the start, then records due long counts_then;
+  // venue y: one record due just after x's first. Each of x's records wins
+  // its decision in turn, and y's comes last.
+  function automatic void order_variant(int port, int x, int y, logic [47:0] first_stamp, int lengths[$], int y_length);
+    fit_lengths(lengths);
+    order_record(port, x, lengths[0], first_stamp);
+    for (int i = 1; i < lengths.size(); i++)
+      order_record(port, x, lengths[i], 48'(random.below(int'(first_stamp) / 2)));
+    order_record(port, y, y_length, first_stamp + 48'(1 + random.below(20)));
+  endfunction
+
+  // release order: at each decision the earliest due among the venues' heads
+  // index of a venue's next record of the round from position start on
+  function automatic int order_next(int port, int venue, int start);
+    for (int i = start; i < order_port.size(); i++)
+      if (order_port[i] == port && order_venue[i] == venue)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic check_order(string where, int port, int log_start);
+    frp_port_model state = model.ports[port];
+    int head[VENUES];
+    int total = 0;
+    foreach (order_port[i])
+      if (order_port[i] == port)
+        total++;
+    for (int v = 0; v < VENUES; v++)
+      head[v] = order_next(port, v, 0);
+    if (state.log_venue.size() - log_start != total) begin
+      fail($sformatf("%s: port %0d released %0d packets, expected %0d", where, port, state.log_venue.size() - log_start, total));
+      return;
+    end
+    for (int n = 0; n < total; n++) begin
+      int best = -1;
+      logic [47:0] best_due = '0;
+      int seen = log_start + n;
+      for (int v = 0; v < VENUES; v++)
+        if (head[v] >= 0) begin
+          logic [47:0] due = due_time(order_stamp[head[v]], state.origin[v], state.ratio);
+          if (best < 0 || due < best_due) begin
+            best = v;
+            best_due = due;
+          end
+        end
+      if (state.log_venue[seen] != best || state.log_timestamp[seen] != order_stamp[head[best]]) begin
+        fail($sformatf("%s: port %0d packet %0d of %0d is venue %0d (due %0d), expected venue %0d (due %0d)",
+                       where, port, n + 1, total, state.log_venue[seen], state.log_due[seen], best, best_due));
+        return;
+      end
+      head[best] = order_next(port, best, head[best] + 1);
+    end
+  endtask
+
+  task automatic order_round(string where, int round);
+    int log_start[8];
+    int total = 0;
+    int waited = 0;
+    for (int p = 0; p < 8; p++)
+      log_start[p] = model.ports[p].log_venue.size();
+    total = order_port.size();
+    while (model.pending_packets() < total && waited < 8000) begin
+      tick(20);
+      waited += 20;
+    end
+    if (model.pending_packets() < total)
+      fail($sformatf("%s: bench: only %0d of %0d records landed before the start", where, model.pending_packets(), total));
+    tick(200);
+    pulse_start();
+    wait_drained(where, 12000);
+    for (int p = 0; p < 8; p++)
+      check_order(where, p, log_start[p]);
+    control(8);
+    order_port.delete();
+    order_venue.delete();
+    order_stamp.delete();
+  endtask
+
+  task automatic test_release_order();
+    frp_config config_set = new();
+    int scenario[$] = '{183, 105, 160, 1128, 125, 97};
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // Port 0: venue 0 holds records due 1000, then five due 0; venue 1 one
+    // due 1010. The other ports hold the same shape on other venues.
+    note("release_order: one venue wins every decision, written while stopped, tready high");
+    for (int p = 0; p < 8; p++) begin
+      int lengths[$];
+      int x = (p == 0) ? 0 : (3 * p) % VENUES;
+      int y = (p == 0) ? 1 : (x + p) % VENUES;
+      if (p == 0)
+        lengths = scenario;
+      else
+        for (int i = 0; i < 6; i++)
+          lengths.push_back(random.span(MIN_DATA_BYTES, MAX_DATA_BYTES));
+      if (p == 0) begin
+        fit_lengths(lengths);
+        order_record(0, 0, lengths[0], 48'd1000);
+        for (int i = 1; i < lengths.size(); i++)
+          order_record(0, 0, lengths[i], 48'd0);
+        order_record(0, 1, (RING >= 128) ? 828 : 400, 48'd1010);
+      end else
+        order_variant(p, x, y, 48'd1000, lengths, random.span(MIN_DATA_BYTES, 900));
+    end
+    order_round("release_order: the case of port 0", 0);
+
+    // venue pairs anywhere, more or fewer records, lengths of every size
+    for (int round = 1; round <= 5; round++) begin
+      note($sformatf("release_order: round %0d of one venue winning every decision", round));
+      for (int p = 0; p < 8; p++) begin
+        int lengths[$];
+        int count = random.span(3, 8);
+        int x = int'(random.below(VENUES));
+        int y = (x + 1 + int'(random.below(VENUES - 1))) % VENUES;
+        for (int i = 0; i < count; i++)
+          lengths.push_back(random.chance(30) ? random.span(1000, MAX_DATA_BYTES) : random.span(MIN_DATA_BYTES, 400));
+        order_variant(p, x, y, 48'(random.span(600, 1400)), lengths, random.span(MIN_DATA_BYTES, MAX_DATA_BYTES));
+        if (random.chance(50)) begin
+          int z = (y + 1 + int'(random.below(VENUES - 1))) % VENUES;
+          if (z != x)
+            order_record(p, z, random.span(MIN_DATA_BYTES, 600), 48'(1500 + random.below(100)));
+        end
+      end
+      order_round($sformatf("release_order: round %0d", round), round);
+    end
+
+    // random traffic landing during replay, judged by the model's release order rule
+    note("release_order: random traffic, every release judged against the heads in the rings");
+    foreach (sinks[p]) begin
+      sinks[p].pattern = READY_RANDOM;
+      sinks[p].random_percent = random.span(60, 100);
+    end
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 1;
+      dma[h].lanes_high = 4;
+    end
+    traffic(40);
+    pulse_start();
+    tick(1500);
+    traffic(40);
+    wait_drained("release_order: random traffic", 20000);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2620,6 +2796,7 @@ module frp_tb;
       "grant_latency": return 30000;
       "marker_length": return 60000;
       "split_rule": return 30000;
+      "release_order": return 40000;
       default: return 1000;
     endcase
   endfunction
@@ -2640,6 +2817,7 @@ module frp_tb;
       "grant_latency": test_grant_latency();
       "marker_length": test_marker_length();
       "split_rule": test_split_rule();
+      "release_order": test_release_order();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
