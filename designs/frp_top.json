@@ -58,7 +58,7 @@
    "+test=reset",
    "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",
-   "+test=config",
+   "+test=config,status_flush",
    "+test=pause",
    "+test=review,split_rule",
    "+test=random +seed=1",

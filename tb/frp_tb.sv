@@ -2743,6 +2743,96 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- STATUS after a protected write
+  // A protected write accepted while stopped makes STATUS bit 0 read 0 from
+  // the write on, in the very next ring slot, until the refill is done.
+  task automatic test_status_flush();
+    int order_list[8] = '{4, 0, 7, 3, 5, 1, 6, 2};
+    int addresses[3] = '{PREG_RATIO, PREG_ORIGIN_LO, PREG_ORIGIN_HI};
+    int cases = 0;
+    bring_up();
+    note("status_flush: three records buffered in every venue");
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 3; k++)
+        for (int v = 0; v < VENUES; v++)
+          add_data(p, v, 64 + 48 * k, 48'(400 + 20 * k + v));
+    begin
+      int waited = 0;
+      while (model.pending_packets() < 8 * 3 * VENUES && waited < 8000) begin
+        tick(20);
+        waited += 20;
+      end
+      if (model.pending_packets() < 8 * 3 * VENUES)
+        fail("status_flush: bench: the records did not land");
+    end
+    wait_refill();
+
+    for (int round = 0; round < 3; round++)
+      foreach (order_list[i]) begin
+        int p = order_list[i];
+        int half = (i + round) % 2;
+        int address = addresses[round];
+        logic [31:0] value;
+        frp_config config_set = new();
+        int first;
+        int waited = 0;
+        bit done = 0;
+        if (address == PREG_RATIO)
+          value = 32'h0100 + 32'(16 * (i + 1));
+        else if (address == PREG_ORIGIN_LO)
+          value = 32'(10 * i);
+        else
+          value = 32'h0;
+        if (address != PREG_RATIO)
+          address += (i + round) % VENUES;
+
+        // bit 0 reads 1 before
+        config_set.read(p, PREG_STATUS);
+        send_config(config_set, half);
+        if (model.last_response[p][PREG_STATUS][0] !== 1'b1)
+          fail($sformatf("status_flush: port %0d STATUS reads %08h before the write, expected bit 0 set",
+                         p, model.last_response[p][PREG_STATUS]));
+
+        // the write and three reads in the ring slots after it
+        config_set = new();
+        config_set.write(p, address, value);
+        for (int k = 0; k < 3; k++)
+          config_set.read(p, PREG_STATUS);
+        first = model.response_target.size();
+        send_config(config_set, half);
+        cases++;
+        begin
+          int k = 0;
+          for (int n = first; n < model.response_target.size(); n++)
+            if (model.response_target[n] == p && model.response_address[n] == PREG_STATUS) begin
+              if (model.response_data[n][0] !== 1'b0)
+                fail($sformatf("status_flush: port %0d STATUS read %0d after an accepted write of %02h reads %08h, expected bit 0 clear",
+                               p, k + 1, address, model.response_data[n]));
+              k++;
+            end
+          if (k != 3)
+            fail($sformatf("status_flush: bench: %0d STATUS responses of port %0d after the write, expected 3", k, p));
+        end
+
+        // and rises again once the refill is done
+        while (!done && waited < 3000) begin
+          config_set = new();
+          config_set.read(p, PREG_STATUS);
+          send_config(config_set, half);
+          done = model.last_response[p][PREG_STATUS][0] === 1'b1;
+          waited += 20;
+        end
+        if (!done)
+          fail($sformatf("status_flush: port %0d STATUS bit 0 did not rise again after the write of %02h", p, address));
+      end
+    note($sformatf("status_flush: %0d protected writes, each followed by three STATUS reads", cases));
+
+    // the records leave with the new settings
+    pulse_start();
+    wait_drained("status flush", 12000);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2797,6 +2887,7 @@ module frp_tb;
       "marker_length": return 60000;
       "split_rule": return 30000;
       "release_order": return 40000;
+      "status_flush": return 30000;
       default: return 1000;
     endcase
   endfunction
@@ -2818,6 +2909,7 @@ module frp_tb;
       "marker_length": test_marker_length();
       "split_rule": test_split_rule();
       "release_order": test_release_order();
+      "status_flush": test_status_flush();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
