@@ -69,6 +69,15 @@ SIGNOFF_CORES ?= 4
 venues-check:
 	scripts/venues_check.sh
 
+# The directed runs at the largest venue count, which the top takes from
+# the package default: the bench is built from a copy of the package under
+# build/, so the release order is judged with 21 venues in the round robin
+BENCH_VENUES ?= 21
+.PHONY: bench-venues
+bench-venues:
+	scripts/bench_venues.sh $(BENCH_VENUES) +test=release_order +test=grant_latency +test=marker_length \
+	  +test=split_rule +test=status_flush
+
 function-top:
 	$(SIGNOFF) run signoff/frp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_top
 
@@ -81,7 +90,8 @@ coverage:
 	$(SIGNOFF) run signoff/frp_port.toml --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage_port
 	$(SIGNOFF) run signoff/frp_top.toml --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/coverage_top
 
-# Continuous integration: the function checks and coverage, the partition's flow through
+# Continuous integration: the function checks and coverage, the directed
+# bench runs at 21 venues, the partition's flow through
 # global placement with its equivalence, floorplan and early checks, and
 # the top's early check on its synthesized netlist
 # The top's mutants take most of the time (their survivors are proved one
@@ -92,6 +102,7 @@ ci:
 	$(MAKE) -j 2 function-top ci-rest
 
 ci-rest:
+	$(MAKE) bench-venues
 	$(MAKE) function-port
 	$(MAKE) coverage
 	$(MAKE) ci-port
