@@ -54,13 +54,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=overtake",
+   "+test=overtake,release_order",
    "+test=reset",
-   "+test=bad_records",
+   "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",
-   "+test=config",
+   "+test=config,status_flush",
    "+test=pause",
-   "+test=review",
+   "+test=review,split_rule",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=due",

@@ -266,6 +266,7 @@ package frp_model_pkg;
     bit on_time;
     bit late;
     logic [47:0] due;
+    longint release_low;
   endclass
 
   // open grant at an ingest unit
@@ -306,6 +307,7 @@ package frp_model_pkg;
     int written_total;
     frp_history completed;
     longint last_offered;
+    frp_packet last_packet;
     longint idle_since;
 
     function new();
@@ -321,6 +323,7 @@ package frp_model_pkg;
       written_total = 0;
       completed.reset_to(0);
       last_offered = 0;
+      last_packet = null;
       idle_since = cycle;
     endfunction
 
@@ -649,10 +652,22 @@ package frp_model_pkg;
           if (earlier(other, packet) && available <= release_low)
             fail($sformatf("port %0d: venue %0d (due %0d) released before venue %0d (due %0d, landed %0d)",
                            index, packet.venue, due, v, due_of(other), other.landed));
+          // The winner's next head takes part in the decision after its
+          // predecessor's release. A head that had landed TREE_SLACK cycles
+          // before that release could be made was in the tree from then on,
+          // and this packet was released by a later decision.
+          else if (earlier(other, packet) && venues[v].last_packet != null
+                   && other.landed + TREE_SLACK <= venues[v].last_packet.release_low
+                   && longint'(last_protected_write) + 400 <= venues[v].last_packet.release_low)
+            fail($sformatf("port %0d: venue %0d (due %0d) released before venue %0d (due %0d), whose head had landed at %0d, at least 64 cycles before its previous record (due %0d) could be released (cycle %0d)",
+                           index, packet.venue, due, v, due_of(other), other.landed, venues[v].last_packet.due,
+                           venues[v].last_packet.release_low));
         end
       end
+      packet.release_low = release_low;
       venue_previous = venues[packet.venue].last_offered;
       venues[packet.venue].last_offered = offered;
+      venues[packet.venue].last_packet = packet;
 
       // lateness and the upper bound of the first beat
       // one release to the next takes four cycles, so the n-th release after a
@@ -905,12 +920,30 @@ package frp_model_pkg;
           segment_grant_end = 1;
         end
       end
+      // A beat is split only where it would carry two writes to one bank of
+      // one port or two grant ends, so a beat that the greedy split keeps
+      // whole is one spine beat (none without a write or a grant end). A
+      // split beat may take up to one spine beat per record.
       spine_low.add(segments);
-      spine_high.add(records_touched);
-      if (segments > 1)
+      spine_high.add(segments > 1 && records_touched > segments ? records_touched : segments);
+      if (segments > 1) begin
         split_low.add();
-      if (records_touched > 1)
         split_high.add();
+      end
+    endfunction
+
+    // data record at its header: written under the head grant, or null
+    function frp_packet write_record();
+      frp_grant head;
+      if (grants.size() == 0)
+        return null;
+      head = grants[0];
+      if (head.port != port || head.venue != venue || length < MIN_DATA_BYTES || length > MAX_DATA_BYTES
+          || lanes_of(length) > head.remaining)
+        return null;
+      head.remaining -= lanes_of(length);
+      head.written += lanes_of(length);
+      return ports[port].land(venue, length, timestamp, lanes_of(length));
     endfunction
 
     // one lane in stream order
@@ -925,30 +958,21 @@ package frp_model_pkg;
         length = int'(lane[HDR_LENGTH_LSB +: 16]);
         timestamp = lane[HDR_TIMESTAMP_LSB +: 48];
         end_of_grant = lane[HDR_END_OF_GRANT];
-        lanes_left = (length + 15) / 16;
+        // a grant marker and a flush marker have no payload lanes, whatever their length field says
+        lanes_left = (kind == TYPE_MARKER || kind == TYPE_FLUSH) ? 0 : (length + 15) / 16;
         lane_index = 0;
-        writing = 0;
-        packet = null;
         in_record = 1;
-        if (kind == TYPE_DATA) begin
-          frp_grant head = (grants.size() > 0) ? grants[0] : null;
-          if (head != null && head.port == port && head.venue == venue
-              && length >= MIN_DATA_BYTES && length <= MAX_DATA_BYTES
-              && lanes_of(length) <= head.remaining) begin
-            writing = 1;
-            head.remaining -= lanes_of(length);
-            head.written += lanes_of(length);
-            packet = ports[port].land(venue, length, timestamp, lanes_of(length));
-          end else begin
-            drops.add();
-          end
-        end else if (kind != TYPE_CONFIG && kind != TYPE_MARKER) begin
-          drops.add();
-        end
-        if (writing) begin
+        // The decision is a function of its own: with a class handle declared
+        // and set inside this branch, the simulator (version 5.046) lost the
+        // write of the member writing, and a written header never counted
+        // its bank in the split.
+        packet = (kind == TYPE_DATA) ? write_record() : null;
+        writing = packet != null;
+        if (packet != null) begin
           is_write = 1;
           bank = packet.address % BANKS;
-        end
+        end else if (kind != TYPE_CONFIG && kind != TYPE_MARKER)
+          drops.add();
       end else begin
         lane_index++;
         lanes_left--;
@@ -970,10 +994,10 @@ package frp_model_pkg;
           packet.landed = cycle;
         if (end_of_grant && kind != TYPE_CONFIG && grants.size() > 0
             && grants[0].port == port && grants[0].venue == venue) begin
-          frp_grant head = grants.pop_front();
           ends = 1;
           grants_ended.add();
-          ports[port].grant_end(venue, head.written);
+          ports[port].grant_end(venue, grants[0].written);
+          void'(grants.pop_front());
         end
       end
     endfunction
@@ -1306,8 +1330,11 @@ package frp_model_pkg;
       return item;
     endfunction
 
-    // read response on prefetch_tdata
+    // read response on prefetch_tdata; every response is logged in order
     logic [31:0] last_response[TARGETS][256];
+    int response_target[$];
+    int response_address[$];
+    logic [31:0] response_data[$];
     function void response(int target, int address, logic [31:0] data, logic [63:0] message);
       frp_expect item;
       frp_expect_list west_reads;
@@ -1338,6 +1365,9 @@ package frp_model_pkg;
         return;
       end
       last_response[target][address] = data;
+      response_target.push_back(target);
+      response_address.push_back(address);
+      response_data.push_back(data);
       if (item == null) begin
         fail($sformatf("bench: empty expectation for response %016h", message));
         return;

@@ -92,10 +92,14 @@ module frp_tb;
   int window_end = 0;
   longint next_timestamp[8][VENUES];
 
-  // prefetch stall and message log
+  // prefetch stall and message log; while held, prefetch_allow lets that
+  // many messages through one at a time
   bit prefetch_hold = 0;
+  int prefetch_allow = 0;
   bit prefetch_logging = 0;
   logic [3:0] prefetch_log[$];
+  logic [63:0] prefetch_last = '0;
+  int requests_seen[8][32];
 
   // replay_start pulse after a TB_CONTROL lane
   int start_offset = -1;
@@ -219,9 +223,13 @@ module frp_tb;
         void'(model.prefetch(message));
       if (prefetch_logging)
         prefetch_log.push_back(message[63:60]);
-      if (message[63:60] == KIND_REQUEST)
+      prefetch_last = message;
+      if (prefetch_hold && prefetch_allow > 0)
+        prefetch_allow--;
+      if (message[63:60] == KIND_REQUEST) begin
+        requests_seen[message[58:56]][message[52:48]]++;
         dma[message[58:56] / 4].request(int'(message[58:56]), int'(message[52:48]), int'(message[11:0]));
-      else if (message[63:60] == KIND_FLUSH) begin
+      end else if (message[63:60] == KIND_FLUSH) begin
         dma[0].flush();
         dma[1].flush();
       end
@@ -274,7 +282,7 @@ module frp_tb;
     ingest_tdata[1] <= #(input_delay) dma[1].data;
     ingest_tkeep[1] <= #(input_delay) dma[1].keep;
     ingest_tlast[1] <= #(input_delay) dma[1].last;
-    prefetch_tready <= #(input_delay) prefetch_hold ? 1'b0 : random.chance(prefetch_ready_percent);
+    prefetch_tready <= #(input_delay) prefetch_hold ? (prefetch_allow > 0) : random.chance(prefetch_ready_percent);
     mac_tready[0] <= #(input_delay) sinks[0].next_ready();
     mac_tready[1] <= #(input_delay) sinks[1].next_ready();
     mac_tready[2] <= #(input_delay) sinks[2].next_ready();
@@ -2033,6 +2041,798 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- helpers of the directed runs
+  // bench settings back to their defaults between the tests of one run
+  task automatic fresh_bench();
+    foreach (dma[h])
+      dma[h].defaults();
+    prefetch_ready_percent = 100;
+    prefetch_hold = 0;
+    prefetch_allow = 0;
+    foreach (sinks[p]) begin
+      sinks[p].pattern = READY_ALWAYS;
+      sinks[p].random_percent = 70;
+    end
+    start_at = -1;
+    start_offset = -1;
+    replay_start <= 0;
+    window_start = 0;
+    window_end = 0;
+    foreach (next_timestamp[p, v])
+      next_timestamp[p][v] = 0;
+  endtask
+
+  // read top registers on the east stream, which the west runs leave idle
+  task automatic read_top(int addresses[$], output logic [31:0] values[$]);
+    frp_config config_set = new();
+    foreach (addresses[i])
+      config_set.read(TARGET_TOP, addresses[i]);
+    send_config(config_set, 1);
+    values.delete();
+    foreach (addresses[i])
+      values.push_back(model.last_response[8][addresses[i]]);
+  endtask
+
+  function automatic frp_record make_record(logic [3:0] kind, int port, int venue, int length, bit end_of_grant,
+                                            logic [47:0] timestamp = 48'd0);
+    frp_record record = new(kind, port, venue, length, timestamp);
+    record.end_of_grant = end_of_grant;
+    return record;
+  endfunction
+
+  function automatic frp_record read_record(int target, int address);
+    frp_record record = new(TYPE_CONFIG, 0, 0, 16, '0);
+    record.accesses.push_back(access_lane(target, address, 0, 32'h0));
+    return record;
+  endfunction
+
+  function automatic bit streams_idle();
+    foreach (dma[h])
+      if (dma[h].valid || dma[h].lane_data.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------- grant answered in the cycle after its request
+  // One request at a time leaves while prefetch_tready is held, with every
+  // earlier grant ended, and the DMA answers it in the cycle after: the
+  // answer's first lane is taken at the edge after the request's.
+  task automatic test_grant_latency();
+    logic [31:0] values[$];
+    int addresses[$] = '{TREG_DROP_WEST, TREG_DROP_EAST, TREG_GRANTS_WEST, TREG_GRANTS_EAST};
+    int let_through = 0;
+    int answered_records = 0;
+    int answered_markers = 0;
+    bit record_seen[2] = '{0, 0};
+    int record_port[2] = '{0, 5};
+    int record_venue[2] = '{0, 2};
+    int next_cycle_before;
+    int delivered_before[8];
+    int waited;
+
+    bring_up();
+    for (int p = 0; p < 8; p++)
+      delivered_before[p] = model.ports[p].delivered;
+    note("grant_latency: requests held, every grant ended");
+    prefetch_hold = 1;
+    waited = 0;
+    while (!(model.halves[0].grants.size() == 0 && model.halves[1].grants.size() == 0 && streams_idle())
+           && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 3000)
+      fail("grant_latency: bench: the grants open at the hold never ended");
+    tick(20);
+    foreach (dma[h])
+      dma[h].latency = 0;
+    for (int i = 0; i < 2; i++)
+      add_data(record_port[i], record_venue[i], 60, 48'd100);
+
+    // one request a time, each with both grant FIFOs empty
+    note("grant_latency: single requests, each answered in the cycle after");
+    while ((!record_seen[0] || !record_seen[1]) && let_through < 96) begin
+      int port;
+      int venue;
+      int half;
+      int gaps;
+      waited = 0;
+      gaps = dma[0].answer_gap.size() + dma[1].answer_gap.size();
+      prefetch_allow = 1;
+      while (prefetch_allow > 0 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (prefetch_allow > 0) begin
+        note("grant_latency: no further request waits");
+        prefetch_allow = 0;
+        break;
+      end
+      let_through++;
+      tick(40);
+      if (prefetch_last[63:60] != KIND_REQUEST) begin
+        fail($sformatf("grant_latency: bench: message %016h let through instead of a data request", prefetch_last));
+        continue;
+      end
+      port = int'(prefetch_last[58:56]);
+      venue = int'(prefetch_last[52:48]);
+      half = port / 4;
+      if (dma[0].answer_gap.size() + dma[1].answer_gap.size() != gaps + 1 || dma[half].answer_gap[$] != 1
+          || dma[half].answer_grant[$] != port * 32 + venue)
+        fail($sformatf("grant_latency: bench: the answer to port %0d venue %0d was not taken in the cycle after its request",
+                       port, venue));
+      if (model.halves[half].grants.size() != 0)
+        fail($sformatf("grant_latency: bench: the model holds %0d grants after the answer to port %0d venue %0d",
+                       model.halves[half].grants.size(), port, venue));
+      if (model.ports[port].venues[venue].pending.size() > 0) begin
+        answered_records++;
+        for (int i = 0; i < 2; i++)
+          if (port == record_port[i] && venue == record_venue[i])
+            record_seen[i] = 1;
+      end else
+        answered_markers++;
+      if (trace)
+        note($sformatf("grant_latency: port %0d venue %0d answered in the cycle after its request", port, venue));
+    end
+    note($sformatf("grant_latency: %0d requests let through alone, %0d answered by a record, %0d by a bare marker",
+                   let_through, answered_records, answered_markers));
+    if (!record_seen[0] || !record_seen[1])
+      fail("grant_latency: bench: the data requests of port 0 venue 0 and port 5 venue 2 did not both leave alone");
+    if (answered_markers == 0)
+      fail("grant_latency: bench: no empty grant was answered in the cycle after its request");
+
+    // the record was written and the marker ended its grant: nothing dropped,
+    // every grant counted, the venues ask again and the records leave
+    prefetch_hold = 0;
+    tick(400);
+    read_top(addresses, values);
+    if (values[0] != 0 || values[1] != 0)
+      fail($sformatf("grant_latency: DROP_WEST reads %0d and DROP_EAST %0d after answers taken in the cycle after their requests, expected 0",
+                     values[0], values[1]));
+    if (values[2] + values[3] < let_through)
+      fail($sformatf("grant_latency: GRANTS_WEST and GRANTS_EAST read %0d and %0d, fewer than the %0d grants answered alone",
+                     values[2], values[3], let_through));
+    foreach (dma[h])
+      dma[h].latency = 4;
+    pulse_start();
+    wait_drained("answers in the cycle after", 6000);
+    for (int i = 0; i < 2; i++)
+      if (model.ports[record_port[i]].delivered == delivered_before[record_port[i]])
+        fail($sformatf("grant_latency: the record answered in the cycle after its request never left port %0d", record_port[i]));
+
+    // every request answered in the cycle after, from reset on
+    note("grant_latency: every request answered in the cycle after, one 100-byte record in every venue");
+    control(8);
+    foreach (dma[h])
+      dma[h].latency = 0;
+    apply_reset(20);
+    for (int p = 0; p < 8; p++) begin
+      delivered_before[p] = model.ports[p].delivered;
+      for (int v = 0; v < VENUES; v++)
+        add_data(p, v, 100, 48'(300 + v));
+    end
+    next_cycle_before = dma[0].answers_next_cycle + dma[1].answers_next_cycle;
+    wait_flush();
+    tick(1500);
+    read_top(addresses, values);
+    note($sformatf("grant_latency: %0d answers taken in the cycle after their request; DROP %0d and %0d, GRANTS %0d and %0d",
+                   dma[0].answers_next_cycle + dma[1].answers_next_cycle - next_cycle_before,
+                   values[0], values[1], values[2], values[3]));
+    if (dma[0].answers_next_cycle + dma[1].answers_next_cycle - next_cycle_before < 2 * VENUES)
+      fail("grant_latency: bench: too few answers were taken in the cycle after their request");
+    if (values[0] != 0 || values[1] != 0)
+      fail($sformatf("grant_latency: DROP_WEST reads %0d and DROP_EAST %0d with every request answered in the cycle after, expected 0",
+                     values[0], values[1]));
+    // every venue's grant with its record, and the empty grant after it
+    if (values[2] < 8 * VENUES || values[3] < 8 * VENUES)
+      fail($sformatf("grant_latency: GRANTS_WEST reads %0d and GRANTS_EAST %0d after 1,500 cycles, expected at least %0d each",
+                     values[2], values[3], 8 * VENUES));
+    // venues with 96 lines free after their record go on asking
+    if (RING - lanes_of(100) >= MAX_RECORD_LINES) begin
+      logic [31:0] later[$];
+      tick(1000);
+      read_top(addresses, later);
+      if (later[2] <= values[2] || later[3] <= values[3])
+        fail($sformatf("grant_latency: GRANTS_WEST and GRANTS_EAST stopped at %0d and %0d", later[2], later[3]));
+    end
+    pulse_start();
+    wait_drained("every request answered in the cycle after", 8000);
+    for (int p = 0; p < 8; p++)
+      if (model.ports[p].delivered - delivered_before[p] != VENUES)
+        fail($sformatf("grant_latency: port %0d delivered %0d of its %0d records", p,
+                       model.ports[p].delivered - delivered_before[p], VENUES));
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------- marker length fields
+  // A grant marker and a flush marker take one lane whatever their length
+  // field, so the config read in the lane after is answered and the grant
+  // ends at the grant marker.
+  task automatic marker_case(int half, bit flush_kind, int length, output bit passed);
+    int port = half ? 6 : 0;
+    int venue = half ? 1 : 3;
+    int answered = 0;
+    int requests_before;
+    int waited = 0;
+    frp_record marker = make_record(flush_kind ? TYPE_FLUSH : TYPE_MARKER, port, venue, length, !flush_kind);
+    frp_record reading = read_record(TARGET_TOP, TREG_INFO);
+    string what = $sformatf("%s marker with length field %0d on the %s stream", flush_kind ? "flush" : "grant",
+                            length, half ? "east" : "west");
+    passed = 1;
+    foreach (model.response_target[i])
+      if (model.response_target[i] == TARGET_TOP && model.response_address[i] == TREG_INFO)
+        answered++;
+    if (flush_kind) begin
+      // inside an empty grant, ahead of its own marker
+      dma[half].inject(marker, port, venue);
+      dma[half].inject(reading, port, venue);
+    end else begin
+      dma[half].marker_instead(marker, port, venue);
+      dma[half].trail(reading, port, venue);
+    end
+    while ((dma[half].injected[port % 4][venue].items.size() > 0 || dma[half].markers[port % 4][venue].items.size() > 0)
+           && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    requests_before = requests_seen[port][venue];
+    if (waited >= 2000) begin
+      fail($sformatf("marker_length: bench: no empty grant of port %0d venue %0d came for the %s", port, venue, what));
+      passed = 0;
+      return;
+    end
+    wait_reads(400);
+    foreach (model.response_target[i])
+      if (model.response_target[i] == TARGET_TOP && model.response_address[i] == TREG_INFO)
+        answered--;
+    if (answered != -1) begin
+      fail($sformatf("marker_length: %s: the INFO read in the lanes after it got no response", what));
+      passed = 0;
+    end
+    // the venue's grant ended at the marker, so the empty venue asks again
+    waited = 0;
+    while (requests_seen[port][venue] == requests_before && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (requests_seen[port][venue] == requests_before) begin
+      fail($sformatf("marker_length: %s: port %0d venue %0d did not ask again within 400 cycles, its grant did not end at the marker",
+                     what, port, venue));
+      passed = 0;
+    end
+  endtask
+
+  task automatic test_marker_length();
+    int lengths[$];
+    int failed = 0;
+    int cases = 0;
+    lengths.push_back(0);
+    for (int k = 1; k <= 32; k++)
+      lengths.push_back(k);
+    lengths.push_back(100);
+    lengths.push_back(65535);
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 1;
+      dma[h].lanes_high = 4;
+    end
+    bring_up();
+    foreach (lengths[i])
+      for (int kind = 0; kind < 2; kind++)
+        for (int half = 0; half < 2; half++) begin
+          bit passed;
+          marker_case(half, kind, lengths[i], passed);
+          cases++;
+          if (!passed) begin
+            // start again from a reset, so that each case is judged alone
+            failed++;
+            bring_up();
+          end
+        end
+    note($sformatf("marker_length: %0d cases, %0d failed", cases, failed));
+    tick(200);
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------- spine beat split rule
+  localparam int SPLIT_PORT = 0;
+  localparam int SPLIT_A = 1;
+  localparam int SPLIT_B = 2;
+  int split_stamp = 1000;
+
+  // Fill a ring until its venue asks for less than 96 lines after an empty
+  // grant, so that it asks no more while replay is stopped.
+  function automatic void fill_quiet(int port, int venue);
+    int lines = RING - 40;
+    int k = 0;
+    while (lines > 0) begin
+      int take = (lines > MAX_RECORD_LINES) ? MAX_RECORD_LINES : lines;
+      if (lines - take > 0 && lines - take < 5)
+        take = lines - 5;
+      add_data(port, venue, (take == MAX_RECORD_LINES) ? MAX_DATA_BYTES : (take - 1) * 16, 48'(2000 + 10 * k + venue));
+      lines -= take;
+      k++;
+    end
+  endfunction
+
+  function automatic frp_record split_data(int venue, int lines, bit end_of_grant);
+    split_stamp++;
+    return make_record(TYPE_DATA, SPLIT_PORT, venue, (lines - 1) * 16, end_of_grant, 48'(split_stamp));
+  endfunction
+
+  function automatic frp_record split_marker(int venue, bit end_of_grant);
+    return make_record(TYPE_MARKER, SPLIT_PORT, venue, 0, end_of_grant);
+  endfunction
+
+  // Both held venues have asked and nothing else waits at the west DMA; the
+  // one asked first is the head grant, the other the next.
+  task automatic split_ready(output int first, output int second);
+    int waited = 0;
+    while (!(dma[0].grants_waiting() == 2 && model.halves[0].grants.size() == 2 && streams_idle_west())
+           && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    tick(30);
+    first = dma[0].waiting_grant(0) - SPLIT_PORT * 32;
+    second = dma[0].waiting_grant(1) - SPLIT_PORT * 32;
+    if (dma[0].grants_waiting() != 2 || model.halves[0].grants.size() != 2)
+      fail($sformatf("split_rule: bench: %0d grants wait at the west DMA, the model holds %0d, expected the two held venues",
+                     dma[0].grants_waiting(), model.halves[0].grants.size()));
+  endtask
+
+  function automatic bit streams_idle_west();
+    return !dma[0].valid && dma[0].lane_data.size() == 0;
+  endfunction
+
+  // lines of a record of venue a whose last lane falls in a bank that the
+  // first lanes of venue b's next record use (clash) or miss
+  function automatic int clash_lines(int a_venue, int b_venue, bit clash);
+    int a = model.ports[SPLIT_PORT].venues[a_venue].write_pointer;
+    int b = model.ports[SPLIT_PORT].venues[b_venue].write_pointer;
+    for (int lines = 5; lines < 13; lines++) begin
+      int last_bank = (a + lines - 1) % 8;
+      bit hit = 0;
+      for (int k = 0; k < 3; k++)
+        if (last_bank == (b + k) % 8)
+          hit = 1;
+      if (clash ? last_bank == b % 8 : !hit)
+        return lines;
+    end
+    return 5;
+  endfunction
+
+  // beats of four lanes for all but the last lane of a record
+  function automatic void lead_beats(int lines, ref int plan[$]);
+    int left = lines - 1;
+    while (left > 0) begin
+      plan.push_back(left > 4 ? 4 : left);
+      left -= (left > 4 ? 4 : left);
+    end
+  endfunction
+
+  // One beat shape of the rule. The grant asked first (venue a) and the one
+  // behind it (venue b) are answered by records in beats of the given lanes,
+  // and the spine counters' growth is checked exactly.
+  task automatic split_case(int shape);
+    logic [31:0] counts_then[$];
+    logic [31:0] counts_now[$];
+    int addresses[$] = '{TREG_SPINE_BEATS_WEST, TREG_SPLIT_BEATS_WEST};
+    frp_record records[$];
+    int plan[$];
+    string name;
+    int want_spine;
+    int want_split = 0;
+    int grants = 1;
+    int a;
+    int b;
+    int lines;
+    int port;
+    int venue;
+    int total = 0;
+    int waited = 0;
+    split_ready(a, b);
+    case (shape)
+      // the first case of the rule: a grant end and a written header
+      0: begin
+        name = "[marker of grant a, end][header of grant b][payload x2] [payload x2]";
+        records = '{split_marker(a, 1), split_data(b, 5, 1)};
+        plan = '{4, 2};
+        grants = 2;
+      end
+      1: begin
+        name = "[payload x2][marker, no end][written header]";
+        records = '{split_data(a, 5, 0), split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{3, 4, 4};
+      end
+      2: begin
+        name = "[payload][config header][config access][marker, end]";
+        records = '{split_data(a, 5, 0), read_record(TARGET_TOP, TREG_INFO), split_marker(a, 1)};
+        plan = '{4, 4};
+      end
+      3: begin
+        name = "[payload][config header][config access][marker, no end]";
+        records = '{split_data(a, 5, 0), read_record(TARGET_TOP, TREG_INFO), split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{4, 4, 4, 1};
+      end
+      4: begin
+        name = "[marker, no end][written header]";
+        records = '{split_marker(a, 0), split_data(a, 5, 1)};
+        plan = '{4, 2};
+      end
+      // a record too short to write ends inside the beat, between two writes
+      5: begin
+        name = "[payload][dropped header][its payload][written header]";
+        records = '{split_data(a, 5, 0), make_record(TYPE_DATA, SPLIT_PORT, a, 16, 0, 48'd1000), split_data(a, 5, 1)};
+        plan = '{4, 4, 4};
+      end
+      6: begin
+        name = "[last lane of grant a][header of grant b], other banks";
+        lines = clash_lines(a, b, 0);
+        records = '{split_data(a, lines, 1), split_data(b, 5, 1)};
+        lead_beats(lines, plan);
+        plan.push_back(4);
+        plan.push_back(2);
+        grants = 2;
+      end
+      // beats that the rule does split
+      7: begin
+        name = "[marker of grant a, end][marker of grant b, end]";
+        records = '{split_marker(a, 1), split_marker(b, 1)};
+        plan = '{2};
+        grants = 2;
+        want_split = 1;
+      end
+      default: begin
+        name = "[last lane of grant a][header of grant b], one bank";
+        lines = clash_lines(a, b, 1);
+        records = '{split_data(a, lines, 1), split_data(b, 5, 1)};
+        lead_beats(lines, plan);
+        plan.push_back(4);
+        plan.push_back(2);
+        grants = 2;
+        want_split = 1;
+      end
+    endcase
+    // one spine beat a beat, and one more for each split beat
+    want_spine = plan.size() + want_split;
+
+    read_top(addresses, counts_then);
+    for (int g = 0; g < grants; g++)
+      dma[0].take_grant(port, venue, lines);
+    foreach (records[i])
+      total += records[i].lanes();
+    foreach (plan[i])
+      total -= plan[i];
+    if (total != 0)
+      fail($sformatf("split_rule: bench: the beats of case %s do not hold its lanes", name));
+    foreach (plan[i])
+      dma[0].beat_plan.push_back(plan[i]);
+    foreach (records[i])
+      dma[0].emit(records[i]);
+    while (!streams_idle_west() && waited < 500) begin
+      tick();
+      waited++;
+    end
+    tick(40);
+    wait_reads();
+    read_top(addresses, counts_now);
+    note($sformatf("split_rule: %s (a = venue %0d, b = venue %0d): SPINE_BEATS_WEST +%0d (expected +%0d), SPLIT_BEATS_WEST +%0d (expected +%0d)",
+                   name, a, b, counts_now[0] - counts_then[0], want_spine, counts_now[1] - counts_then[1], want_split));
+    if (counts_now[0] - counts_then[0] != want_spine || counts_now[1] - counts_then[1] != want_split)
+      fail($sformatf("split_rule: %s: SPINE_BEATS_WEST grew by %0d and SPLIT_BEATS_WEST by %0d, expected %0d and %0d",
+                     name, counts_now[0] - counts_then[0], counts_now[1] - counts_then[1], want_spine, want_split));
+  endtask
+
+  task automatic test_split_rule();
+    bring_up();
+
+    // every west venue but two fills its ring and falls silent
+    note("split_rule: west venues fill their rings and stop asking");
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < VENUES; v++)
+        if (!(p == SPLIT_PORT && (v == SPLIT_A || v == SPLIT_B)))
+          fill_quiet(p, v);
+    begin
+      int waited = 0;
+      bit quiet = 0;
+      while (!quiet && waited < 8000) begin
+        tick(50);
+        waited += 50;
+        quiet = dma[0].queued() == 0;
+        for (int p = 0; p < 4; p++)
+          for (int v = 0; v < VENUES; v++)
+            if (!(p == SPLIT_PORT && (v == SPLIT_A || v == SPLIT_B))
+                && (model.ports[p].venues[v].open || !model.ports[p].venues[v].empty_wait))
+              quiet = 0;
+      end
+      if (!quiet)
+        fail("split_rule: bench: the filled west venues did not fall silent");
+    end
+    // The two empty venues keep asking; their grants now wait for the bench.
+    // The shapes with a bare marker come first, while the rings are empty,
+    // since a venue asks again after an empty grant only with 96 lines free.
+    dma[0].hold[SPLIT_PORT][SPLIT_A] = 1;
+    dma[0].hold[SPLIT_PORT][SPLIT_B] = 1;
+    split_case(7);
+    split_case(0);
+    for (int shape = 1; shape <= 6; shape++)
+      split_case(shape);
+    split_case(8);
+
+    // everything written leaves
+    dma[0].hold[SPLIT_PORT][SPLIT_A] = 0;
+    dma[0].hold[SPLIT_PORT][SPLIT_B] = 0;
+    pulse_start();
+    wait_drained("split rule", 12000);
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------- release order
+  // records of one round, in the order they were written
+  int order_port[$];
+  int order_venue[$];
+  logic [47:0] order_stamp[$];
+
+  function automatic void order_record(int port, int venue, int length, logic [47:0] timestamp);
+    add_data(port, venue, length, timestamp);
+    order_port.push_back(port);
+    order_venue.push_back(venue);
+    order_stamp.push_back(timestamp);
+  endfunction
+
+  // shorten the longest records until they all fit one ring
+  function automatic void fit_lengths(ref int lengths[$]);
+    forever begin
+      int lines = 0;
+      int longest = 0;
+      foreach (lengths[i]) begin
+        lines += lanes_of(lengths[i]);
+        if (lengths[i] > lengths[longest])
+          longest = i;
+      end
+      if (lines <= RING - 8 || lengths[longest] <= MIN_DATA_BYTES)
+        return;
+      lengths[longest] = (lengths[longest] * 9 / 10 < MIN_DATA_BYTES) ? MIN_DATA_BYTES : lengths[longest] * 9 / 10;
+    end
+  endfunction
+
+  // Venue x: one record due at the start, then records due long counts_then;
+  // venue y: one record due just after x's first. Each of x's records wins
+  // its decision in turn, and y's comes last.
+  function automatic void order_variant(int port, int x, int y, logic [47:0] first_stamp, int lengths[$], int y_length);
+    fit_lengths(lengths);
+    order_record(port, x, lengths[0], first_stamp);
+    for (int i = 1; i < lengths.size(); i++)
+      order_record(port, x, lengths[i], 48'(random.below(int'(first_stamp) / 2)));
+    order_record(port, y, y_length, first_stamp + 48'(1 + random.below(20)));
+  endfunction
+
+  // release order: at each decision the earliest due among the venues' heads
+  // index of a venue's next record of the round from position start on
+  function automatic int order_next(int port, int venue, int start);
+    for (int i = start; i < order_port.size(); i++)
+      if (order_port[i] == port && order_venue[i] == venue)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic check_order(string where, int port, int log_start);
+    frp_port_model state = model.ports[port];
+    int head[VENUES];
+    int total = 0;
+    foreach (order_port[i])
+      if (order_port[i] == port)
+        total++;
+    for (int v = 0; v < VENUES; v++)
+      head[v] = order_next(port, v, 0);
+    if (state.log_venue.size() - log_start != total) begin
+      fail($sformatf("%s: port %0d released %0d packets, expected %0d", where, port, state.log_venue.size() - log_start, total));
+      return;
+    end
+    for (int n = 0; n < total; n++) begin
+      int best = -1;
+      logic [47:0] best_due = '0;
+      int seen = log_start + n;
+      for (int v = 0; v < VENUES; v++)
+        if (head[v] >= 0) begin
+          logic [47:0] due = due_time(order_stamp[head[v]], state.origin[v], state.ratio);
+          if (best < 0 || due < best_due) begin
+            best = v;
+            best_due = due;
+          end
+        end
+      if (state.log_venue[seen] != best || state.log_timestamp[seen] != order_stamp[head[best]]) begin
+        fail($sformatf("%s: port %0d packet %0d of %0d is venue %0d (due %0d), expected venue %0d (due %0d)",
+                       where, port, n + 1, total, state.log_venue[seen], state.log_due[seen], best, best_due));
+        return;
+      end
+      head[best] = order_next(port, best, head[best] + 1);
+    end
+  endtask
+
+  task automatic order_round(string where, int round);
+    int log_start[8];
+    int total = 0;
+    int waited = 0;
+    for (int p = 0; p < 8; p++)
+      log_start[p] = model.ports[p].log_venue.size();
+    total = order_port.size();
+    while (model.pending_packets() < total && waited < 8000) begin
+      tick(20);
+      waited += 20;
+    end
+    if (model.pending_packets() < total)
+      fail($sformatf("%s: bench: only %0d of %0d records landed before the start", where, model.pending_packets(), total));
+    tick(200);
+    pulse_start();
+    wait_drained(where, 12000);
+    for (int p = 0; p < 8; p++)
+      check_order(where, p, log_start[p]);
+    control(8);
+    order_port.delete();
+    order_venue.delete();
+    order_stamp.delete();
+  endtask
+
+  task automatic test_release_order();
+    frp_config config_set = new();
+    int scenario[$] = '{183, 105, 160, 1128, 125, 97};
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+
+    // Port 0: venue 0 holds records due 1000, then five due 0; venue 1 one
+    // due 1010. The other ports hold the same shape on other venues.
+    note("release_order: one venue wins every decision, written while stopped, tready high");
+    for (int p = 0; p < 8; p++) begin
+      int lengths[$];
+      int x = (p == 0) ? 0 : (3 * p) % VENUES;
+      int y = (p == 0) ? 1 : (x + p) % VENUES;
+      if (p == 0)
+        lengths = scenario;
+      else
+        for (int i = 0; i < 6; i++)
+          lengths.push_back(random.span(MIN_DATA_BYTES, MAX_DATA_BYTES));
+      if (p == 0) begin
+        fit_lengths(lengths);
+        order_record(0, 0, lengths[0], 48'd1000);
+        for (int i = 1; i < lengths.size(); i++)
+          order_record(0, 0, lengths[i], 48'd0);
+        order_record(0, 1, (RING >= 128) ? 828 : 400, 48'd1010);
+      end else
+        order_variant(p, x, y, 48'd1000, lengths, random.span(MIN_DATA_BYTES, 900));
+    end
+    order_round("release_order: the case of port 0", 0);
+
+    // venue pairs anywhere, more or fewer records, lengths of every size
+    for (int round = 1; round <= 5; round++) begin
+      note($sformatf("release_order: round %0d of one venue winning every decision", round));
+      for (int p = 0; p < 8; p++) begin
+        int lengths[$];
+        int count = random.span(3, 8);
+        int x = int'(random.below(VENUES));
+        int y = (x + 1 + int'(random.below(VENUES - 1))) % VENUES;
+        for (int i = 0; i < count; i++)
+          lengths.push_back(random.chance(30) ? random.span(1000, MAX_DATA_BYTES) : random.span(MIN_DATA_BYTES, 400));
+        order_variant(p, x, y, 48'(random.span(600, 1400)), lengths, random.span(MIN_DATA_BYTES, MAX_DATA_BYTES));
+        if (random.chance(50)) begin
+          int z = (y + 1 + int'(random.below(VENUES - 1))) % VENUES;
+          if (z != x)
+            order_record(p, z, random.span(MIN_DATA_BYTES, 600), 48'(1500 + random.below(100)));
+        end
+      end
+      order_round($sformatf("release_order: round %0d", round), round);
+    end
+
+    // random traffic landing during replay, judged by the model's release order rule
+    note("release_order: random traffic, every release judged against the heads in the rings");
+    foreach (sinks[p]) begin
+      sinks[p].pattern = READY_RANDOM;
+      sinks[p].random_percent = random.span(60, 100);
+    end
+    foreach (dma[h]) begin
+      dma[h].lanes_low = 1;
+      dma[h].lanes_high = 4;
+    end
+    traffic(40);
+    pulse_start();
+    tick(1500);
+    traffic(40);
+    wait_drained("release_order: random traffic", 20000);
+    read_counters();
+  endtask
+
+  // ---------------------------------------------------------------- STATUS after a protected write
+  // A protected write accepted while stopped makes STATUS bit 0 read 0 from
+  // the write on, in the very next ring slot, until the refill is done.
+  task automatic test_status_flush();
+    int order_list[8] = '{4, 0, 7, 3, 5, 1, 6, 2};
+    int addresses[3] = '{PREG_RATIO, PREG_ORIGIN_LO, PREG_ORIGIN_HI};
+    int cases = 0;
+    bring_up();
+    note("status_flush: three records buffered in every venue");
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 3; k++)
+        for (int v = 0; v < VENUES; v++)
+          add_data(p, v, 64 + 48 * k, 48'(400 + 20 * k + v));
+    begin
+      int waited = 0;
+      while (model.pending_packets() < 8 * 3 * VENUES && waited < 8000) begin
+        tick(20);
+        waited += 20;
+      end
+      if (model.pending_packets() < 8 * 3 * VENUES)
+        fail("status_flush: bench: the records did not land");
+    end
+    wait_refill();
+
+    for (int round = 0; round < 3; round++)
+      foreach (order_list[i]) begin
+        int p = order_list[i];
+        int half = (i + round) % 2;
+        int address = addresses[round];
+        logic [31:0] value;
+        frp_config config_set = new();
+        int first;
+        int waited = 0;
+        bit done = 0;
+        if (address == PREG_RATIO)
+          value = 32'h0100 + 32'(16 * (i + 1));
+        else if (address == PREG_ORIGIN_LO)
+          value = 32'(10 * i);
+        else
+          value = 32'h0;
+        if (address != PREG_RATIO)
+          address += (i + round) % VENUES;
+
+        // bit 0 reads 1 before
+        config_set.read(p, PREG_STATUS);
+        send_config(config_set, half);
+        if (model.last_response[p][PREG_STATUS][0] !== 1'b1)
+          fail($sformatf("status_flush: port %0d STATUS reads %08h before the write, expected bit 0 set",
+                         p, model.last_response[p][PREG_STATUS]));
+
+        // the write and three reads in the ring slots after it
+        config_set = new();
+        config_set.write(p, address, value);
+        for (int k = 0; k < 3; k++)
+          config_set.read(p, PREG_STATUS);
+        first = model.response_target.size();
+        send_config(config_set, half);
+        cases++;
+        begin
+          int k = 0;
+          for (int n = first; n < model.response_target.size(); n++)
+            if (model.response_target[n] == p && model.response_address[n] == PREG_STATUS) begin
+              if (model.response_data[n][0] !== 1'b0)
+                fail($sformatf("status_flush: port %0d STATUS read %0d after an accepted write of %02h reads %08h, expected bit 0 clear",
+                               p, k + 1, address, model.response_data[n]));
+              k++;
+            end
+          if (k != 3)
+            fail($sformatf("status_flush: bench: %0d STATUS responses of port %0d after the write, expected 3", k, p));
+        end
+
+        // and rises again once the refill is done
+        while (!done && waited < 3000) begin
+          config_set = new();
+          config_set.read(p, PREG_STATUS);
+          send_config(config_set, half);
+          done = model.last_response[p][PREG_STATUS][0] === 1'b1;
+          waited += 20;
+        end
+        if (!done)
+          fail($sformatf("status_flush: port %0d STATUS bit 0 did not rise again after the write of %02h", p, address));
+      end
+    note($sformatf("status_flush: %0d protected writes, each followed by three STATUS reads", cases));
+
+    // the records leave with the new settings
+    pulse_start();
+    wait_drained("status flush", 12000);
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2051,22 +2851,67 @@ module frp_tb;
     rst_n = 0;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     void'($value$plusargs("max_cycles=%d", max_cycles_override));
-    case (test_name)
-      "workload": begin max_cycles = 60000; test_workload(); end
-      "overtake": begin max_cycles = 20000; test_overtake(); end
-      "reset": begin max_cycles = 60000; test_reset(); end
-      "bad_records": begin max_cycles = 30000; test_bad_records(); end
-      "ratio": begin max_cycles = 40000; test_ratio(); end
-      "config": begin max_cycles = 40000; test_config(); end
-      "pause": begin max_cycles = 30000; test_pause(); end
-      "review": begin max_cycles = 60000; test_review(); end
-      "random": begin max_cycles = 60000; test_random(); end
-      "due": begin max_cycles = 100000; test_due(); end
-      "edges": begin max_cycles = 40000; test_edges(); end
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // +test=a,b runs the tests one after another, each from its own reset
+    begin
+      string names[$];
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      max_cycles = 0;
+      foreach (names[i])
+        max_cycles += allowance(names[i]);
+      foreach (names[i]) begin
+        if (i > 0) begin
+          note($sformatf("test %s", names[i]));
+          fresh_bench();
+        end
+        run_test(names[i]);
+      end
+    end
     summary();
     finish_run();
   end
+
+  // cycle allowance of each test
+  function automatic int allowance(string name);
+    case (name)
+      "workload", "reset", "review", "random": return 60000;
+      "overtake": return 20000;
+      "bad_records", "pause": return 30000;
+      "ratio", "config", "edges": return 40000;
+      "due": return 100000;
+      "grant_latency": return 30000;
+      "marker_length": return 60000;
+      "split_rule": return 30000;
+      "release_order": return 40000;
+      "status_flush": return 30000;
+      default: return 1000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "overtake": test_overtake();
+      "reset": test_reset();
+      "bad_records": test_bad_records();
+      "ratio": test_ratio();
+      "config": test_config();
+      "pause": test_pause();
+      "review": test_review();
+      "random": test_random();
+      "due": test_due();
+      "edges": test_edges();
+      "grant_latency": test_grant_latency();
+      "marker_length": test_marker_length();
+      "split_rule": test_split_rule();
+      "release_order": test_release_order();
+      "status_flush": test_status_flush();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
 
 endmodule
