@@ -19,19 +19,44 @@ proc route_markers {report} {
     return $count
 }
 
-# Split each held net that the ECO's rounds left over the limit at the middle of its driver and loads
+# Signal nets with a pin over the given limit, held ones at their own limit and the others at the second
+proc slow_signal_nets {held_limit_ps other_limit_ps} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {limit held} [list $held_limit_ps 1 $other_limit_ps 0] {
+        set_max_transition $limit [current_design]
+        with_output_to_variable violators { report_check_types -max_slew -violators }
+        foreach line [split $violators "\n"] {
+            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin_name]} continue
+            set pin [get_pins -quiet $pin_name]
+            if {![llength $pin]} continue
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] != $held} continue
+            dict set nets [$net getName] 1
+        }
+    }
+    set_max_transition 320 [current_design]
+    return [dict keys $nets]
+}
+
+# Split each net that the ECO's rounds left over the limit at the middle of its driver and loads
 # The ECO's rounds split a held net only towards far loads more than 60 um above or below its driver, and route a
 # net with a detour again. In the trial of commit 00bc105 (run closure_4) one net was left: hop_half87304, from a
 # midway repeater in the spine to the channel repeater hop_repeater7828 50 um west and 36 um south of it, whose
 # route turned 95 um north out of the crowded channel on M6 and M7, twice, and reached 495 ps at SS in sign-off.
 # Each such net now gets a repeater halfway between its driver and the mean of its loads, wherever they lie, and
 # both pieces may take M4 to M7, so that they can leave the M6 and M7 tracks of the channel.
+# Other nets are left to the ECO's repair, which works on the flow's extraction. In the first layout of commit
+# 17e2d37 (run closure_5) a row stage's flop drove an inverter 27 um away over 110 um of detoured wire, which
+# read 363 ps at SS in sign-off, so those over 300 ps in this extraction are split too.
 set slew_limit 285
+set other_limit 300
 set rounds 4
 set split 0
 for {set round 1} {$round <= $rounds} {incr round} {
     read_open_parasitics $build $rules
-    set left [split_slow_hops $slew_limit 1]
+    set left [slow_signal_nets $slew_limit $other_limit]
+    puts "eco_slew: round $round, [llength $left] nets over the limits"
     if {![llength $left]} break
     set standing {}
     foreach inst [$block getInsts] {
@@ -94,8 +119,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 read_open_parasitics $build $rules
-set left [split_slow_hops $slew_limit 1]
-puts "eco_slew: $split held nets split, [llength $left] left over $slew_limit ps"
+set left [slow_signal_nets $slew_limit $other_limit]
+puts "eco_slew: $split nets split, [llength $left] left over $slew_limit ps (held) or $other_limit ps"
 
 # Write the layout, then time it afresh
 write_db $build/eco_slew.odb
