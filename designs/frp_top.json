@@ -58,7 +58,7 @@
    "+test=reset",
    "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",
-   "+test=config,status_flush",
+   "+test=config,status_flush,refill_order",
    "+test=pause",
    "+test=review,split_rule",
    "+test=random +seed=1",

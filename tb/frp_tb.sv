@@ -370,10 +370,10 @@ module frp_tb;
   endtask
 
   // every capture record sent and every written packet out
-  task automatic wait_drained(string where, int limit);
+  task automatic wait_drained(string where, int limit, int quiet = 300);
     int waited = 0;
     int quiet_cycles = 0;
-    while (quiet_cycles < 300 && waited < limit) begin
+    while (quiet_cycles < quiet && waited < limit) begin
       tick();
       waited++;
       if (dma[0].queued() + dma[1].queued() > 0 || model.pending_packets() > 0)
@@ -2833,6 +2833,88 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- release order after a refill
+  // Replay starts while the refill after a protected write may still run.
+  // Releases wait for the refill, and once it is done every venue's head is
+  // back in the tree, so the first release is the earliest head of all
+  // venues. The port is alone, because a read of another port behind the
+  // write would delay the start.
+  task automatic refill_case(int port, int last, ref int early[8]);
+    frp_config config_set = new();
+    int address;
+    logic [31:0] value;
+    int log_start = model.ports[port].log_venue.size();
+    string where = $sformatf("refill_order: port %0d, venue %0d landed last and due first", port, last);
+    int waited = 0;
+
+    // land one record in every other venue, then the one due first
+    for (int v = 0; v < VENUES; v++)
+      if (v != last)
+        order_record(port, v, 60 + 8 * ((v + port) % 6), 48'd1);
+    while (model.pending_packets() < VENUES - 1 && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    tick(100);
+    order_record(port, last, 60 + 8 * ((last + port) % 6), 48'd0);
+    while (model.pending_packets() < VENUES && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (model.pending_packets() < VENUES)
+      fail($sformatf("%s: bench: only %0d of %0d records landed", where, model.pending_packets(), VENUES));
+    tick(100);
+
+    // write RATIO, an ORIGIN_LO or an ORIGIN_HI with the value it holds
+    case (last % 3)
+      0: begin
+        address = PREG_RATIO;
+        value = 32'h0100;
+      end
+      1: begin
+        address = PREG_ORIGIN_LO + (last + port) % VENUES;
+        value = 32'h0;
+      end
+      default: begin
+        address = PREG_ORIGIN_HI + (last + port) % VENUES;
+        value = 32'h0;
+      end
+    endcase
+    config_set.write(port, address, value);
+
+    // start once a STATUS read behind the write answers, so the write was taken
+    config_set.read(port, PREG_STATUS);
+    send_config(config_set);
+    if (!model.last_response[port][PREG_STATUS][0])
+      early[port]++;
+    pulse_start();
+
+    // check the merge of the venues' records by due time from the first release on
+    wait_drained(where, 4000, 100);
+    check_order(where, port, log_start);
+    control(8);
+    order_port.delete();
+    order_venue.delete();
+    order_stamp.delete();
+  endtask
+
+  task automatic test_refill_order();
+    frp_config config_set = new();
+    int early[8] = '{default: 0};
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("refill_order: port %0d, a protected write with each venue in turn landed last and due first", p));
+      for (int last = 0; last < VENUES; last++)
+        refill_case(p, last, early);
+      note($sformatf("refill_order: port %0d, STATUS bit 0 read 0 behind the write at %0d of %0d starts",
+                     p, early[p], VENUES));
+    end
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2888,6 +2970,7 @@ module frp_tb;
       "split_rule": return 30000;
       "release_order": return 40000;
       "status_flush": return 30000;
+      "refill_order": return 50000;
       default: return 1000;
     endcase
   endfunction
@@ -2910,6 +2993,7 @@ module frp_tb;
       "split_rule": test_split_rule();
       "release_order": test_release_order();
       "status_flush": test_status_flush();
+      "refill_order": test_refill_order();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
