@@ -688,6 +688,22 @@ view are estimates.
      - 
      - 
      - 
+   * - ``tb_refill_survivors``, mutants of both levels at 38e633e
+     - mutants, passed; partition 29 of 30 and 20 of 20, top 28 of 30 (1 equivalent) and 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_refill_survivors``, mutants of both levels with ``refill_order``
+     - mutants, passed; partition 30 of 30 and 20 of 20, top 28 of 30 (1 equivalent) and 18 of 20 (1 set aside)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``port_pair_trial``, one facing pair with its street, 20 um channel
      - detailed route (trial netlist)
      - +66.4
