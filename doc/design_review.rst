@@ -15,8 +15,9 @@ followed it (R31 too), and rows R29 and R30 from verification, from the
 survivors of a mutant draw and from a measured run. Rows R32 and R33 come
 from a review of the closure plan, and rows R34 and R35 from the top's
 sign-off on the upright partition. Rows R36 to R38 come from run
-``closure_1``, and row R39 from run ``closure_3``. A run still open is
-named as such.
+``closure_1``, and row R39 from run ``closure_3``. Rows R40 to R44 come
+from simulation of ``frp_top``, and of ``frp_port`` at 21 venues, from their
+pins against the specification. A run still open is named as such.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +480,58 @@ named as such.
        slack in both extractions.
      - sign-off hold at SS and FF and setup at SS in both modes, flat timing
        at SS and FF (run ``closure_4``)
+
+   * - R40
+     - A DMA that answers a request in the cycle after it: the record's first
+       lane reached the ingest check three edges later, while the grant was
+       still on its way from the queue to the head, so the record was
+       dropped. An empty grant's marker was ignored, so its grant never
+       ended, and every later record of the half was dropped.
+     - high
+     - A grant that finds the ingest queue empty loads straight behind the
+       head, so a record taken at any edge after its request's meets it.
+     - testbench run ``grant_latency``, at 8 and 21 venues (run
+       ``closure_5``)
+
+   * - R41
+     - A grant marker or a flush marker with a length field above 0 took
+       ceil(length / 16) payload lanes, so the lanes after it were lost or
+       parsed out of step, and a grant marker ended its grant late.
+     - high
+     - Both marker types take one lane whatever their length field.
+     - testbench run ``marker_length`` (run ``closure_5``)
+
+   * - R42
+     - The ingest unit sent every segment of a beat that wrote a lane or
+       ended a grant as a spine beat of its own, so beats that the split
+       rule keeps whole (a marker and a written header, a config record
+       between writes) took two or three spine beats.
+     - low
+     - The segments of a beat gather into one spine beat, which is split
+       only for two writes to one bank of one port or two grant ends.
+     - testbench run ``split_rule``, and exact ``SPLIT_BEATS`` and
+       ``SPINE_BEATS`` reads in every run (run ``closure_5``)
+
+   * - R43
+     - A venue that won decision after decision: its next head took nine
+       cycles from the decision to its leaf, against the eight cycles that
+       two waiting headers covered, so a cycle lost on the header's bank
+       left the leaf empty when the tree formed the next root, and a
+       later-due head of another venue was released first.
+     - high
+     - Each venue keeps three waiting headers, header fetch serves the venue
+       of a decision first, and the next decision waits while the released
+       venue's next record in the ring is still on its way to its leaf.
+     - testbench run ``release_order`` at 8 and 21 venues, and the model's
+       order rule in every run (run ``closure_5``)
+
+   * - R44
+     - ``STATUS`` bit 0 read 1 in the ring slot right after an accepted
+       protected write, since the flush reached header fetch a cycle after
+       the write.
+     - low
+     - The node clears the bit while its flush is pending.
+     - testbench run ``status_flush`` (run ``closure_5``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

@@ -550,18 +550,18 @@ floorplan, and make rebuilds it.
      -
      - 595 ps
 
-.. list-table:: Insertion to the latest register, run ``closure_4`` trial b
+.. list-table:: Insertion to the latest register, run ``closure_5``
    :header-rows: 1
 
    * - Extraction
      - SS
      - FF
    * - layout flow's, which the target is judged on
-     - 569.8 ps
-     - 398.1 ps
+     - 581.3 ps
+     - 401.7 ps
    * - sign-off's
-     - 672.7 ps
-     - 515.2 ps
+     - 680.9 ps
+     - 524.2 ps
 
 Both rows are late arrivals with the 5% OCV derate, read by the project's
 own clock check on the routed top and partitions. The target is judged on

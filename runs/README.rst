@@ -568,6 +568,22 @@ view are estimates.
      - 
      - partition 0 (three items); top 0
      - 7,135 partition, 12,493 top (cells)
+   * - ``closure_5``, RTL of 17e2d37 (review rows R40 to R44), both levels rebuilt
+     - partition SIGNOFF PASS; top's ``electrical`` failed on one net (363 ps at SS)
+     - +31.6 partition, +13.8 top
+     - 0
+     - +5.7 partition FF, +1.1 top FF
+     - 
+     - partition 0
+     - 7,381 partition, 11,847 top (cells)
+   * - ``closure_5``, last slew stage widened (38e633e)
+     - partition and top SIGNOFF PASS (the top's second run); own checks pass but the partition's starting utilization and the insertion on sign-off's extraction
+     - +31.6 partition, +13.8 top, +13.5 flat
+     - 0
+     - +5.7 partition FF, +1.1 top FF, +0.4 flat FF
+     - 
+     - partition 0, top 0 (default windows)
+     - 7,381 partition, 11,847 top (cells)
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``
