@@ -193,10 +193,12 @@ Top, final layout, first run (``signoff run signoff/frp_top.toml -j 8
 --record``, 79 min): ``SIGNOFF FAIL frp_top: 28 passed; failed: levels,
 record``. A second run of the partition's sign-off (``-j 4 --record``, on
 the merged testbench) had started 20 s after it and emptied
-``build/signoff/frp_port`` while the top read it. ``levels`` then found no
+``build/signoff/frp_port`` while the top read it, as far as the outcome
+shows. ``levels`` then found no
 passing run of the partition (``fail frp_port: no run of its own has judged
 this GDS``), and the top's ``power`` and ``ir`` groups counted no partition
-power (78.6 mW and 1.01% where the partitions are counted). ``record``
+power (78.6 mW and 1.01% VDD, against 615.7 mW and 1.35% in the second
+run, which counts them). ``record``
 failed only on the row ``frp_top:record`` of ``signoff/pending``, which
 the run made stale. Once the partition's run had ended, ``--only levels``
 passed. The partition's run ended ``SIGNOFF PASS frp_port: 28 passed``.
