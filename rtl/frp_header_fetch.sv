@@ -22,13 +22,12 @@ module frp_header_fetch
   // returning header, to the rescale pipeline
   output logic                         return_valid,
   output logic [VENUE_BITS-1:0]        return_venue,
-  output logic [ADDR_BITS-1:0]         return_addr,
   output logic [VENUE_BITS-1:0]        upcoming_venue,
 
-  // lookahead
+  // lookahead, and the oldest unreleased record of each venue
   input  logic [VENUES-1:0][2:0]       held,
+  output logic [VENUES-1:0][ADDR_BITS-1:0] head_addr,
   output logic                         refill_done,
-  output logic                         refill_hold,
 
   // pacer
   input  logic                         decision,
@@ -224,7 +223,6 @@ module frp_header_fetch
 
   assign return_valid = tail_valid;
   assign return_venue = tail_venue;
-  assign return_addr = tail_addr;
   assign upcoming_venue = flight_venue[READ_LATENCY-2];
 
   // Per venue counts. claimed holds the records fetched and not yet
@@ -301,46 +299,7 @@ module frp_header_fetch
     end
   end
 
-  // Hold the next decision while the released venue's next record in the
-  // ring is still on its way to the leaf, and for the cycle after it lands
-  // there, so that the root that the tree builds next holds it.
-  logic                  hold_active;
-  logic                  hold_settle;
-  logic [VENUE_BITS-1:0] hold_venue;
-  logic                  popped_more;
-  logic [2:0]            hold_held;
-
-  always_comb begin
-    popped_more = 1'b0;
-    hold_held = '0;
-    for (int v = 0; v < VENUES; v++) begin
-      popped_more = popped_more | (popped[v] & ((claimed[v] != '0) | (unfetched[v] != '0) | landed[v]));
-      hold_held = hold_held | ({3{hold_venue == VENUE_BITS'(v)}} & held[v]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_active <= 1'b0;
-      hold_settle <= 1'b0;
-    end else if (flush) begin
-      hold_active <= 1'b0;
-      hold_settle <= 1'b0;
-    end else if (release_valid) begin
-      hold_active <= popped_more;
-      hold_settle <= 1'b0;
-    end else begin
-      hold_active <= hold_active & (hold_held == '0);
-      hold_settle <= hold_active & (hold_held != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (release_valid) begin
-      hold_venue <= release_venue;
-    end
-  end
-
-  assign refill_hold = hold_active | hold_settle;
+  // The leaf of a venue always holds its oldest unreleased record
+  assign head_addr = release_ptr;
 
 endmodule

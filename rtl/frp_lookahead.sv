@@ -10,7 +10,6 @@ module frp_lookahead
   // rescaled header
   input  logic                 push,
   input  logic [TIME_BITS-1:0] push_due,
-  input  logic [ADDR_BITS-1:0] push_addr,
   input  logic [15:0]          push_length,
 
   // head released
@@ -18,7 +17,6 @@ module frp_lookahead
 
   output logic                 leaf_valid,
   output logic [TIME_BITS-1:0] leaf_due,
-  output logic [ADDR_BITS-1:0] leaf_addr,
   output logic [15:0]          leaf_length,
   output logic [2:0]           held
 );
@@ -29,7 +27,6 @@ module frp_lookahead
 
   logic [SLOTS-1:0]                valid;
   logic [SLOTS-1:0][TIME_BITS-1:0] due;
-  logic [SLOTS-1:0][ADDR_BITS-1:0] addr;
   logic [SLOTS-1:0][15:0]          length;
 
   logic [SLOTS-1:0] kept;
@@ -53,11 +50,9 @@ module frp_lookahead
 
   // slot contents after a pop, the last slot keeps its own
   logic [SLOTS-1:0][TIME_BITS-1:0] shifted_due;
-  logic [SLOTS-1:0][ADDR_BITS-1:0] shifted_addr;
   logic [SLOTS-1:0][15:0]          shifted_length;
 
   assign shifted_due = {due[SLOTS-1], due[SLOTS-1:1]};
-  assign shifted_addr = {addr[SLOTS-1], addr[SLOTS-1:1]};
   assign shifted_length = {length[SLOTS-1], length[SLOTS-1:1]};
 
   // shift and fill
@@ -65,11 +60,9 @@ module frp_lookahead
     for (int i = 0; i < SLOTS; i++) begin
       if (target[i]) begin
         due[i] <= push_due;
-        addr[i] <= push_addr;
         length[i] <= push_length;
       end else if (pop) begin
         due[i] <= shifted_due[i];
-        addr[i] <= shifted_addr[i];
         length[i] <= shifted_length[i];
       end
     end
@@ -77,7 +70,6 @@ module frp_lookahead
 
   assign leaf_valid = valid[0];
   assign leaf_due = due[0];
-  assign leaf_addr = addr[0];
   assign leaf_length = length[0];
   assign held = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
 

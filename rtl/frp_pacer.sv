@@ -17,7 +17,6 @@ module frp_pacer
   input  logic                             cfg_bucket_enable,
   input  logic                             flush,
   input  logic                             refill_done,
-  input  logic                             refill_hold,
 
   // tree root and the leaves behind it
   input  logic                             root_valid,
@@ -73,7 +72,7 @@ module frp_pacer
   assign bucket_holds = !cfg_bucket_enable | (bucket[BUCKET_BITS-1:8] >= 20'(head_length));
   assign late = root_due < time_now;
 
-  assign decision = root_valid & time_running & refill_done & !refill_hold & !flush & release_ready & (recent == '0)
+  assign decision = root_valid & time_running & refill_done & !flush & release_ready & (recent == '0)
                   & (due_reached | in_burst) & gap_passed & bucket_holds;
 
   always_ff @(posedge clk) begin

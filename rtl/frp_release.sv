@@ -62,10 +62,9 @@ module frp_release
   // header fetch
   logic                  return_valid;
   logic [VENUE_BITS-1:0] return_venue;
-  logic [ADDR_BITS-1:0]  return_addr;
   logic [VENUE_BITS-1:0] upcoming_venue;
   logic [VENUES-1:0][2:0] held;
-  logic                  refill_hold;
+  logic [VENUES-1:0][ADDR_BITS-1:0] leaf_addr;
   logic                  decision;
   logic                  root_valid;
   logic [TIME_BITS-1:0]  root_due;
@@ -85,11 +84,10 @@ module frp_release
     .header_length(header_data[HDR_LENGTH_LSB +: 16]),
     .return_valid(return_valid),
     .return_venue(return_venue),
-    .return_addr(return_addr),
     .upcoming_venue(upcoming_venue),
     .held(held),
     .refill_done(refill_done),
-    .refill_hold(refill_hold),
+    .head_addr(leaf_addr),
     .decision(decision),
     .decision_venue(root_venue),
     .release_valid(release_valid),
@@ -101,7 +99,6 @@ module frp_release
   // rescale
   logic                  scaled_valid;
   logic [VENUE_BITS-1:0] scaled_venue;
-  logic [ADDR_BITS-1:0]  scaled_addr;
   logic [15:0]           scaled_length;
   logic [TIME_BITS-1:0]  scaled_due;
 
@@ -116,12 +113,10 @@ module frp_release
     .upcoming_venue(upcoming_venue),
     .in_valid(return_valid),
     .in_venue(return_venue),
-    .in_addr(return_addr),
     .in_timestamp(header_data[HDR_TIMESTAMP_LSB +: TIME_BITS]),
     .in_length(header_data[HDR_LENGTH_LSB +: 16]),
     .out_valid(scaled_valid),
     .out_venue(scaled_venue),
-    .out_addr(scaled_addr),
     .out_length(scaled_length),
     .out_due(scaled_due)
   );
@@ -129,7 +124,6 @@ module frp_release
   // lookahead per venue
   logic [VENUES-1:0]                 leaf_valid;
   logic [VENUES-1:0][TIME_BITS-1:0]  leaf_due;
-  logic [VENUES-1:0][ADDR_BITS-1:0]  leaf_addr;
   logic [VENUES-1:0][15:0]           leaf_length;
 
   for (genvar v = 0; v < VENUES; v++) begin : gen_lookahead
@@ -139,12 +133,10 @@ module frp_release
       .flush(cfg_flush),
       .push(scaled_valid && scaled_venue == VENUE_BITS'(v)),
       .push_due(scaled_due),
-      .push_addr(scaled_addr),
       .push_length(scaled_length),
       .pop(release_valid && release_venue == VENUE_BITS'(v)),
       .leaf_valid(leaf_valid[v]),
       .leaf_due(leaf_due[v]),
-      .leaf_addr(leaf_addr[v]),
       .leaf_length(leaf_length[v]),
       .held(held[v])
     );
@@ -178,7 +170,6 @@ module frp_release
     .cfg_bucket_enable(cfg_bucket_enable),
     .flush(cfg_flush),
     .refill_done(refill_done),
-    .refill_hold(refill_hold),
     .root_valid(root_valid),
     .root_due(root_due),
     .root_venue(root_venue),

@@ -16,13 +16,11 @@ module frp_rescale
 
   input  logic                              in_valid,
   input  logic [VENUE_BITS-1:0]             in_venue,
-  input  logic [ADDR_BITS-1:0]              in_addr,
   input  logic [TIME_BITS-1:0]              in_timestamp,
   input  logic [15:0]                       in_length,
 
   output logic                              out_valid,
   output logic [VENUE_BITS-1:0]             out_venue,
-  output logic [ADDR_BITS-1:0]              out_addr,
   output logic [15:0]                       out_length,
   output logic [TIME_BITS-1:0]              out_due
 );
@@ -36,7 +34,6 @@ module frp_rescale
   // header fields along the pipeline
   logic [STAGES-1:0]                 valid;
   logic [STAGES-1:0][VENUE_BITS-1:0] venue;
-  logic [STAGES-1:0][ADDR_BITS-1:0]  addr;
   logic [STAGES-1:0][15:0]           length;
   logic [STAGES-3:0]                 negative;
   logic                              below_origin;
@@ -53,7 +50,6 @@ module frp_rescale
 
   always_ff @(posedge clk) begin
     venue <= {venue[STAGES-2:0], in_venue};
-    addr <= {addr[STAGES-2:0], in_addr};
     length <= {length[STAGES-2:0], in_length};
     negative <= {negative[STAGES-4:0], below_origin};
   end
@@ -174,7 +170,6 @@ module frp_rescale
 
   assign out_valid = valid[STAGES-1];
   assign out_venue = venue[STAGES-1];
-  assign out_addr = addr[STAGES-1];
   assign out_length = length[STAGES-1];
 
 endmodule
