@@ -2915,6 +2915,196 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- a record landing as its venue wins
+  // Ports 0 and 1 hold A on venue 0 and C, D on venue 1. Port 0's venue 0
+  // gets B from the DMA a few cycles before A is due, so its leaf refills
+  // while A wins, and C must still follow A with no idle cycle.
+  bit landing_watch = 0;
+  longint landing_edge = 0;
+  longint landing_start = -1;
+  longint landing_taken = -1;
+  frp_record landing_record;
+  longint landing_first[2][8];
+  longint landing_last[2][8];
+  int landing_packets[2];
+  bit landing_open[2];
+
+  // edges from the replay_start rise, B's header and the MAC handshakes
+  always @(posedge clk) begin
+    landing_edge++;
+    if (landing_watch) begin
+      if (replay_start === 1'b1 && landing_start < 0)
+        landing_start = landing_edge;
+      if (landing_record != null && landing_taken < 0 && ingest_tvalid[0] && ingest_tready[0] === 1'b1)
+        for (int j = 0; j < LANES; j++)
+          if (ingest_tkeep[0][16*j +: 16] != '0 && ingest_tdata[0][128*j +: 128] == landing_record.lane(0))
+            landing_taken = landing_edge;
+      for (int p = 0; p < 2; p++)
+        if (mac_tvalid[p] === 1'b1 && mac_tready[p] === 1'b1) begin
+          if (!landing_open[p] && landing_packets[p] < 8)
+            landing_first[p][landing_packets[p]] = landing_edge;
+          landing_open[p] = (mac_tlast[p] !== 1'b1);
+          if (!landing_open[p]) begin
+            if (landing_packets[p] < 8)
+              landing_last[p][landing_packets[p]] = landing_edge;
+            landing_packets[p]++;
+          end
+        end
+    end
+  end
+
+  task automatic landing_round(logic [47:0] first_stamp, int taken_at, ref logic [31:0] late[2]);
+    string where = $sformatf("landing_loop: A due %0d, B at S + %0d", first_stamp, taken_at);
+    logic [47:0] stamps[4] = '{first_stamp, 48'd1036, 48'd1040, 48'd6032};
+    int venues[4] = '{0, 1, 1, 0};
+    int log_start[2];
+    int waited = 0;
+    longint release_at;
+    int late_added = 0;
+    frp_config config_set = new();
+
+    // A on venue 0, C and D on venue 1, written while stopped, port 0's A last
+    for (int p = 0; p < 2; p++) begin
+      log_start[p] = model.ports[p].log_venue.size();
+      if (p == 1)
+        add_data(p, 0, 64, first_stamp);
+      add_data(p, 1, 64, 48'd1036);
+      add_data(p, 1, 64, 48'd1040);
+    end
+    while (model.pending_packets() < 5 && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+
+    // Hold port 0 venue 0's next grant as soon as A's grant is answered.
+    // After an empty grant a venue asks only for a ring's worth of free
+    // lines, which a ring of 96 lines holding A never has, so the request
+    // held must be the one that follows A's grant.
+    add_data(0, 0, 64, first_stamp);
+    while (dma[0].queued_venue(0, 0) > 0 && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    dma[0].hold[0][0] = 1;
+    while (model.pending_packets() < 6 && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (model.pending_packets() < 6)
+      fail($sformatf("%s: bench: only %0d of 6 records landed", where, model.pending_packets()));
+    wait_refill();
+
+    // wait for the held grant at the head of the west DMA
+    waited = 0;
+    while (!(dma[0].waiting_grant(0) == 0 && streams_idle_west()) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (dma[0].waiting_grant(0) != 0)
+      fail($sformatf("%s: bench: venue 0 of port 0 is not at the head of the west grants", where));
+
+    landing_start = -1;
+    landing_taken = -1;
+    landing_record = null;
+    foreach (landing_packets[p]) begin
+      landing_packets[p] = 0;
+      landing_open[p] = 0;
+    end
+    landing_watch = 1;
+
+    // Drive the start after the falling edge, as every other input, so S is
+    // the next edge. The simulator runs pulse_start()'s nonblocking drive
+    // from an initial block as a blocking one at the edge itself.
+    @(posedge clk);
+    #(input_delay) replay_start = 1'b1;
+    tick(3);
+    #(input_delay) replay_start = 1'b0;
+
+    // Release the grant two edges ahead. The DMA answers at the next edge
+    // and offers the beat after it, so B's header is taken at the one after.
+    while (landing_start < 0 || landing_edge < landing_start + taken_at - 2)
+      @(negedge clk);
+    if (landing_edge != landing_start + taken_at - 2)
+      fail($sformatf("%s: bench: the grant was released at S + %0d", where, landing_edge - landing_start));
+    landing_record = data_record(0, 0, 64, 48'd6032);
+    dma[0].hold[0][0] = 0;
+    wait_drained(where, 12000);
+    landing_watch = 0;
+    if (landing_taken != landing_start + taken_at) begin
+      fail($sformatf("%s: bench: B's header taken at S + %0d, expected S + %0d", where,
+                     (landing_taken < 0) ? -1 : landing_taken - landing_start, taken_at));
+      control(8);
+      return;
+    end
+    note($sformatf("%s: B's header taken at S + %0d", where, landing_taken - landing_start));
+
+    // A, C, D and B in that order, C's first beat right after A's last
+    for (int p = 0; p < 2; p++) begin
+      frp_port_model state = model.ports[p];
+      int released = state.log_venue.size() - log_start[p];
+      int expected = (p == 0) ? 4 : 3;
+      if (released != expected || landing_packets[p] != expected) begin
+        fail($sformatf("%s: port %0d released %0d packets (%0d on the MAC), expected %0d",
+                       where, p, released, landing_packets[p], expected));
+        continue;
+      end
+      for (int i = 0; i < expected; i++)
+        if (state.log_venue[log_start[p] + i] != venues[i] || state.log_timestamp[log_start[p] + i] != stamps[i])
+          fail($sformatf("%s: port %0d packet %0d is venue %0d timestamp %0d, expected venue %0d timestamp %0d",
+                         where, p, i + 1, state.log_venue[log_start[p] + i], state.log_timestamp[log_start[p] + i],
+                         venues[i], stamps[i]));
+      note($sformatf("%s: mac%0d A beats S + %0d to S + %0d, C from S + %0d, D from S + %0d", where, p,
+                     landing_first[p][0] - landing_start, landing_last[p][0] - landing_start,
+                     landing_first[p][1] - landing_start, landing_first[p][2] - landing_start));
+      if (landing_first[p][1] != landing_last[p][0] + 1)
+        fail($sformatf("%s: mac%0d C's first beat taken %0d edges after A's last and %0d after A's first, expected 1 after A's last",
+                       where, p, landing_first[p][1] - landing_last[p][0], landing_first[p][1] - landing_first[p][0]));
+    end
+
+    // Releases follow each other by four cycles, so with A due after 1032
+    // C and D leave after their due times, on port 1 as on port 0.
+    release_at = longint'(first_stamp);
+    for (int i = 1; i < 3; i++) begin
+      release_at = (release_at + 4 > longint'(stamps[i])) ? release_at + 4 : longint'(stamps[i]);
+      if (release_at > longint'(stamps[i]))
+        late_added++;
+    end
+
+    // LATE grows by exactly that on both ports
+    config_set.read(0, PREG_LATE);
+    config_set.read(1, PREG_LATE);
+    send_config(config_set, 1);
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] value = model.last_response[p][PREG_LATE];
+      note($sformatf("%s: port %0d LATE reads %0d", where, p, value));
+      if (value != late[p] + 32'(late_added))
+        fail($sformatf("%s: port %0d LATE reads %0d, expected %0d", where, p, value, late[p] + 32'(late_added)));
+      late[p] = value;
+    end
+    control(8);
+  endtask
+
+  task automatic test_landing_loop();
+    frp_config config_set = new();
+    logic [31:0] late[2] = '{0, 0};
+    logic [47:0] first_stamps[5] = '{48'd1032, 48'd1033, 48'd1034, 48'd1035, 48'd1032};
+    int taken_edges[5] = '{1031, 1031, 1031, 1031, 1030};
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    sinks[0].pattern = READY_ALWAYS;
+    sinks[1].pattern = READY_ALWAYS;
+    // The last round lands B one edge earlier, so a start taken one edge
+    // off still puts B's landing as close to A's decision as the first.
+    foreach (first_stamps[i]) begin
+      note($sformatf("landing_loop: round %0d, A due %0d, B's header taken at S + %0d", i + 1, first_stamps[i],
+                     taken_edges[i]));
+      landing_round(first_stamps[i], taken_edges[i], late);
+    end
+    read_counters();
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2971,6 +3161,7 @@ module frp_tb;
       "release_order": return 40000;
       "status_flush": return 30000;
       "refill_order": return 50000;
+      "landing_loop": return 50000;
       default: return 1000;
     endcase
   endfunction
@@ -2994,6 +3185,7 @@ module frp_tb;
       "release_order": test_release_order();
       "status_flush": test_status_flush();
       "refill_order": test_refill_order();
+      "landing_loop": test_landing_loop();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
