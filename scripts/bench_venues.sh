@@ -33,7 +33,8 @@ PY
 models="sim/fakeram_256x128.sv sim/icg_model.sv"
 
 echo "bench venues: building the bench at VENUES=$venues in $out"
-if ! verilator --binary --timing -Wno-fatal --top-module frp_tb -Mdir "$out/obj" -j "${THREADS:-4}" \
+# The RTL keeps its hierarchy here, so the runs that read inside it are built
+if ! verilator --binary --timing -Wno-fatal --top-module frp_tb -DFRP_INTERNAL_WATCH -Mdir "$out/obj" -j "${THREADS:-4}" \
     ${rtl//,/ } $models ${bench//,/ } > "$out/build.log" 2>&1; then
   echo "bench venues: build failed (see $out/build.log)"
   exit 1

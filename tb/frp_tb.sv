@@ -3105,6 +3105,380 @@ module frp_tb;
     read_counters();
   endtask
 
+`ifdef FRP_INTERNAL_WATCH
+  // Built only where the RTL's own hierarchy is there to read (scripts/bench_venues.sh),
+  // never for the netlists of the sign-off's gate-level and mutant runs.
+  // ---------------------------------------------------------------- the landing figure
+  // A record of two beats back to back must take part in every decision
+  // from 22 edges after its header lane is taken, in an empty venue on every
+  // port and behind a released head. This run reads the release decision and
+  // root venue inside each port, because the figure is a count to a decision,
+  // which no pin shows. The rest of the bench stays at the pins.
+  localparam int LANDING_LIMIT = 22;
+  localparam int FIGURE_LANES = 5;
+  localparam int FIGURE_DUE = 300;
+
+  logic [7:0] figure_decision;
+  logic [7:0][VENUE_BITS-1:0] figure_root;
+
+  // port decisions, one instance at a time
+  assign figure_decision[0] = dut.u_port0.u_release.decision;
+  assign figure_decision[1] = dut.u_port1.u_release.decision;
+  assign figure_decision[2] = dut.u_port2.u_release.decision;
+  assign figure_decision[3] = dut.u_port3.u_release.decision;
+  assign figure_decision[4] = dut.u_port4.u_release.decision;
+  assign figure_decision[5] = dut.u_port5.u_release.decision;
+  assign figure_decision[6] = dut.u_port6.u_release.decision;
+  assign figure_decision[7] = dut.u_port7.u_release.decision;
+  assign figure_root[0] = dut.u_port0.u_release.root_venue;
+  assign figure_root[1] = dut.u_port1.u_release.root_venue;
+  assign figure_root[2] = dut.u_port2.u_release.root_venue;
+  assign figure_root[3] = dut.u_port3.u_release.root_venue;
+  assign figure_root[4] = dut.u_port4.u_release.root_venue;
+  assign figure_root[5] = dut.u_port5.u_release.root_venue;
+  assign figure_root[6] = dut.u_port6.u_release.root_venue;
+  assign figure_root[7] = dut.u_port7.u_release.root_venue;
+
+  bit figure_watch = 0;
+  longint figure_edge = 0;
+  longint figure_start = -1;
+  frp_record figure_record[8];
+  longint figure_lane_edge[8][FIGURE_LANES];
+  int figure_lane_slot[8][FIGURE_LANES];
+  longint figure_decision_edge[8][$];
+  int figure_decision_venue[8][$];
+
+  // The header is matched by its fields, because end_of_grant is set only
+  // when the DMA answers the grant.
+  function automatic bit figure_lane(frp_record record, int index, logic [127:0] lane);
+    if (index > 0)
+      return lane == record.lane(index);
+    return lane[HDR_TYPE_LSB +: 4] == record.kind && lane[HDR_TIMESTAMP_LSB +: 48] == record.timestamp
+           && lane[HDR_PORT_LSB +: 3] == 3'(record.port) && lane[HDR_VENUE_LSB +: 5] == 5'(record.venue);
+  endfunction
+
+  // edges of the start, the watched lanes and every decision
+  always @(posedge clk) begin
+    figure_edge++;
+    if (figure_watch) begin
+      if (replay_start === 1'b1 && figure_start < 0)
+        figure_start = figure_edge;
+      for (int p = 0; p < 8; p++) begin
+        int h;
+        h = p / 4;
+        if (figure_decision[p] === 1'b1) begin
+          figure_decision_edge[p].push_back(figure_edge);
+          figure_decision_venue[p].push_back(int'(figure_root[p]));
+        end
+        if (figure_record[p] != null && ingest_tvalid[h] && ingest_tready[h] === 1'b1)
+          for (int j = 0; j < LANES; j++)
+            if (ingest_tkeep[h][16*j +: 16] != '0)
+              for (int k = 0; k < FIGURE_LANES; k++)
+                if (figure_lane_edge[p][k] < 0 && figure_lane(figure_record[p], k, ingest_tdata[h][128*j +: 128])) begin
+                  figure_lane_edge[p][k] = figure_edge;
+                  figure_lane_slot[p][k] = j;
+                  break;
+                end
+      end
+    end
+  end
+
+  function automatic void figure_clear(int port);
+    figure_record[port] = null;
+    for (int k = 0; k < FIGURE_LANES; k++) begin
+      figure_lane_edge[port][k] = -1;
+      figure_lane_slot[port][k] = -1;
+    end
+    figure_decision_edge[port].delete();
+    figure_decision_venue[port].delete();
+  endfunction
+
+  // lanes 0 to first - 1 in one beat, the rest in the beat at the next edge
+  function automatic bit figure_shape(int port, int first, output string seen);
+    longint taken = figure_lane_edge[port][0];
+    bit good = (taken >= 0);
+    seen = "";
+    for (int k = 0; k < FIGURE_LANES; k++) begin
+      longint want_edge = (k < first) ? taken : taken + 1;
+      int want_slot = (k < first) ? k : k - first;
+      seen = {seen, $sformatf(" %0d:%0d", figure_lane_edge[port][k] - taken, figure_lane_slot[port][k])};
+      if (figure_lane_edge[port][k] != want_edge || figure_lane_slot[port][k] != want_slot)
+        good = 0;
+    end
+    return good;
+  endfunction
+
+  // first decision for a venue after an edge, -1 if none
+  function automatic longint figure_decided(int port, int venue, longint after, int skip = 0);
+    foreach (figure_decision_edge[port][i])
+      if (figure_decision_venue[port][i] == venue && figure_decision_edge[port][i] > after) begin
+        if (skip == 0)
+          return figure_decision_edge[port][i];
+        skip--;
+      end
+    return -1;
+  endfunction
+
+  task automatic figure_beats(int half, int first);
+    dma[half].beat_plan.delete();
+    dma[half].beat_plan.push_back(first);
+    dma[half].beat_plan.push_back(FIGURE_LANES - first);
+  endtask
+
+  // one record into an empty venue while replay runs, due long ago
+  task automatic figure_empty(int port, int venue, int first, logic [47:0] stamp, ref int worst[8]);
+    string where = $sformatf("landing_figure: port %0d venue %0d, empty, beats of %0d and %0d lanes",
+                             port, venue, first, FIGURE_LANES - first);
+    string seen;
+    int half = port / 4;
+    int waited = 0;
+    longint taken;
+    longint decided;
+    int figure;
+
+    // hold the venue's next grant at the head, the stream idle
+    if (model.pending_packets() != 0)
+      fail($sformatf("%s: bench: %0d packets still in the rings", where, model.pending_packets()));
+    dma[half].hold[port % 4][venue] = 1;
+    while (!(dma[half].waiting_grant(0) == port * 32 + venue && !dma[half].valid && dma[half].lane_data.size() == 0)
+           && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("%s: bench: the venue's grant never reached the head", where));
+      dma[half].hold[port % 4][venue] = 0;
+      return;
+    end
+
+    // answer it with the record in the chosen beats
+    figure_clear(port);
+    figure_record[port] = data_record(port, venue, 64, stamp);
+    figure_beats(half, first);
+    @(negedge clk);
+    dma[half].hold[port % 4][venue] = 0;
+    wait_drained(where, 3000, 60);
+
+    taken = figure_lane_edge[port][0];
+    if (!figure_shape(port, first, seen)) begin
+      fail($sformatf("%s: bench: lanes at edge:slot%s, not two beats back to back", where, seen));
+      return;
+    end
+    decided = figure_decided(port, venue, taken);
+    if (decided < 0) begin
+      fail($sformatf("%s: no decision for the venue after its header lane", where));
+      return;
+    end
+    if (figure_decision_edge[port].size() != 1)
+      fail($sformatf("%s: bench: %0d decisions in the port, expected 1", where, figure_decision_edge[port].size()));
+    figure = int'(decided - taken);
+    note($sformatf("%s: header lane taken at edge %0d, first decision %0d edges later", where, taken, figure));
+    if (figure > LANDING_LIMIT)
+      fail($sformatf("%s: first decision %0d edges after the header lane, limit %0d", where, figure, LANDING_LIMIT));
+    if (figure > worst[port])
+      worst[port] = figure;
+  endtask
+
+  // One round behind a released head: A on venue a due FIGURE_DUE, B behind
+  // it due 2 later, C on venue c due 8 later. B's header lane is taken at
+  // S + offset[i]. Port ports[0] lies in the west half, ports[1] in the east.
+  task automatic figure_round(int ports[2], int a, int c, int first, int offsets[2],
+                              ref longint start_to_a[8], ref int worst[8]);
+    logic [47:0] due_a = 48'(FIGURE_DUE);
+    int waited = 0;
+    bit held[2] = '{0, 0};
+    bit released[2] = '{0, 0};
+
+    // C and then A, written while stopped; A's venue holds its next grant
+    foreach (ports[i])
+      add_data(ports[i], c, 64, due_a + 8);
+    while (model.pending_packets() < 2 && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    foreach (ports[i])
+      add_data(ports[i], a, 64, due_a);
+    while (!(held[0] && held[1]) && waited < 4000) begin
+      foreach (ports[i])
+        if (!held[i] && dma[i].queued_venue(ports[i], a) == 0) begin
+          dma[i].hold[ports[i] % 4][a] = 1;
+          held[i] = 1;
+        end
+      tick();
+      waited++;
+    end
+    while (model.pending_packets() < 4 && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (model.pending_packets() < 4)
+      fail($sformatf("landing_figure: ports %0d and %0d: bench: only %0d of 4 records landed", ports[0], ports[1],
+                     model.pending_packets()));
+    wait_refill();
+    waited = 0;
+    while (!(dma[0].waiting_grant(0) == ports[0] * 32 + a && dma[1].waiting_grant(0) == ports[1] * 32 + a
+             && streams_idle()) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("landing_figure: ports %0d and %0d: bench: venue %0d is not at the head of both halves",
+                     ports[0], ports[1], a));
+
+    foreach (ports[i])
+      figure_clear(ports[i]);
+    figure_start = -1;
+
+    // start after the falling edge, so S is the next edge
+    @(posedge clk);
+    #(input_delay) replay_start = 1'b1;
+    tick(3);
+    #(input_delay) replay_start = 1'b0;
+
+    // Release each held grant two edges ahead of B's header lane, as
+    // landing_loop does.
+    while (!(released[0] && released[1])) begin
+      @(negedge clk);
+      foreach (ports[i])
+        if (!released[i] && figure_start >= 0 && figure_edge >= figure_start + offsets[i] - 2) begin
+          if (figure_edge != figure_start + offsets[i] - 2)
+            fail($sformatf("landing_figure: port %0d: bench: the grant was released at S + %0d", ports[i],
+                           figure_edge - figure_start));
+          figure_record[ports[i]] = data_record(ports[i], a, 64, due_a + 2);
+          figure_beats(i, first);
+          dma[i].hold[ports[i] % 4][a] = 0;
+          released[i] = 1;
+        end
+    end
+    wait_drained($sformatf("landing_figure: ports %0d and %0d behind a head", ports[0], ports[1]), 6000, 60);
+    control(8);
+
+    foreach (ports[i])
+      figure_judge(ports[i], a, c, first, offsets[i], start_to_a, worst);
+  endtask
+
+  task automatic figure_judge(int port, int a, int c, int first, int offset, ref longint start_to_a[8],
+                              ref int worst[8]);
+    string where = $sformatf("landing_figure: port %0d, B taken at S + %0d", port, offset);
+    string seen;
+    string order;
+    longint taken = figure_lane_edge[port][0];
+    longint decided_a;
+    longint decided_b;
+    longint decided_c;
+    longint would_c;
+    longint bound;
+
+    if (taken != figure_start + offset) begin
+      fail($sformatf("%s: bench: B's header taken at S + %0d", where, (taken < 0) ? -1 : taken - figure_start));
+      return;
+    end
+    if (!figure_shape(port, first, seen)) begin
+      fail($sformatf("%s: bench: lanes at edge:slot%s, not two beats back to back", where, seen));
+      return;
+    end
+    decided_a = figure_decided(port, a, 0);
+    decided_b = figure_decided(port, a, 0, 1);
+    decided_c = figure_decided(port, c, 0);
+    if (figure_decision_edge[port].size() != 3 || decided_a < 0 || decided_b < 0 || decided_c < 0) begin
+      fail($sformatf("%s: %0d decisions, expected A, B and C", where, figure_decision_edge[port].size()));
+      return;
+    end
+    if (decided_c < decided_a)
+      fail($sformatf("%s: C decided before A", where));
+
+    // A leaves at its due edge, so C's would be 8 edges later
+    if (start_to_a[port] < 0)
+      start_to_a[port] = decided_a - figure_start;
+    else if (decided_a - figure_start != start_to_a[port])
+      fail($sformatf("%s: bench: A decided at S + %0d, earlier rounds at S + %0d", where, decided_a - figure_start,
+                     start_to_a[port]));
+    would_c = decided_a + 8;
+    if (decided_c < decided_b && decided_c != would_c)
+      fail($sformatf("%s: bench: C decided at S + %0d ahead of B, expected S + %0d", where,
+                     decided_c - figure_start, would_c - figure_start));
+
+    order = (decided_b < decided_c) ? "ahead of" : "behind";
+    note($sformatf("%s: A at S + %0d, B's header %0d edges before A, B decided %0d edges after its header, %s C",
+                   where, decided_a - figure_start, decided_a - taken, decided_b - taken, order));
+
+    // B must be in every decision from 22 edges after its header on
+    bound = (taken + LANDING_LIMIT > decided_a + 4) ? taken + LANDING_LIMIT : decided_a + 4;
+    if (taken + LANDING_LIMIT <= would_c && (decided_b > bound || decided_c < decided_b))
+      fail($sformatf("%s: B decided %0d edges after its header (%s C), expected by %0d", where, decided_b - taken,
+                     order, bound - taken));
+    if (decided_b < decided_c && decided_b > decided_a + 4 && decided_b - taken > worst[port])
+      worst[port] = int'(decided_b - taken);
+  endtask
+
+  task automatic test_landing_figure();
+    frp_config config_set = new();
+    int worst_empty[8] = '{default: 0};
+    int worst_behind[8] = '{default: 0};
+    longint start_to_a[8] = '{default: -1};
+    int largest = 0;
+    int stamp = 1;
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    set_ready(READY_ALWAYS);
+    figure_watch = 1;
+
+    // empty venues with replay running, every port and split
+    note("landing_figure: one record into an empty venue, due long ago, on every port");
+    pulse_start();
+    tick(200);
+    for (int p = 0; p < 8; p++) begin
+      int venues[2] = '{p % VENUES, VENUES - 1 - p % VENUES};
+      foreach (venues[i])
+        for (int first = 1; first < FIGURE_LANES; first++) begin
+          figure_empty(p, venues[i], first, 48'(stamp), worst_empty);
+          stamp++;
+        end
+    end
+    control(8);
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("landing_figure: port %0d, empty venue, largest %0d edges from header lane to decision", p,
+                     worst_empty[p]));
+      $display("FIGURE landing_empty_port%0d %0d", p, worst_empty[p]);
+      if (worst_empty[p] > largest)
+        largest = worst_empty[p];
+    end
+    if (largest != LANDING_LIMIT)
+      fail($sformatf("landing_figure: the largest figure of the empty venues is %0d, expected %0d on some port",
+                     largest, LANDING_LIMIT));
+
+    // behind a released head: a calibration round with B landed long before
+    // A's due, then B's header swept across A's decision
+    for (int pair = 0; pair < 2; pair++) begin
+      int ports[2] = '{0, 4};
+      int a = (pair == 0) ? 0 : VENUES - 1;
+      int c = (pair == 0) ? 1 : VENUES - 2;
+      int first = (pair == 0) ? 1 : 4;
+      int offsets[2] = '{FIGURE_DUE - 60, FIGURE_DUE - 60};
+      if (pair == 1)
+        ports = '{3, 7};
+      note($sformatf("landing_figure: ports %0d and %0d, B behind A on venue %0d, C on venue %0d, beats of %0d and %0d lanes",
+                     ports[0], ports[1], a, c, first, FIGURE_LANES - first));
+      figure_round(ports, a, c, first, offsets, start_to_a, worst_behind);
+      for (int lead = 24; lead >= 8; lead--) begin
+        foreach (ports[i])
+          offsets[i] = int'(start_to_a[ports[i]]) - lead;
+        figure_round(ports, a, c, first, offsets, start_to_a, worst_behind);
+      end
+    end
+    figure_watch = 0;
+    foreach (worst_behind[p])
+      if (p == 0 || p == 3 || p == 4 || p == 7) begin
+        note($sformatf("landing_figure: port %0d, behind a head, largest %0d edges from header lane to decision",
+                       p, worst_behind[p]));
+        $display("FIGURE landing_behind_port%0d %0d", p, worst_behind[p]);
+      end
+    read_counters();
+  endtask
+`endif
+
   // ---------------------------------------------------------------- main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3162,6 +3536,7 @@ module frp_tb;
       "status_flush": return 30000;
       "refill_order": return 50000;
       "landing_loop": return 50000;
+      "landing_figure": return 60000;
       default: return 1000;
     endcase
   endfunction
@@ -3186,6 +3561,9 @@ module frp_tb;
       "status_flush": test_status_flush();
       "refill_order": test_refill_order();
       "landing_loop": test_landing_loop();
+`ifdef FRP_INTERNAL_WATCH
+      "landing_figure": test_landing_figure();
+`endif
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
