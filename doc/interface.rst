@@ -525,12 +525,16 @@ replays in real time, and a larger value replays slower.
 Each port keeps its venues' head records in a tournament tree and releases
 the one with the earliest due time (the lowest venue on a tie), in record
 order within a venue. The head stays in the tree until it is released, so a
-record that arrives later with an earlier due time goes first. Once a head
-is released, the venue's next record, if it is already in the ring, takes
-part in the next decision. That decision waits for the record while it is
-on its way to its leaf, which happens only where the record landed shortly
-before the release, or where payload reads and spine writes keep its bank
-busy for more than three cycles. The port releases the head in a cycle where replay
+record that arrives later with an earlier due time goes first. A record
+takes part in every decision made 22 or more cycles after the edge at which
+its header lane is taken on its ingest stream. This holds for a venue's next
+record behind a released head and for a record that lands in a venue with no
+head, on every port and at every ``VENUES``, where the record's lanes come in
+two beats back to back and its header read finds its bank free. Each further
+beat of the record adds a cycle, as does each cycle in which its header read
+waits for a payload read, a spine write or another venue's header read. No
+decision waits for a record, so one that is not in its leaf yet takes part
+in a later one. The port releases the head in a cycle where replay
 is running, the refill is done and all of these hold:
 
 * Its due time has come (``due <= time``), or a packet was released before

@@ -193,12 +193,12 @@ win every decision with three cycles to spare for a header read that waits
 on its bank. Header fetch serves the venue that has just won ahead of the
 others.
 
-A decision also waits while the last winning venue's next record is still on
-its way to its leaf, where that record was in the ring at the release. The
-winning venue's next record therefore always takes part in the next
-decision, and the loop grows only where payload reads and spine writes keep
-the header's bank busy for more than three cycles, or where the record
-landed just before the release.
+No decision waits for a header on its way to its leaf. A record that is not
+in its leaf when the loop closes takes part in a later decision. The
+interface specification (Release and pacing) gives the cycles from a
+record's header lane on the ingest stream to its first decision. Nine of
+them are the fetch to the leaf and two the tree stages, and the rest are
+the ingest path to the ring and the spine hops to the port.
 
 Payload streamer
 ~~~~~~~~~~~~~~~~
