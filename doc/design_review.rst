@@ -519,11 +519,10 @@ pins against the specification. A run still open is named as such.
        left the leaf empty when the tree formed the next root, and a
        later-due head of another venue was released first.
      - high
-     - Each venue keeps three waiting headers, header fetch serves the venue
-       of a decision first, and the next decision waits while the released
-       venue's next record in the ring is still on its way to its leaf.
+     - Each venue keeps three waiting headers, and header fetch serves the
+       venue of a decision first.
      - testbench run ``release_order`` at 8 and 21 venues, and the model's
-       order rule in every run (run ``closure_5``)
+       order rule in every run (run ``closure_6``)
 
    * - R44
      - ``STATUS`` bit 0 read 1 in the ring slot right after an accepted
@@ -532,6 +531,29 @@ pins against the specification. A run still open is named as such.
      - low
      - The node clears the bit while its flush is pending.
      - testbench run ``status_flush`` (run ``closure_5``)
+
+   * - R45
+     - The next decision waited while the released venue's next record was
+       on its way to its leaf, so a record that landed just before its
+       venue's release stretched the release loop to as much as thirteen
+       cycles and made later-due heads of other venues late.
+     - medium
+     - No decision waits for a record. One that is not in its leaf when the
+       loop closes takes part in a later decision, and the interface
+       specification gives the cycles from its header lane to its first
+       decision. A header read that waits on its bank or behind other
+       venues' header reads still adds to that figure (open).
+     - testbench run ``landing_loop`` fails on the earlier RTL and passes
+       (run ``closure_6``)
+
+   * - R46
+     - The third waiting header of every venue took the partition's
+       starting utilization to 52.93%, over the 52% target.
+     - low
+     - The release address no longer travels with each header, which brings
+       the figure to 52.33%. Three further attempts to win back the rest
+       did not route clean (open, ``signoff/pending``).
+     - own utilization check (run ``closure_6``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

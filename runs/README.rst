@@ -584,6 +584,14 @@ view are estimates.
      - 
      - partition 0, top 0 (default windows)
      - 7,381 partition, 11,847 top (cells)
+   * - ``closure_6``, RTL of a9b972f (review rows R45 and R46), both levels rebuilt
+     - partition and top SIGNOFF PASS; own checks pass but the partition's starting utilization (52.33%) and the insertion on sign-off's extraction
+     - +51.1 partition, +9.2 top, +9.2 flat
+     - 0
+     - +9.0 partition FF, +7.3 top FF, +7.3 flat FF
+     - 
+     - partition 0, top 0 (default windows)
+     - 7,227 partition, 11,912 top (cells)
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``
@@ -714,6 +722,22 @@ view are estimates.
      - 
    * - ``tb_refill_survivors``, mutants of both levels with ``refill_order``
      - mutants, passed; partition 30 of 30 and 20 of 20, top 28 of 30 (1 equivalent) and 18 of 20 (1 set aside)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_landing_loop``, bench run ``landing_loop`` on 4697d70 and a9b972f
+     - testbench; fails on 4697d70 (5 errors), passes on a9b972f at 8 and 21 venues
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tb_landing_figure``, bench run ``landing_figure``
+     - testbench, passed; 19 to 22 cycles from a header lane to its first decision, at 8 and 21 venues
      - 
      - 
      - 

@@ -11,7 +11,7 @@ clock, `clk`, at 1.0625 GHz (941 ps) in ASAP7.
 
 <img src="doc/layout_port.png" alt="Routed partition" width="200">
 
-The picture is the routed partition of run `closure_5`, which this commit
+The picture is the routed partition of run `closure_6`, which this commit
 builds: the eight SRAM banks upright in four columns, the two bank
 channels, the street between the north and south banks, the logic strip on
 the spine side (east) and the 0.408 um M5 supply straps, drawn by `make
@@ -19,42 +19,40 @@ picture-port`. The routed top of the same run is in `doc/layout_top.png`
 (`make picture-top`).
 
 **Status: both levels pass sign-off on the layouts that this commit
-builds.** Run `closure_5` rebuilt both levels from commit 17e2d37, which
-fixes five defects that simulation at the pins found in the RTL (review
-rows R40 to R44: a grant answered in the cycle after its request, the
-length field of markers, spine beats split against the rule, the release
-order behind a winning venue, and `STATUS` bit 0 after a protected write).
-The top's last slew stage was then widened (commit 38e633e). On those
-layouts `signoff run` gave SIGNOFF PASS for the partition (setup +31.6 ps
-at SS, hold +5.7 ps at FF) and for the top (setup +13.8 ps at SS, hold
-+1.1 ps at FF, DRC 0, IR 1.35% on both rails), and every own check passed
-but two: the partition's starting utilization, 52.93% against 52%, which
-the added waiting headers raised, and the insertion delay on sign-off's
+builds.** Run `closure_6` rebuilt both levels from commit a9b972f, which
+takes the decision hold of the release-order fix out of the release loop
+(review row R45), so one packet selection to the next takes four cycles in
+every case, and drops the release address that travelled with each
+waiting header (row R46). On those layouts `signoff run` gave SIGNOFF PASS
+for the partition (setup +51.1 ps at SS, hold +9.0 ps at FF) and for the
+top (setup +9.2 ps at SS, hold +7.3 ps at FF, DRC 0, IR 1.35% on both
+rails), and every own check passed but two: the partition's starting
+utilization, 52.33% against 52%, and the insertion delay on sign-off's
 extraction, a listed fault of the command. These runs were made in a
-working build, not by `make signoff` from a clean checkout. The figures
-below name their runs; what stays open is listed below and in
-`signoff/pending`.
+working build and a clean clone of the commit, not by `make signoff` from
+a clean checkout. The figures below name their runs; what stays open is
+listed below and in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +31.6 ps; top +13.8 ps; flat: all paths met, +13.5 ps | runs/closure_5.rst |
-| Hold at SS and FF, 8 ps uncertainty | no violation | partition +17.6 ps SS, +5.7 ps FF; top +17.4 ps SS, +1.1 ps FF; flat: all paths met, +17.4 ps SS, +0.4 ps FF | runs/closure_5.rst |
-| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_5.rst |
-| Partition cells | about 27,000 (limit 54,000) | 35,081 after synthesis at 8 venues | runs/closure_5.rst |
-| Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_5.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 52.93% of synthesized cells and banks (53.38% with the well taps), over (listed) | runs/closure_5.rst |
-| Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_5.rst |
-| SLVT share per level | at most 32% | partition 7.11%; top 10.95% | runs/closure_5.rst |
-| Insertion, pin to any flop | at most 595 ps | 581.3 ps SS, 401.7 ps FF with the flow's extraction; 680.9 ps SS with sign-off's (listed, `tool:`) | runs/closure_5.rst |
-| Skew | at most 100 ps | 71.0 ps SS, 50.0 ps FF over the flat design, flow's extraction | runs/closure_5.rst |
-| Tap arrival spread, SS and FF | at most 25 ps | 5.0 ps SS, 5.4 ps FF, flow's extraction | runs/closure_5.rst |
-| Hold buffers | under 10% of cell area | partition 6.73%; top 8.22% | runs/closure_5.rst |
-| Static IR drop per rail | 1.5% top, 1.5% partition, 3% in all | partition 0.50% VDD, 0.58% VSS; top 1.35% VDD, 1.35% VSS; 1.85% VDD and 1.94% VSS over both levels | runs/closure_5.rst |
-| Slew | the library's limit at each pin (320 ps, 302 ps at the partition pins) | no pin over at either level | runs/closure_5.rst |
-| DRC | no marker beyond a stock block's | partition 0; top 0 on the default windows | runs/closure_5.rst |
-| Scan chains | 18, every flop on a chain | 18 chains shift 99,781 flops in the routed netlists | runs/closure_5.rst |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, no violation | partition +51.1 ps; top +9.2 ps; flat: all paths met, +9.2 ps | runs/closure_6.rst |
+| Hold at SS and FF, 8 ps uncertainty | no violation | partition +16.8 ps SS, +9.0 ps FF; top +27.5 ps SS, +7.3 ps FF; flat: all paths met, +16.9 ps SS, +7.3 ps FF | runs/closure_6.rst |
+| Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_6.rst |
+| Partition cells | about 27,000 (limit 54,000) | 34,138 after synthesis at 8 venues | runs/closure_6.rst |
+| Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_6.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 52.33% of synthesized cells and banks (52.78% with the well taps), over (listed) | runs/closure_6.rst |
+| Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_6.rst |
+| SLVT share per level | at most 32% | partition 5.99%; top 10.32% | runs/closure_6.rst |
+| Insertion, pin to any flop | at most 595 ps | 567.2 ps SS, 388.5 ps FF with the flow's extraction; 676.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_6.rst |
+| Skew | at most 100 ps | 61.4 ps SS, 39.3 ps FF over the flat design, flow's extraction | runs/closure_6.rst |
+| Tap arrival spread, SS and FF | at most 25 ps | 10.5 ps SS, 8.8 ps FF, flow's extraction | runs/closure_6.rst |
+| Hold buffers | under 10% of cell area | partition 7.27%; top 9.05% | runs/closure_6.rst |
+| Static IR drop per rail | 1.5% top, 1.5% partition, 3% in all | partition 0.41% VDD, 0.48% VSS; top 1.34% VDD, 1.35% VSS; 1.75% VDD and 1.83% VSS over both levels | runs/closure_6.rst |
+| Slew | the library's limit at each pin (320 ps, 302 ps at the partition pins) | no pin over at either level | runs/closure_6.rst |
+| DRC | no marker beyond a stock block's | partition 0; top 0 on the default windows | runs/closure_6.rst |
+| Scan chains | 18, every flop on a chain | 18 chains shift 96,557 flops in the routed netlists | runs/closure_6.rst |
 | MAC beats per 1,000 cycles per port | at least 750 | 750 | testbench run `workload` |
 | Decisions per 1,000 cycles per port | at least 250 | 250 | testbench run `workload` |
 
@@ -70,23 +68,31 @@ Closed:
 
 - the specification (`doc/interface.rst`), with the partition's own ports,
   the plan with its floorplan, clocking and release loop (`doc/plan.rst`),
-  the review table (`doc/design_review.rst`, rows R1 to R44) and the
+  the review table (`doc/design_review.rst`, rows R1 to R46) and the
   integration notes (`doc/integration.rst`);
 - the RTL of both levels at full size, 8 venues per partition, with the
-  fixes of rows R40 to R44 (run `closure_5`);
+  fixes of rows R40 to R45; one packet selection to the next takes four
+  cycles in every case, and a record takes part in decisions from 22
+  cycles after its header lane is taken (interface specification, Release
+  and pacing) (run `closure_6`);
 - the reference model and the self-checking testbench, with a directed run
   for each of rows R40 to R44 that fails on the RTL of commit 331d475 and
-  passes on this one, at 8 venues and, by `make bench-venues` in CI, at 21;
+  passes on this one, and the run `landing_loop` (row R45) that fails on
+  the RTL of commit 4697d70 and passes on this one, at 8 venues and, by
+  `make bench-venues` in CI, at 21; the run `landing_figure` measures the
+  22 cycles at both counts;
   lines and branches at both levels in CI; mutant survivors in
   `tb/README.rst`;
 - the partition and the top from RTL to GDS, and the whole sign-off of
-  both levels on those layouts (run `closure_5`);
+  both levels on those layouts (run `closure_6`);
 - the floorplan check in CI, which refuses a bank turned by 90 degrees and
   an edited SRAM view (`make check-floorplan-port-bad`);
 - the top's ECO margins for the outside inputs from both extractions, the
   flat check's output hold (review row R39), and a last slew stage that
-  splits any net left over the limit in an open extraction;
-- the insertion delay on the flow's extraction, 581.3 ps at SS;
+  splits any net left over the limit in an open extraction (it split none
+  on the layout of run `closure_6`, and stays in the flow as a standing
+  stage);
+- the insertion delay on the flow's extraction, 567.2 ps at SS;
 - the top floorplan, power grid, scripted trunk and H-tree, scan chains,
   routing and ECO, and the flat GDS with the SRAM as an empty reference
   cell, built on the upright partition;
@@ -98,15 +104,23 @@ Closed:
 Open, each listed in `signoff/pending` where sign-off or an own check
 fails:
 
-- the partition's starting utilization, 52.93% against 52%, since the
-  third waiting header of every venue (row R43); the outline cannot grow
-  past the 33,400 um2 bound, and no attempt to win the area back has been
-  made yet;
+- the partition's starting utilization, 52.33% against 52% (row R46):
+  taking the release address off the waiting headers won back 403
+  registers, and three further attempts (a shared write select of the
+  payload FIFO, the same with the FIFO held in the strip's north, clock
+  gates of up to 12 registers) reached 51.79% to 51.90% but did not route
+  clean; 52% in this aspect needs about 160.4 x 208.8 um (33,485 um2),
+  over the 33,400 um2 bound (run `closure_6`);
+- the 22 cycles from a record's header lane to its first decision hold
+  only where its header read finds its bank free: payload reads and spine
+  writes go first on a bank, and other venues' header reads queue, so a
+  record buffered that long can still be overtaken by a later-due head
+  under such contention (row R45); no bound on that wait is built or run;
 - one `make signoff` from a clean checkout of this commit, and `signoff
   run --release` at both levels;
-- the hold at FF has little to spare: +1.1 ps at the top, +0.4 ps in the
-  flat check;
-- the insertion delay on sign-off's extraction, 680.9 ps, a fault of the
+- the hold at FF has little to spare: +7.3 ps at the top and in the flat
+  check;
+- the insertion delay on sign-off's extraction, 676.2 ps, a fault of the
   command listed with its `tool:` reason;
 - the top's DRC on other `--seed` draws, which were not run on this
   layout;
@@ -119,7 +133,7 @@ Listed as a fault of the sign-off command, with the project's own check
 standing in: sign-off's extraction takes the clock trunk's 0.16 um wires at
 the rules file's one width (2,198.4 against 584.3 ohm for
 `clk_trunk_0_net`, runs `top_trunk_extraction` and `closure_2`; the
-insertion read 680.9 against 581.3 ps again in run `closure_5`); the flow's
+insertion read 676.2 against 567.2 ps again in run `closure_6`); the flow's
 extraction stands in (`make own-clock-flow`, part of `make signoff-own`).
 
 ## Use
