@@ -147,8 +147,8 @@ description, the testbench and the mutants at both levels, the partition's
 flow through global placement with its equivalence proof, floorplan check and
 early sign-off, coverage of both levels, and the top's early sign-off on
 its synthesized netlist, and the directed testbench runs at 21 venues
-(`make bench-venues`). It took 22 minutes on a clean clone of commit
-95807ef with an empty HOME, beside a sign-off run of the top.
+(`make bench-venues`). It took 20 minutes on a clean clone of commit
+892e1a6 with an empty HOME, alone on the machine.
 
 `make signoff` builds every level to GDS and runs the whole sign-off of both
 levels and the project's own checks (`make signoff-own`). It runs outside
