@@ -224,10 +224,37 @@ own-ir`` on the sign-off folders of both levels (7 min):
    * - static drop over both levels
      - pass: 1.749% VDD and 1.825% VSS (limit 3%)
 
+Header reads under contention
+-----------------------------
+
+The 22 cycles hold where the header read finds its bank free. A copy of the
+testbench (not committed) counted the longest run of cycles in which a
+port's header read request waited for its bank, on the RTL of a9b972f at 8
+venues:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Longest wait, ports 0 to 7 (cycles)
+   * - ``workload``
+     - 3, 5, 4, 5, 3, 5, 5, 3
+   * - ``review``
+     - 3, 3, 5, 2, 3, 3, 3, 2
+   * - ``random`` seeds 1 and 2
+     - at most 3
+   * - ``release_order``
+     - at most 3
+   * - ``overtake``
+     - at most 1
+
+Each such cycle adds to the figure, so under this traffic a record can
+need up to 27 cycles. No arbitration bounds that wait, and no run drives
+payload reads and spine writes onto one bank to find its worst case. It
+stays open (review row R45).
+
 Not run
 -------
 
 A ``make signoff`` from a clean checkout of a commit that holds these
-layouts, and ``signoff run --release`` at either level. No run drives
-payload reads and spine writes onto a waiting header's bank to bound the
-figure under contention.
+layouts, and ``signoff run --release`` at either level.

@@ -115,7 +115,8 @@ fails:
   only where its header read finds its bank free: payload reads and spine
   writes go first on a bank, and other venues' header reads queue, so a
   record buffered that long can still be overtaken by a later-due head
-  under such contention (row R45); no bound on that wait is built or run;
+  under such contention (row R45); waits of up to 5 cycles were seen in
+  the `workload` run, and no bound on that wait is built or run;
 - one `make signoff` from a clean checkout of this commit, and `signoff
   run --release` at both levels;
 - the hold at FF has little to spare: +7.3 ps at the top and in the flat
