@@ -8,7 +8,7 @@ foreach word $argv {
   }
   set option([string range $word 0 $split-1]) [string range $word $split+1 end]
 }
-foreach {name default} {resets "" blackboxes "" keep "" parameters "" macro_libs "" lefs "" dont_use "" clock_gate "" threads 4} {
+foreach {name default} {resets "" blackboxes "" keep "" parameters "" macro_libs "" lefs "" dont_use "" clock_gate "" gate_max_bits "" threads 4} {
   if {![info exists option($name)]} {
     set option($name) $default
   }
@@ -68,7 +68,11 @@ set_design_rules -same_polarity
 
 # Gate registers that share an enable
 if {$option(clock_gate) ne ""} {
-  set_clock_gating -cells $option(clock_gate)
+  set gating [list -cells $option(clock_gate)]
+  if {$option(gate_max_bits) ne ""} {
+    lappend gating -max_bits $option(gate_max_bits)
+  }
+  set_clock_gating {*}$gating
 }
 
 # Read the functional constraints

@@ -24,7 +24,7 @@ $(BUILD)/%/synth/synth.v: $$($$*_RTL) $$($$*_SDC_ALL) tools/synth.tcl
 	$(GATESYN) tools/synth.tcl top=$($*_TOP) "sources=$($*_RTL)" \
 	  "resets=$($*_RESETS)" "blackboxes=$($*_BLACKBOXES)" "keep=$($*_KEEP)" "parameters=$($*_PARAMETERS)" sdc=$($*_SDC) \
 	  "libs=$(SLOW_LIBS)" "macro_libs=$(MACRO_LIBS)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  "dont_use=$(DONT_USE)" clock_gate=$(CLOCK_GATE_CELL) threads=$(THREADS) out=$(@D) \
+	  "dont_use=$(DONT_USE)" clock_gate=$(CLOCK_GATE_CELL) "gate_max_bits=$($*_GATE_MAX_BITS)" threads=$(THREADS) out=$(@D) \
 	  2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout steps, each a script of the level's flow folder
