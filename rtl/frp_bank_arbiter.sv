@@ -9,18 +9,22 @@ module frp_bank_arbiter
   input  logic [BANKS-1:0]       write_valid,
   input  logic [BANKS*8-1:0]     write_address,
 
-  // payload reads, already kept off written banks
+  // payload reads, already kept off the banks taken below
   input  logic                   stream_valid0,
   input  logic [10:0]            stream_address0,
   input  logic                   stream_valid1,
   input  logic [10:0]            stream_address1,
 
-  // header reads
-  input  logic                   header_read_valid,
-  input  logic [10:0]            header_read_addr,
-  output logic                   header_read_grant,
+  // header reads, the leading request first
+  input  logic [1:0]             header_read_valid,
+  input  logic [1:0][10:0]       header_read_addr,
+  output logic [1:0]             header_read_grant,
   output logic                   header_data_valid,
   output logic [BANKS-1:0]       header_data_select,
+  output logic [BANKS-1:0]       header_words_select,
+
+  // banks taken by writes or held for header reads, for the streamer
+  output logic [BANKS-1:0]       bank_taken,
 
   // banks
   output logic [BANKS-1:0]       bank_access,
@@ -30,27 +34,41 @@ module frp_bank_arbiter
 
   logic [2:0]       stream_bank0;
   logic [2:0]       stream_bank1;
+  logic [1:0][2:0]  request_bank;
   logic [2:0]       header_bank;
+  logic             header_taken;
   logic [BANKS-1:0] stream_hit0;
   logic [BANKS-1:0] stream_hit1;
-  logic [BANKS-1:0] header_hit;
+  logic [BANKS-1:0] header_hit0;
+  logic [BANKS-1:0] header_hit1;
+  logic [BANKS-1:0] header_held;
   logic [READ_LATENCY-1:0] header_pending;
   logic [2:0]       header_pending_bank [READ_LATENCY-1];
 
   assign stream_bank0 = stream_address0[2:0];
   assign stream_bank1 = stream_address1[2:0];
-  assign header_bank = header_read_addr[2:0];
+  assign request_bank[0] = header_read_addr[0][2:0];
+  assign request_bank[1] = header_read_addr[1][2:0];
 
-  // Give the header read a bank that neither a write nor the streamer takes
+  // Hold the banks of both header requests against payload reads, so a
+  // header read waits only for a spine write to its bank
   always_comb begin
-    header_read_grant = header_read_valid && !write_valid[header_bank];
-    if (stream_valid0 && (stream_bank0 == header_bank)) begin
-      header_read_grant = 1'b0;
-    end
-    if (stream_valid1 && (stream_bank1 == header_bank)) begin
-      header_read_grant = 1'b0;
+    header_held = '0;
+    for (int r = 0; r < 2; r++) begin
+      header_held |= {BANKS{header_read_valid[r]}} & (BANKS'(1) << request_bank[r]);
     end
   end
+
+  assign bank_taken = write_valid | header_held;
+
+  // Grant the leading request where no write takes its bank, else the other
+  always_comb begin
+    header_read_grant[0] = header_read_valid[0] && !write_valid[request_bank[0]];
+    header_read_grant[1] = header_read_valid[1] && !write_valid[request_bank[1]] && !header_read_grant[0];
+  end
+
+  assign header_taken = |header_read_grant;
+  assign header_bank = header_read_grant[0] ? request_bank[0] : request_bank[1];
 
   // Drive each bank
   always_comb begin
@@ -58,13 +76,15 @@ module frp_bank_arbiter
     for (int b = 0; b < BANKS; b++) begin
       stream_hit0[b] = stream_valid0 && (stream_bank0 == 3'(b));
       stream_hit1[b] = stream_valid1 && (stream_bank1 == 3'(b));
-      header_hit[b] = header_read_grant && (header_bank == 3'(b));
-      bank_access[b] = write_valid[b] | stream_hit0[b] | stream_hit1[b] | header_hit[b];
+      header_hit0[b] = header_read_grant[0] && (request_bank[0] == 3'(b));
+      header_hit1[b] = header_read_grant[1] && (request_bank[1] == 3'(b));
+      bank_access[b] = write_valid[b] | stream_hit0[b] | stream_hit1[b] | header_hit0[b] | header_hit1[b];
       bank_write[b] = write_valid[b];
       bank_address[8*b +: 8] = {8{write_valid[b]}} & write_address[8*b +: 8];
       bank_address[8*b +: 8] |= {8{stream_hit0[b]}} & stream_address0[10:3];
       bank_address[8*b +: 8] |= {8{stream_hit1[b]}} & stream_address1[10:3];
-      bank_address[8*b +: 8] |= {8{header_hit[b]}} & header_read_addr[10:3];
+      bank_address[8*b +: 8] |= {8{header_hit0[b]}} & header_read_addr[0][10:3];
+      bank_address[8*b +: 8] |= {8{header_hit1[b]}} & header_read_addr[1][10:3];
     end
   end
 
@@ -73,7 +93,7 @@ module frp_bank_arbiter
     if (!rst_n) begin
       header_pending <= '0;
     end else begin
-      header_pending <= {header_pending[READ_LATENCY-2:0], header_read_grant};
+      header_pending <= {header_pending[READ_LATENCY-2:0], header_taken};
     end
   end
 
@@ -84,10 +104,12 @@ module frp_bank_arbiter
     end
   end
 
-  // Decode the bank of the returning header a cycle ahead. Each select bit
-  // is placed beside the banks that it selects.
+  // Decode the bank of the returning header a cycle ahead, and of its
+  // payload words, which are taken from the bank a cycle earlier. Each select
+  // bit is placed beside the banks that it selects.
   always_ff @(posedge clk) begin
     header_data_select <= BANKS'(1) << header_pending_bank[READ_LATENCY-2];
+    header_words_select <= BANKS'(1) << header_pending_bank[READ_LATENCY-3];
   end
 
   assign header_data_valid = header_pending[READ_LATENCY-1];

@@ -13,11 +13,11 @@ module frp_header_fetch
   input  logic                         record_valid,
   input  logic [VENUE_BITS-1:0]        record_venue,
 
-  // header reads
-  output logic                         header_read_valid,
-  output logic [ADDR_BITS-1:0]         header_read_addr,
-  input  logic                         header_read_grant,
-  input  logic [15:0]                  header_length,
+  // header reads, the leading request first
+  output logic [1:0]                   header_read_valid,
+  output logic [1:0][ADDR_BITS-1:0]    header_read_addr,
+  input  logic [1:0]                   header_read_grant,
+  input  logic [7:0]                   header_words_early,
 
   // returning header, to the rescale pipeline
   output logic                         return_valid,
@@ -35,7 +35,7 @@ module frp_header_fetch
   input  logic                         release_valid,
   input  logic [VENUE_BITS-1:0]        release_venue,
   input  logic [ADDR_BITS-1:0]         release_addr,
-  input  logic [15:0]                  release_length
+  input  logic [LENGTH_BITS-1:0]       release_length
 );
 
   localparam int RING_WORDS = ring_words(VENUES);
@@ -81,129 +81,203 @@ module frp_header_fetch
   logic [VENUES-1:0][COUNT_BITS-1:0] unfetched;
   logic [VENUES-1:0][2:0]            claimed;
   logic [VENUES-1:0]                 urgent;
+  logic [VENUES-1:0]                 leading;
   logic [VENUES-1:0]                 busy;
   logic [VENUES-1:0]                 eligible;
   logic [VENUES-1:0][ADDR_BITS-1:0]  fetch_ptr;
   logic [VENUES-1:0][ADDR_BITS-1:0]  release_ptr;
 
-  // request and reads in flight
-  logic                                  request_valid;
-  logic [VENUE_BITS-1:0]                 request_venue;
-  logic [ADDR_BITS-1:0]                  request_addr;
+  // requests and reads in flight
+  logic [1:0]                            request_valid;
+  logic [1:0][VENUE_BITS-1:0]            request_venue;
+  logic [1:0][ADDR_BITS-1:0]             request_addr;
+  logic                                  read_taken;
+  logic [VENUE_BITS-1:0]                 read_venue;
+  logic [ADDR_BITS-1:0]                  read_addr;
   logic [READ_LATENCY-1:0]               flight_valid;
   logic [READ_LATENCY-1:0][VENUE_BITS-1:0] flight_venue;
-  logic [READ_LATENCY-1:0][ADDR_BITS-1:0]  flight_addr;
+  logic [ADDR_BITS-1:0]                  flight_addr;
   logic [VENUES-1:0]                     rotate_mask;
 
-  // returning header
-  logic                  tail_valid;
-  logic [VENUE_BITS-1:0] tail_venue;
-  logic [ADDR_BITS-1:0]  tail_addr;
+  // The payload words of a header are taken from the bank a cycle before
+  // its word returns, so a venue can start its next read three cycles after
+  // the last. The address after the header and its distance to the ring end
+  // are prepared in the cycle before, which leaves two short adds and a
+  // compare behind the bank's output.
+  logic                  early_valid;
+  logic [VENUE_BITS-1:0] early_venue;
+  logic [ADDR_BITS-1:0]  early_base;
+  logic [ADDR_BITS-1:0]  early_base_wrapped;
+  logic [7:0]            early_room;
+  logic [7:0]            early_room_less;
+  logic [6:0]            early_words;
+  logic                  early_part;
+  logic                  early_wrap;
+  logic [ADDR_BITS-1:0]  early_next;
   logic [ADDR_BITS-1:0]  return_next;
 
-  assign tail_valid = flight_valid[READ_LATENCY-1];
-  assign tail_venue = flight_venue[READ_LATENCY-1];
-  assign tail_addr = flight_addr[READ_LATENCY-1];
-  assign return_next = advance(tail_addr, header_length, tail_venue);
+  assign early_valid = flight_valid[READ_LATENCY-2];
+  assign early_venue = flight_venue[READ_LATENCY-2];
+
+  // Prepare the next header's address terms. The room is the number of
+  // ring words after the header, so the record wraps where its lines less
+  // one reach it.
+  logic [ADDR_BITS:0] prepared_room;
+
+  assign prepared_room = ring_end(flight_venue[0]) - {1'b0, flight_addr} - (ADDR_BITS+1)'(1);
+
+  always_ff @(posedge clk) begin
+    early_base <= flight_addr + ADDR_BITS'(1);
+    early_base_wrapped <= flight_addr + ADDR_BITS'(1) - ADDR_BITS'(RING_WORDS);
+    early_room <= 8'(prepared_room);
+    early_room_less <= (prepared_room == '0) ? 8'd0 : 8'(prepared_room - (ADDR_BITS+1)'(1));
+  end
+
+  // Add the record's lines, header included, and wrap within the ring
+  assign early_words = header_words_early[7:1];
+  assign early_part = header_words_early[0];
+  assign early_wrap = early_part ? ({1'b0, early_words} >= early_room_less) : ({1'b0, early_words} >= early_room);
+  assign early_next = early_wrap ? early_base_wrapped + ADDR_BITS'(early_words) + ADDR_BITS'(early_part)
+                                 : early_base + ADDR_BITS'(early_words) + ADDR_BITS'(early_part);
+
+  always_ff @(posedge clk) begin
+    return_next <= early_next;
+  end
 
   // released record
   logic [ADDR_BITS-1:0] release_next;
 
-  assign release_next = advance(release_addr, release_length, release_venue);
+  assign release_next = advance(release_addr, 16'(release_length), release_venue);
 
   // events by venue
   logic [VENUES-1:0] landed;
+  logic [VENUES-1:0] ahead;
+  logic [VENUES-1:0] ahead_soon;
   logic [VENUES-1:0] returning;
-  logic [VENUES-1:0] returning_soon;
   logic [VENUES-1:0] decided;
   logic [VENUES-1:0] popped;
 
   always_comb begin
     for (int v = 0; v < VENUES; v++) begin
       landed[v] = record_valid & (record_venue == VENUE_BITS'(v));
-      returning[v] = tail_valid & (tail_venue == VENUE_BITS'(v));
-      returning_soon[v] = flight_valid[READ_LATENCY-2] & (flight_venue[READ_LATENCY-2] == VENUE_BITS'(v));
+      ahead[v] = early_valid & (early_venue == VENUE_BITS'(v));
+      ahead_soon[v] = flight_valid[READ_LATENCY-3] & (flight_venue[READ_LATENCY-3] == VENUE_BITS'(v));
+      returning[v] = flight_valid[READ_LATENCY-1] & (flight_venue[READ_LATENCY-1] == VENUE_BITS'(v));
       decided[v] = decision & (decision_venue == VENUE_BITS'(v));
       popped[v] = release_valid & (release_venue == VENUE_BITS'(v));
     end
   end
 
-  // Round robin over the eligible venues, from a registered eligibility
-  // vector, while the request register is empty.
+  // The venue of the last decision and every venue that has just won one
+  // take the leading request register, so their reads never queue behind
+  // the refills of other venues. The rest share the second register in
+  // round robin. Each register takes a pick only while it is empty.
+  logic [VENUES-1:0] favored;
+  logic [VENUES-1:0] lead_candidates;
+  logic [VENUES-1:0] first_lead;
+  logic [VENUES-1:0] lead_pick;
   logic [VENUES-1:0] candidates;
   logic [VENUES-1:0] later;
   logic [VENUES-1:0] first_later;
   logic [VENUES-1:0] first_any;
-  logic [VENUES-1:0] urgent_candidates;
-  logic [VENUES-1:0] first_urgent;
   logic [VENUES-1:0] pick;
-  logic              pick_bypass;
-  logic [VENUE_BITS-1:0] pick_venue;
-  logic [ADDR_BITS-1:0]  pick_addr;
 
-  assign candidates = eligible & {VENUES{!request_valid}};
+  assign favored = urgent | leading;
+  assign lead_candidates = eligible & favored & {VENUES{!request_valid[0]}};
+  assign first_lead = lead_candidates & ~below_set(lead_candidates);
+  assign candidates = eligible & ~favored & {VENUES{!request_valid[1]}};
   assign later = candidates & rotate_mask;
   assign first_later = later & ~below_set(later);
   assign first_any = candidates & ~below_set(candidates);
-  assign urgent_candidates = candidates & urgent;
-  assign first_urgent = urgent_candidates & ~below_set(urgent_candidates);
 
-  // A venue that has just won a decision goes ahead of the round robin
+  // the last winner ahead of a venue that won before it
   always_comb begin
-    if (|urgent_candidates) begin
-      pick = first_urgent;
-    end else if (|later) begin
+    if (|(lead_candidates & leading)) begin
+      lead_pick = lead_candidates & leading;
+    end else begin
+      lead_pick = first_lead;
+    end
+  end
+
+  always_comb begin
+    if (|later) begin
       pick = first_later;
     end else begin
       pick = first_any;
     end
   end
-  assign pick_bypass = |(pick & returning);
 
-  always_comb begin
-    pick_venue = '0;
-    pick_addr = '0;
+  // Address of a pick, from the fetch pointer or, for a venue whose header
+  // is arriving, from its payload words
+  function automatic logic [ADDR_BITS-1:0] pick_address(input logic [VENUES-1:0] one_hot);
+    logic [ADDR_BITS-1:0] addr;
+    addr = '0;
     for (int v = 0; v < VENUES; v++) begin
-      pick_venue = pick_venue | ({VENUE_BITS{pick[v]}} & VENUE_BITS'(v));
-      pick_addr = pick_addr | ({ADDR_BITS{pick[v]}} & fetch_ptr[v]);
+      addr = addr | ({ADDR_BITS{one_hot[v]}} & fetch_ptr[v]);
     end
-  end
+    if (|(one_hot & returning)) begin
+      addr = return_next;
+    end
+    if (|(one_hot & ahead)) begin
+      addr = early_next;
+    end
+    return addr;
+  endfunction
+
+  function automatic logic [VENUE_BITS-1:0] venue_of(input logic [VENUES-1:0] one_hot);
+    logic [VENUE_BITS-1:0] venue;
+    venue = '0;
+    for (int v = 0; v < VENUES; v++) begin
+      venue = venue | ({VENUE_BITS{one_hot[v]}} & VENUE_BITS'(v));
+    end
+    return venue;
+  endfunction
 
   // issue
-  logic              pick_issue;
+  logic [1:0]        pick_issue;
   logic [VENUES-1:0] issued;
 
-  assign pick_issue = (|pick) & !flush;
-  assign issued = {VENUES{pick_issue}} & pick;
+  assign pick_issue[0] = (|lead_pick) & !flush;
+  assign pick_issue[1] = (|pick) & !flush;
+  assign issued = ({VENUES{pick_issue[0]}} & lead_pick) | ({VENUES{pick_issue[1]}} & pick);
 
-  // request register
+  // request registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
+      request_valid <= '0;
     end else if (flush) begin
-      request_valid <= 1'b0;
+      request_valid <= '0;
     end else begin
-      request_valid <= pick_issue | (request_valid & !header_read_grant);
+      request_valid <= pick_issue | (request_valid & ~header_read_grant);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!request_valid) begin
-      request_venue <= pick_venue;
-      request_addr <= pick_bypass ? return_next : pick_addr;
+    if (!request_valid[0]) begin
+      request_venue[0] <= venue_of(lead_pick);
+      request_addr[0] <= pick_address(lead_pick);
+    end
+    if (!request_valid[1]) begin
+      request_venue[1] <= venue_of(pick);
+      request_addr[1] <= pick_address(pick);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotate_mask <= '0;
-    end else if (pick_issue) begin
+    end else if (pick_issue[1]) begin
       rotate_mask <= below_set(pick);
     end
   end
 
   assign header_read_valid = request_valid;
   assign header_read_addr = request_addr;
+
+  // read taken this cycle, the leading request first
+  assign read_taken = |header_read_grant;
+  assign read_venue = header_read_grant[0] ? request_venue[0] : request_venue[1];
+  assign read_addr = header_read_grant[0] ? request_addr[0] : request_addr[1];
 
   // reads in flight, data returns READ_LATENCY cycles after the grant
   always_ff @(posedge clk) begin
@@ -212,17 +286,17 @@ module frp_header_fetch
     end else if (flush) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[READ_LATENCY-2:0], request_valid & header_read_grant};
+      flight_valid <= {flight_valid[READ_LATENCY-2:0], read_taken};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_venue <= {flight_venue[READ_LATENCY-2:0], request_venue};
-    flight_addr <= {flight_addr[READ_LATENCY-2:0], request_addr};
+    flight_venue <= {flight_venue[READ_LATENCY-2:0], read_venue};
+    flight_addr <= read_addr;
   end
 
-  assign return_valid = tail_valid;
-  assign return_venue = tail_venue;
+  assign return_valid = flight_valid[READ_LATENCY-1];
+  assign return_venue = flight_venue[READ_LATENCY-1];
   assign upcoming_venue = flight_venue[READ_LATENCY-2];
 
   // Per venue counts. claimed holds the records fetched and not yet
@@ -232,7 +306,7 @@ module frp_header_fetch
     logic busy_next_cycle;
     logic room;
 
-    assign busy_next_cycle = busy[v] & !returning[v] & !returning_soon[v];
+    assign busy_next_cycle = busy[v] & !ahead[v] & !ahead_soon[v];
     assign room = (claimed[v] != 3'(LOOKAHEAD)) | decided[v];
 
     always_ff @(posedge clk) begin
@@ -240,19 +314,22 @@ module frp_header_fetch
         unfetched[v] <= '0;
         claimed[v] <= '0;
         urgent[v] <= 1'b0;
+        leading[v] <= 1'b0;
         busy[v] <= 1'b0;
         eligible[v] <= 1'b0;
       end else if (flush) begin
         unfetched[v] <= unfetched[v] + COUNT_BITS'(landed[v]) + COUNT_BITS'(claimed[v]);
         claimed[v] <= '0;
         urgent[v] <= 1'b0;
+        leading[v] <= 1'b0;
         busy[v] <= 1'b0;
         eligible[v] <= 1'b0;
       end else begin
         unfetched[v] <= unfetched[v] + COUNT_BITS'(landed[v]) - COUNT_BITS'(issued[v]);
         claimed[v] <= claimed[v] + 3'(issued[v]) - 3'(decided[v]);
         urgent[v] <= (urgent[v] | decided[v]) & !issued[v];
-        busy[v] <= issued[v] | (busy[v] & !returning[v]);
+        leading[v] <= decision ? decided[v] : leading[v];
+        busy[v] <= issued[v] | (busy[v] & !ahead[v]);
         eligible[v] <= !issued[v] & ((unfetched[v] != '0) | landed[v]) & !busy_next_cycle & room;
       end
     end

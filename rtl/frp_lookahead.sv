@@ -10,14 +10,14 @@ module frp_lookahead
   // rescaled header
   input  logic                 push,
   input  logic [TIME_BITS-1:0] push_due,
-  input  logic [15:0]          push_length,
+  input  logic [LENGTH_BITS-1:0] push_length,
 
   // head released
   input  logic                 pop,
 
   output logic                 leaf_valid,
   output logic [TIME_BITS-1:0] leaf_due,
-  output logic [15:0]          leaf_length,
+  output logic [LENGTH_BITS-1:0] leaf_length,
   output logic [2:0]           held
 );
 
@@ -27,7 +27,7 @@ module frp_lookahead
 
   logic [SLOTS-1:0]                valid;
   logic [SLOTS-1:0][TIME_BITS-1:0] due;
-  logic [SLOTS-1:0][15:0]          length;
+  logic [SLOTS-1:0][LENGTH_BITS-1:0] length;
 
   logic [SLOTS-1:0] kept;
   logic [SLOTS-1:0] target;
@@ -50,7 +50,7 @@ module frp_lookahead
 
   // slot contents after a pop, the last slot keeps its own
   logic [SLOTS-1:0][TIME_BITS-1:0] shifted_due;
-  logic [SLOTS-1:0][15:0]          shifted_length;
+  logic [SLOTS-1:0][LENGTH_BITS-1:0] shifted_length;
 
   assign shifted_due = {due[SLOTS-1], due[SLOTS-1:1]};
   assign shifted_length = {length[SLOTS-1], length[SLOTS-1:1]};

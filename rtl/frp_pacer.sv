@@ -23,7 +23,7 @@ module frp_pacer
   input  logic [TIME_BITS-1:0]             root_due,
   input  logic [VENUE_BITS-1:0]            root_venue,
   input  logic [VENUES-1:0][ADDR_BITS-1:0] leaf_addr,
-  input  logic [VENUES-1:0][15:0]          leaf_length,
+  input  logic [VENUES-1:0][LENGTH_BITS-1:0] leaf_length,
 
   input  logic                             release_ready,
   output logic                             decision,
@@ -31,7 +31,7 @@ module frp_pacer
   output logic                             release_valid,
   output logic [VENUE_BITS-1:0]            release_venue,
   output logic [ADDR_BITS-1:0]             release_addr,
-  output logic [15:0]                      release_length,
+  output logic [LENGTH_BITS-1:0]           release_length,
   output logic                             late_pulse
 );
 
@@ -48,14 +48,14 @@ module frp_pacer
 
   // head record of the root venue
   logic [ADDR_BITS-1:0] head_addr;
-  logic [15:0]          head_length;
+  logic [LENGTH_BITS-1:0] head_length;
 
   always_comb begin
     head_addr = '0;
     head_length = '0;
     for (int v = 0; v < VENUES; v++) begin
       head_addr = head_addr | ({ADDR_BITS{root_venue == VENUE_BITS'(v)}} & leaf_addr[v]);
-      head_length = head_length | ({16{root_venue == VENUE_BITS'(v)}} & leaf_length[v]);
+      head_length = head_length | ({LENGTH_BITS{root_venue == VENUE_BITS'(v)}} & leaf_length[v]);
     end
   end
 

@@ -21,6 +21,9 @@ package frp_pkg;
   localparam int MIN_DATA_BYTES = 60;
   localparam int MAX_DATA_BYTES = 1518;
 
+  // Only data records reach the rings, so a stored length needs 11 bits
+  localparam int LENGTH_BITS = 11;
+
   // bank read: granted in cycle t, data in cycle t + READ_LATENCY
   localparam int READ_LATENCY = 3;
 

@@ -102,12 +102,16 @@ module frp_port
   logic [10:0]  stream_address0;
   logic         stream_valid1;
   logic [10:0]  stream_address1;
-  logic         header_read_valid;
-  logic [10:0]  header_read_addr;
-  logic         header_read_grant;
+  logic [1:0]   header_read_valid;
+  logic [1:0][10:0] header_read_addr;
+  logic [1:0]   header_read_grant;
   logic         header_data_valid;
   logic [BANKS-1:0] header_data_select;
+  logic [BANKS-1:0] header_words_select;
   logic [127:0] header_data;
+  logic [7:0]   header_words_early;
+  logic [BANKS-1:0] bank_taken;
+  logic [BANKS*8-1:0] bank_read_words;
   logic [BANKS-1:0] stream_select0;
   logic [BANKS-1:0] stream_select1;
   logic [127:0] stream_word0;
@@ -117,7 +121,7 @@ module frp_port
   logic         release_valid;
   logic [4:0]   release_venue;
   logic [10:0]  release_addr;
-  logic [15:0]  release_length;
+  logic [LENGTH_BITS-1:0] release_length;
   logic         release_ready;
   logic         late_pulse;
   logic         free_valid;
@@ -214,6 +218,8 @@ module frp_port
     .header_read_grant (header_read_grant),
     .header_data_valid (header_data_valid),
     .header_data_select (header_data_select),
+    .header_words_select (header_words_select),
+    .bank_taken        (bank_taken),
     .bank_access       (bank_access),
     .bank_write        (bank_write),
     .bank_address      (bank_address)
@@ -224,10 +230,12 @@ module frp_port
   localparam int CHANNELS = 2;
   localparam int CHANNEL_BANKS = BANKS / CHANNELS;
   logic [127:0] channel_header [CHANNELS+1];
+  logic [7:0]   channel_words [CHANNELS+1];
   logic [127:0] channel_stream0 [CHANNELS+1];
   logic [127:0] channel_stream1 [CHANNELS+1];
 
   assign channel_header[0] = '0;
+  assign channel_words[0] = '0;
   assign channel_stream0[0] = '0;
   assign channel_stream1[0] = '0;
 
@@ -239,19 +247,24 @@ module frp_port
       .lane_hit        (lane_select[c*CHANNEL_BANKS*LANES +: CHANNEL_BANKS*LANES]),
       .write_data      (write_data[c*CHANNEL_BANKS*128 +: CHANNEL_BANKS*128]),
       .bank_read_data  (bank_read_data[c*CHANNEL_BANKS*128 +: CHANNEL_BANKS*128]),
+      .bank_read_words (bank_read_words[c*CHANNEL_BANKS*8 +: CHANNEL_BANKS*8]),
       .header_select   (header_data_select[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
+      .words_select    (header_words_select[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
       .stream_select0  (stream_select0[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
       .stream_select1  (stream_select1[c*CHANNEL_BANKS +: CHANNEL_BANKS]),
       .header_through  (channel_header[c]),
+      .words_through   (channel_words[c]),
       .stream_through0 (channel_stream0[c]),
       .stream_through1 (channel_stream1[c]),
       .header_word     (channel_header[c+1]),
+      .words_word      (channel_words[c+1]),
       .stream_word0    (channel_stream0[c+1]),
       .stream_word1    (channel_stream1[c+1])
     );
   end
 
   assign header_data = channel_header[CHANNELS];
+  assign header_words_early = channel_words[CHANNELS];
   assign stream_word0 = channel_stream0[CHANNELS];
   assign stream_word1 = channel_stream1[CHANNELS];
 
@@ -264,7 +277,8 @@ module frp_port
       .write      (bank_write[b]),
       .address    (bank_address[8*b +: 8]),
       .write_data (write_data[128*b +: 128]),
-      .read_data  (bank_read_data[128*b +: 128])
+      .read_data  (bank_read_data[128*b +: 128]),
+      .read_words (bank_read_words[8*b +: 8])
     );
   end
 
@@ -291,6 +305,7 @@ module frp_port
     .header_read_grant (header_read_grant),
     .header_data_valid (header_data_valid),
     .header_data       (header_data),
+    .header_words_early (header_words_early),
     .release_valid     (release_valid),
     .release_venue     (release_venue),
     .release_addr      (release_addr),
@@ -309,7 +324,7 @@ module frp_port
     .release_addr   (release_addr),
     .release_length (release_length),
     .release_ready  (release_ready),
-    .bank_written   (write_valid),
+    .bank_taken     (bank_taken),
     .read_valid0    (stream_valid0),
     .read_address0  (stream_address0),
     .read_valid1    (stream_valid1),

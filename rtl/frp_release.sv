@@ -27,10 +27,10 @@ module frp_release
   input  logic                   record_valid,
   input  logic [4:0]             record_venue,
 
-  // header reads through the bank arbiter (lowest priority)
-  output logic                   header_read_valid,
-  output logic [10:0]            header_read_addr,    // absolute word address
-  input  logic                   header_read_grant,   // taken this cycle
+  // header reads through the bank arbiter, the leading request first
+  output logic [1:0]             header_read_valid,
+  output logic [1:0][10:0]       header_read_addr,    // absolute word address
+  input  logic [1:0]             header_read_grant,   // taken this cycle
   // The read latency is fixed, so a returning header is tracked by the
   // reads in flight and header_data_valid is not needed. Only the
   // timestamp and length fields of a header are read here.
@@ -38,12 +38,13 @@ module frp_release
   input  logic                   header_data_valid,   // READ_LATENCY cycles after the grant
   input  logic [127:0]           header_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]             header_words_early,  // payload words and part-word flag, a cycle ahead of header_data
 
   // releases to the payload streamer
   output logic                   release_valid,       // one-cycle pulse per packet
   output logic [4:0]             release_venue,
   output logic [10:0]            release_addr,        // absolute word address of the header
-  output logic [15:0]            release_length,      // payload bytes
+  output logic [LENGTH_BITS-1:0] release_length,     // payload bytes
   input  logic                   release_ready,       // the streamer can take a packet this cycle
 
   // counter events for the register node
@@ -81,7 +82,7 @@ module frp_release
     .header_read_valid(header_read_valid),
     .header_read_addr(header_read_addr),
     .header_read_grant(header_read_grant),
-    .header_length(header_data[HDR_LENGTH_LSB +: 16]),
+    .header_words_early(header_words_early),
     .return_valid(return_valid),
     .return_venue(return_venue),
     .upcoming_venue(upcoming_venue),
@@ -99,7 +100,7 @@ module frp_release
   // rescale
   logic                  scaled_valid;
   logic [VENUE_BITS-1:0] scaled_venue;
-  logic [15:0]           scaled_length;
+  logic [LENGTH_BITS-1:0] scaled_length;
   logic [TIME_BITS-1:0]  scaled_due;
 
   frp_rescale #(
@@ -114,7 +115,7 @@ module frp_release
     .in_valid(return_valid),
     .in_venue(return_venue),
     .in_timestamp(header_data[HDR_TIMESTAMP_LSB +: TIME_BITS]),
-    .in_length(header_data[HDR_LENGTH_LSB +: 16]),
+    .in_length(header_data[HDR_LENGTH_LSB +: LENGTH_BITS]),
     .out_valid(scaled_valid),
     .out_venue(scaled_venue),
     .out_length(scaled_length),
@@ -124,7 +125,7 @@ module frp_release
   // lookahead per venue
   logic [VENUES-1:0]                 leaf_valid;
   logic [VENUES-1:0][TIME_BITS-1:0]  leaf_due;
-  logic [VENUES-1:0][15:0]           leaf_length;
+  logic [VENUES-1:0][LENGTH_BITS-1:0] leaf_length;
 
   for (genvar v = 0; v < VENUES; v++) begin : gen_lookahead
     frp_lookahead u_lookahead (

@@ -17,11 +17,11 @@ module frp_rescale
   input  logic                              in_valid,
   input  logic [VENUE_BITS-1:0]             in_venue,
   input  logic [TIME_BITS-1:0]              in_timestamp,
-  input  logic [15:0]                       in_length,
+  input  logic [LENGTH_BITS-1:0]            in_length,
 
   output logic                              out_valid,
   output logic [VENUE_BITS-1:0]             out_venue,
-  output logic [15:0]                       out_length,
+  output logic [LENGTH_BITS-1:0]            out_length,
   output logic [TIME_BITS-1:0]              out_due
 );
 
@@ -34,7 +34,7 @@ module frp_rescale
   // header fields along the pipeline
   logic [STAGES-1:0]                 valid;
   logic [STAGES-1:0][VENUE_BITS-1:0] venue;
-  logic [STAGES-1:0][15:0]           length;
+  logic [STAGES-1:0][LENGTH_BITS-1:0] length;
   logic [STAGES-3:0]                 negative;
   logic                              below_origin;
 

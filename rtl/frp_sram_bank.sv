@@ -7,7 +7,8 @@ module frp_sram_bank (
   input  logic         write,
   input  logic [7:0]   address,
   input  logic [127:0] write_data,
-  output logic [127:0] read_data
+  output logic [127:0] read_data,
+  output logic [7:0]   read_words
 );
 
   logic         access_q;
@@ -57,5 +58,9 @@ module frp_sram_bank (
   always_ff @(posedge clk) begin
     read_data <= macro_data;
   end
+
+  // Pass the header's payload words a cycle early, whole words above a flag
+  // for a part word, which is all that the next header's address needs
+  assign read_words = {macro_data[frp_pkg::HDR_LENGTH_LSB+4 +: 7], |macro_data[frp_pkg::HDR_LENGTH_LSB +: 4]};
 
 endmodule

@@ -11,11 +11,11 @@ module frp_streamer
   input  logic                   release_valid,
   input  logic [4:0]             release_venue,
   input  logic [10:0]            release_addr,
-  input  logic [15:0]            release_length,
+  input  logic [LENGTH_BITS-1:0] release_length,
   output logic                   release_ready,
 
-  // payload reads, only to banks that no write takes this cycle
-  input  logic [BANKS-1:0]       bank_written,
+  // payload reads, only to banks that no write or header read takes this cycle
+  input  logic [BANKS-1:0]       bank_taken,
   output logic                   read_valid0,
   output logic [10:0]            read_address0,
   output logic                   read_valid1,
@@ -47,7 +47,7 @@ module frp_streamer
   logic        arrive_valid;
   logic [4:0]  arrive_venue;
   logic [10:0] arrive_addr;
-  logic [15:0] arrive_length;
+  logic [LENGTH_BITS-1:0] arrive_length;
   logic [7:0]  arrive_base_row;
   logic [7:0]  arrive_last_row;
   logic [7:0]  arrive_row;
@@ -151,7 +151,7 @@ module frp_streamer
       end
     end
     arrive_words = arrive_length[10:4] + 7'(|arrive_length[3:0]);
-    arrive_lines = 7'(record_lines(arrive_length));
+    arrive_lines = 7'(record_lines(16'(arrive_length)));
   end
 
   assign release_ready = !queue_valid[QUEUE-2] || (!queue_valid[QUEUE-1] && !arrive_valid);
@@ -167,7 +167,7 @@ module frp_streamer
       step = {1'b0, queue_lo[0]} + 4'(i);
       word_row[i] = step[3] ? wrap_row : queue_row[0];
       word_lo[i] = step[2:0];
-      candidate[i] = queue_valid[0] && (queue_words[0] > 7'(i)) && !window_done[i] && !bank_written[word_lo[i]] && (allocated < 5'(DEPTH - i));
+      candidate[i] = queue_valid[0] && (queue_words[0] > 7'(i)) && !window_done[i] && !bank_taken[word_lo[i]] && (allocated < 5'(DEPTH - i));
     end
     has_first = |candidate;
     first = 2'd0;
