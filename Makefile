@@ -47,6 +47,11 @@ port_BLACKBOXES :=
 # floorplan can place them at the channel's junction with the street
 port_KEEP := frp_bank_select
 port_PARAMETERS := $(if $(VENUES),VENUES=$(VENUES))
+
+# Let one clock gate drive up to 12 registers. Without the bound, synthesis
+# splits the enables into gates of five or six registers, and the fewer,
+# larger groups take about 125 um2 of cells off the partition.
+port_GATE_MAX_BITS := 12
 port_SDC := constraints/frp_port_func.sdc
 port_SDC_ALL := constraints/frp_port.sdc constraints/frp_port_func.sdc constraints/frp_port_shift.sdc
 port_FLOW := flow/frp_port
