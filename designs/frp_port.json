@@ -54,7 +54,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=overtake,release_order,landing_loop",
+   "+test=overtake,release_order,landing_loop,contention_order",
    "+test=reset",
    "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",

@@ -3105,6 +3105,233 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- release order under spine writes
+  // Ports 0 and 1 hold sixteen records on venue 0, the first due 1000 and
+  // the others due 0, and one on venue 1 due 1010. Every west grant waits
+  // until the edge S + traffic_at, and from then on port 0's venues 2 to 7
+  // take records that are never due, so its banks take spine writes while
+  // venue 0 wins its run of decisions.
+  bit contention_watch = 0;
+  longint contention_edge = 0;
+  longint contention_start = -1;
+  longint contention_beats[$];
+
+  // count edges from the replay_start rise and note the west beats taken
+  always @(posedge clk) begin
+    contention_edge++;
+    if (contention_watch) begin
+      if (replay_start === 1'b1 && contention_start < 0)
+        contention_start = contention_edge;
+      if (ingest_tvalid[0] && ingest_tready[0] === 1'b1 && ingest_tkeep[0] != '0)
+        contention_beats.push_back(contention_edge);
+    end
+  end
+
+  function automatic void hold_west(bit held);
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < VENUES; v++)
+        dma[0].hold[p][v] = held;
+  endfunction
+
+  // grants of port 0's venues 2 to 7 waiting at the west DMA
+  function automatic int contention_held();
+    int count = 0;
+    for (int i = 0; i < dma[0].grants_waiting(); i++)
+      if (dma[0].waiting_grant(i) >= 2 && dma[0].waiting_grant(i) < 8)
+        count++;
+    return count;
+  endfunction
+
+  // port 0's venues 8 and up hold their record and had an empty grant since
+  function automatic bit contention_quiet();
+    for (int v = 8; v < VENUES; v++) begin
+      frp_venue_state state = model.ports[0].venues[v];
+      if (state.pending.size() != 1 || state.open || !state.empty_wait)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic contention_round(int traffic_at, ref int early[2]);
+    string where = $sformatf("contention_order: traffic from S + %0d", traffic_at);
+    int log_start[2];
+    int waited = 0;
+    int held;
+    longint shift;
+    longint run_first;
+    longint run_last;
+    int records_in_run = 0;
+    int lines_in_run = 0;
+    int beats_in_run = 0;
+    int after[2];
+    frp_config config_set = new();
+
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    sinks[0].pattern = READY_ALWAYS;
+    sinks[1].pattern = READY_ALWAYS;
+
+    // write venue 0's sixteen records and venue 1's one on ports 0 and 1
+    for (int p = 0; p < 2; p++) begin
+      log_start[p] = model.ports[p].log_venue.size();
+      add_data(p, 0, 60, 48'd1000);
+      for (int i = 1; i < 16; i++)
+        add_data(p, 0, 60, 48'd0);
+      add_data(p, 1, 60, 48'd1010);
+    end
+
+    // With more than 8 venues, one record that is never due in each of port
+    // 0's venues 8 and up stops them asking after their next empty grant, so
+    // port 0's open requests at the start are those of venues 2 to 7.
+    for (int v = 8; v < VENUES; v++)
+      add_data(0, v, 60, 48'd1_000_000);
+    while (model.pending_packets() < 26 + VENUES && waited < 4000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (model.pending_packets() < 26 + VENUES)
+      fail($sformatf("%s: bench: only %0d of %0d records landed", where, model.pending_packets(), 26 + VENUES));
+    waited = 0;
+    while (!contention_quiet() && waited < 2000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (!contention_quiet())
+      fail($sformatf("%s: bench: port 0's venues 8 and up still ask", where));
+    wait_refill();
+
+    // hold every west grant until port 0's venues 2 to 7 have all asked
+    hold_west(1);
+    waited = 0;
+    while (!(streams_idle_west() && contention_held() == 6) && waited < 1000) begin
+      tick();
+      waited++;
+    end
+
+    // Start watching half a cycle after an edge, so a last beat taken at
+    // that edge is never counted as a beat of the held stream.
+    tick(64);
+    @(negedge clk);
+    contention_start = -1;
+    contention_beats.delete();
+    contention_watch = 1;
+
+    // Drive the start after the falling edge, as landing_loop does, so S is
+    // the next edge.
+    @(posedge clk);
+    #(input_delay) replay_start = 1'b1;
+    tick(3);
+    #(input_delay) replay_start = 1'b0;
+
+    // check that every grant waits
+    held = dma[0].grants_waiting();
+    if (held != model.halves[0].grants.size() || contention_held() != 6 || contention_beats.size() > 0
+        || !streams_idle_west())
+      fail($sformatf("%s: bench: %0d west grants held at the start (%0d of port 0's venues 2 to 7), the model holds %0d open, %0d beats taken",
+                     where, held, contention_held(), model.halves[0].grants.size(), contention_beats.size()));
+
+    // Release the grants two edges ahead. The DMA answers at the next edge
+    // and offers the beat after it, so the first lane is taken at S + traffic_at.
+    while (contention_start < 0 || contention_edge < contention_start + traffic_at - 2)
+      @(negedge clk);
+    if (contention_edge != contention_start + traffic_at - 2)
+      fail($sformatf("%s: bench: the grants were released at S + %0d", where, contention_edge - contention_start));
+    shift = longint'(cycle) - contention_edge;
+    for (int v = 2; v < 8; v++) begin
+      int lines = 0;
+      while (lines < 200) begin
+        int length = random.span(60, 300);
+        add_data(0, v, length, 48'd1_000_000);
+        lines += lanes_of(length);
+      end
+    end
+    hold_west(0);
+
+    // wait for the seventeen packets of each port
+    waited = 0;
+    while (!(model.ports[0].log_venue.size() - log_start[0] >= 17 && model.ports[1].log_venue.size() - log_start[1] >= 17
+             && model.ports[0].current == null && model.ports[1].current == null) && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    tick(100);
+    contention_watch = 0;
+    if (contention_beats.size() == 0 || contention_beats[0] != contention_start + traffic_at) begin
+      fail($sformatf("%s: bench: first west lane taken at S + %0d, expected S + %0d", where,
+                     (contention_beats.size() == 0) ? -1 : contention_beats[0] - contention_start, traffic_at));
+      return;
+    end
+
+    // find where venue 1's record came on each port
+    for (int p = 0; p < 2; p++) begin
+      frp_port_model state = model.ports[p];
+      int released = state.log_venue.size() - log_start[p];
+      int ahead = 0;
+      after[p] = -1;
+      for (int i = log_start[p]; i < state.log_venue.size(); i++)
+        if (state.log_venue[i] == 0)
+          ahead++;
+        else if (state.log_venue[i] == 1 && after[p] < 0)
+          after[p] = ahead;
+      if (released != 17 || ahead != 16 || after[p] < 0) begin
+        fail($sformatf("%s: port %0d released %0d packets, %0d of venue 0, expected 16 of venue 0 and one of venue 1",
+                       where, p, released, ahead));
+        continue;
+      end
+      if (after[p] != 16) begin
+        fail($sformatf("%s: port %0d released venue 1's record (due 1010) after %0d of venue 0's 16 records (due by 1000)",
+                       where, p, after[p]));
+        early[p]++;
+      end
+    end
+
+    // Count the records of port 0's venues 2 to 7 that landed while venue 0
+    // could win, from S + 1000 (or the first lane) to port 0's last first beat.
+    if (model.ports[0].log_venue.size() - log_start[0] < 17) begin
+      fail($sformatf("%s: bench: port 0 never reached the end of its run", where));
+      return;
+    end
+    run_first = contention_start + 1000;
+    if (run_first < contention_start + traffic_at)
+      run_first = contention_start + traffic_at;
+    run_last = model.ports[0].log_offered[log_start[0] + 16] - shift;
+    for (int v = 2; v < 8; v++) begin
+      frp_venue_state venue_state = model.ports[0].venues[v];
+      foreach (venue_state.pending[i]) begin
+        frp_packet packet = venue_state.pending[i];
+        if (packet.landed >= 0 && packet.landed - shift >= run_first && packet.landed - shift <= run_last) begin
+          records_in_run++;
+          lines_in_run += packet.lines;
+        end
+      end
+    end
+    foreach (contention_beats[i])
+      if (contention_beats[i] >= run_first && contention_beats[i] <= run_last)
+        beats_in_run++;
+    note($sformatf("%s: %0d west grants held, venue 1 after %0d of venue 0's records on port 0 and %0d on port 1; from S + %0d to S + %0d, %0d west beats and %0d records (%0d lines) of port 0's venues 2 to 7",
+                   where, held, after[0], after[1], run_first - contention_start, run_last - contention_start,
+                   beats_in_run, records_in_run, lines_in_run));
+    if (records_in_run == 0)
+      fail($sformatf("%s: bench: no record of port 0's venues 2 to 7 landed from S + %0d to S + %0d", where,
+                     run_first - contention_start, run_last - contention_start));
+  endtask
+
+  task automatic test_contention_order();
+    int edges[11] = '{971, 980, 989, 998, 1004, 1010, 1016, 1022, 1031, 1037, 1040};
+    int early[2] = '{0, 0};
+    foreach (edges[i]) begin
+      note($sformatf("contention_order: round %0d, west grants answered from S + %0d", i + 1, edges[i]));
+      if (i > 0)
+        fresh_bench();
+      contention_round(edges[i], early);
+    end
+    note($sformatf("contention_order: venue 1 released early in %0d of %0d rounds on port 0, %0d on port 1",
+                   early[0], $size(edges), early[1]));
+    read_counters();
+  endtask
+
 `ifdef FRP_INTERNAL_WATCH
   // Built only where the RTL's own hierarchy is there to read (scripts/bench_venues.sh),
   // never for the netlists of the sign-off's gate-level and mutant runs.
@@ -3536,6 +3763,7 @@ module frp_tb;
       "status_flush": return 30000;
       "refill_order": return 50000;
       "landing_loop": return 50000;
+      "contention_order": return 40000;
       "landing_figure": return 60000;
       default: return 1000;
     endcase
@@ -3561,6 +3789,7 @@ module frp_tb;
       "status_flush": test_status_flush();
       "refill_order": test_refill_order();
       "landing_loop": test_landing_loop();
+      "contention_order": test_contention_order();
 `ifdef FRP_INTERNAL_WATCH
       "landing_figure": test_landing_figure();
 `endif
