@@ -15,7 +15,7 @@ followed it (R31 too), and rows R29 and R30 from verification, from the
 survivors of a mutant draw and from a measured run. Rows R32 and R33 come
 from a review of the closure plan, and rows R34 and R35 from the top's
 sign-off on the upright partition. Rows R36 to R38 come from run
-``closure_1``, and row R39 from run ``closure_3``. Rows R40 to R44 come
+``closure_1``, and row R39 from run ``closure_3``. Rows R40 to R48 come
 from simulation of ``frp_top``, and of ``frp_port`` at 21 venues, from their
 pins against the specification. A run still open is named as such.
 
@@ -541,8 +541,8 @@ pins against the specification. A run still open is named as such.
      - No decision waits for a record. One that is not in its leaf when the
        loop closes takes part in a later decision, and the interface
        specification gives the cycles from its header lane to its first
-       decision. A header read that waits on its bank or behind other
-       venues' header reads still adds to that figure (open).
+       decision. Each cycle that the record's header read waits adds to
+       that figure.
      - testbench run ``landing_loop`` fails on the earlier RTL and passes
        (run ``closure_6``)
 
@@ -550,10 +550,39 @@ pins against the specification. A run still open is named as such.
      - The third waiting header of every venue took the partition's
        starting utilization to 52.93%, over the 52% target.
      - low
-     - The release address no longer travels with each header, which brings
-       the figure to 52.33%. Three further attempts to win back the rest
-       did not route clean (open, ``signoff/pending``).
-     - own utilization check (run ``closure_6``)
+     - The release address no longer travels with each header (52.33%).
+       Clock gates of up to 12 registers and stored lengths of 11 bits
+       bring it to 51.85%.
+     - own utilization check (run ``closure_7``)
+
+   * - R47
+     - A venue's next header address came from the length of the header
+       being read, so its reads came at most one every four cycles, the
+       decision rate, and each cycle that a read waited for a payload read,
+       a spine write or another venue's read was lost for the rest of a run
+       of wins. With spine writes into port 0, venue 1's record (due 1,010)
+       was released after 5 to 15 of venue 0's sixteen records due by 1,000.
+     - high
+     - The next address is taken from the bank's output a cycle early, so a
+       venue's reads follow each other every three cycles and make up lost
+       cycles. Header reads hold their banks against payload reads, and the
+       venue of the last decision has a request register of its own. Waits
+       on spine writes longer than the three spare cycles and the cycles
+       made up, which need grant ends in consecutive spine beats on one
+       bank, are not covered.
+     - testbench run ``contention_order`` fails on the earlier RTL and
+       passes (run ``closure_7``)
+
+   * - R48
+     - The interface specification's 22 cycles from a record's header lane
+       to its first decision left out the grant ends ahead of it in the
+       ingest unit. With 9 to 11 bare markers ahead, the figure reached 33
+       cycles on port 7, where 22 plus the spine beats ahead gave 32.
+     - low
+     - Each grant end that the ingest unit has not sent when the header
+       lane is taken adds a cycle, whether or not it shares a spine beat.
+     - measured on ports 0 to 7 with 0 to 11 markers ahead, an uncommitted
+       copy of the testbench (run ``closure_7``)
 
 The reviewers also checked these and found them sound: the 94% spine load,
 bank striping across a ring wrap, the 48-bit time base (73 hours before it

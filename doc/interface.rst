@@ -530,9 +530,13 @@ takes part in every decision made 22 or more cycles after the edge at which
 its header lane is taken on its ingest stream. This holds for a venue's next
 record behind a released head and for a record that lands in a venue with no
 head, on every port and at every ``VENUES``, where the record's lanes come in
-two beats back to back and its header read finds its bank free. Each further
-beat of the record adds a cycle, as does each cycle in which its header read
-waits for a payload read, a spine write or another venue's header read. No
+two beats back to back, no grant end is ahead of it in its half's ingest
+unit and its header read finds its bank free. Each further beat of the
+record adds a cycle, as does each grant end that the ingest unit of its
+half has not yet sent on the spine when the header lane is taken (one in
+the record's own beat included, and whether or not it shares a spine beat),
+and each cycle in which its header read waits for a spine write or another
+venue's header read. No
 decision waits for a record, so one that is not in its leaf yet takes part
 in a later one. The port releases the head in a cycle where replay
 is running, the refill is done and all of these hold:
@@ -739,8 +743,12 @@ Where the order is free or fixed
      - the beat is split, one grant end per spine beat
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
-   * - header fetch and payload read on one bank
-     - the payload read wins
+   * - header read and payload read on one bank
+     - the header read wins, and holds its bank against payload reads while
+       a spine write delays it
+   * - header reads of two venues
+     - the venue of the last decision, then a venue that has just won a
+       decision, goes first; the other venues' reads take turns
    * - two ports' requests in one cycle
      - round robin over the ports, except that the flush request comes first
        and read responses go ahead of data requests

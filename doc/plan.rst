@@ -188,17 +188,41 @@ Four cycles a decision give exactly 250 decisions per 1,000 cycles, the
 target, so the loop must not grow at any ``VENUES``. A replacement header
 takes nine cycles from the decision to its leaf: one to issue the fetch,
 one for the bank grant, three for the read and four for the rescale. Three
-waiting headers cover three decisions, twelve cycles, which lets one venue
-win every decision with three cycles to spare for a header read that waits
-on its bank. Header fetch serves the venue that has just won ahead of the
-others.
+waiting headers cover three decisions, twelve cycles, which leaves three
+cycles to spare.
+
+A venue has one header read at a time, because the next header's address
+comes from the length of the one being read. Header fetch takes that length
+from the bank's output a cycle before the word returns, so a venue's reads
+can follow each other every three cycles while its decisions come every
+four. A venue that wins decision after decision therefore makes up a cycle
+with each read that does not wait, and the cycles lost to waits do not add
+up over the run. Two rules keep those waits short:
+
+* A header read holds its bank against payload reads while it waits, so
+  only a spine write can delay it.
+* The venue of the last decision and every venue that has just won one use
+  a request register of their own, ahead of the round robin in which the
+  other venues' refills share the second register.
+
+A grant's lanes are consecutive ring words, four a beat, so within one
+grant a bank takes a write in at most every other spine beat. A read of the
+winning venue waits at most one cycle there, which its three-cycle reads
+absorb. A longer wait needs a run of grant ends in consecutive spine beats,
+each starting the next grant's lanes on the same bank. It costs the venue
+its spare cycles only until its next reads that do not wait, but where such
+waits take more than three cycles before they are made up, a later-due head
+of another venue can be released inside the run.
 
 No decision waits for a header on its way to its leaf. A record that is not
 in its leaf when the loop closes takes part in a later decision. The
 interface specification (Release and pacing) gives the cycles from a
 record's header lane on the ingest stream to its first decision. Nine of
 them are the fetch to the leaf and two the tree stages, and the rest are
-the ingest path to the ring and the spine hops to the port.
+the ingest path to the ring and the spine hops to the port. The ingest unit
+sends one grant end a spine beat, so every grant end still ahead of the
+record in the ingest unit adds a cycle, and so does every cycle that its
+header read waits.
 
 Payload streamer
 ~~~~~~~~~~~~~~~~
@@ -207,9 +231,8 @@ A MAC beat is one word, and the streamer needs one read a cycle on average.
 It reads two consecutive words (two adjacent banks) in a cycle where neither
 bank is written. Reads that lose to spine writes are made up this way, and
 back-to-back packets leave with no idle beat while ``tready`` is high. The
-16-entry FIFO absorbs the spine's write bursts. Header fetch yields a bank to
-a payload read, since a lost payload read could leave an idle beat inside a
-packet, while the waiting headers cover a late header read.
+16-entry FIFO absorbs the spine's write bursts, and the one or two banks
+that waiting header reads hold.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~
