@@ -23,7 +23,7 @@ module frp_bank_arbiter
   output logic [BANKS-1:0]       header_data_select,
   output logic [BANKS-1:0]       header_words_select,
 
-  // banks taken by writes or held for header reads, for the streamer
+  // banks taken by writes or header reads, for the streamer
   output logic [BANKS-1:0]       bank_taken,
 
   // banks
@@ -50,22 +50,22 @@ module frp_bank_arbiter
   assign request_bank[0] = header_read_addr[0][2:0];
   assign request_bank[1] = header_read_addr[1][2:0];
 
-  // Hold the banks of both header requests against payload reads, so a
-  // header read waits only for a spine write to its bank
-  always_comb begin
-    header_held = '0;
-    for (int r = 0; r < 2; r++) begin
-      header_held |= {BANKS{header_read_valid[r]}} & (BANKS'(1) << request_bank[r]);
-    end
-  end
-
-  assign bank_taken = write_valid | header_held;
-
   // Grant the leading request where no write takes its bank, else the other
   always_comb begin
     header_read_grant[0] = header_read_valid[0] && !write_valid[request_bank[0]];
     header_read_grant[1] = header_read_valid[1] && !write_valid[request_bank[1]] && !header_read_grant[0];
   end
+
+  // Keep payload reads off the bank of a granted header read. A header read
+  // never waits for a payload read, and a waiting one leaves its bank free.
+  always_comb begin
+    header_held = '0;
+    for (int r = 0; r < 2; r++) begin
+      header_held |= {BANKS{header_read_grant[r]}} & (BANKS'(1) << request_bank[r]);
+    end
+  end
+
+  assign bank_taken = write_valid | header_held;
 
   assign header_taken = |header_read_grant;
   assign header_bank = header_read_grant[0] ? request_bank[0] : request_bank[1];
