@@ -565,7 +565,7 @@ pins against the specification. A run still open is named as such.
      - high
      - The next address is taken from the bank's output a cycle early, so a
        venue's reads follow each other every three cycles and make up lost
-       cycles. Header reads hold their banks against payload reads, and the
+       cycles. Header reads go ahead of payload reads, and the
        venue of the last decision has a request register of its own. Waits
        on spine writes longer than the three spare cycles and the cycles
        made up, which need grant ends in consecutive spine beats on one

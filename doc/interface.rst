@@ -744,8 +744,7 @@ Where the order is free or fixed
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
    * - header read and payload read on one bank
-     - the header read wins, and holds its bank against payload reads while
-       a spine write delays it
+     - the header read wins
    * - header reads of two venues
      - the venue of the last decision, then a venue that has just won a
        decision, goes first; the other venues' reads take turns

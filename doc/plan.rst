@@ -199,8 +199,8 @@ four. A venue that wins decision after decision therefore makes up a cycle
 with each read that does not wait, and the cycles lost to waits do not add
 up over the run. Two rules keep those waits short:
 
-* A header read holds its bank against payload reads while it waits, so
-  only a spine write can delay it.
+* A header read goes ahead of a payload read on its bank, so only a spine
+  write can delay it.
 * The venue of the last decision and every venue that has just won one use
   a request register of their own, ahead of the round robin in which the
   other venues' refills share the second register.
@@ -231,8 +231,8 @@ A MAC beat is one word, and the streamer needs one read a cycle on average.
 It reads two consecutive words (two adjacent banks) in a cycle where neither
 bank is written. Reads that lose to spine writes are made up this way, and
 back-to-back packets leave with no idle beat while ``tready`` is high. The
-16-entry FIFO absorbs the spine's write bursts, and the one or two banks
-that waiting header reads hold.
+16-entry FIFO absorbs the spine's write bursts, and the banks that header
+reads take.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~
