@@ -214,12 +214,16 @@ proc register_edges {} {
 proc reference_candidates {edges window} {
     set midway [dict map {name pair} $edges { expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0} }]
     set mean [expr {[tcl::mathop::+ {*}[dict values $midway]] / [dict size $midway]}]
+    # Widen the window to the nearest register where none lies within it
+    set nearest [tcl::mathfunc::min {*}[lmap time [dict values $midway] { expr {abs($time - $mean)} }]]
+    if {$nearest > $window} {
+        puts [format "eco: no register within %.1f ps of the mean arrival %.1f ps, the nearest is %.2f ps off" \
+            $window $mean $nearest]
+        set window $nearest
+    }
     set found {}
     dict for {name time} $midway {
         if {abs($time - $mean) <= $window} { lappend found $name }
-    }
-    if {![llength $found]} {
-        error "eco: no register within $window ps of the mean arrival $mean ps"
     }
     return $found
 }
