@@ -15,6 +15,9 @@ module frp_bank_arbiter
   input  logic                   stream_valid1,
   input  logic [10:0]            stream_address1,
 
+  // the streamer holds words enough to lose a cycle of reads
+  input  logic                   stream_ahead,
+
   // header reads, the leading request first
   input  logic [1:0]             header_read_valid,
   input  logic [1:0][10:0]       header_read_addr,
@@ -50,19 +53,26 @@ module frp_bank_arbiter
   assign request_bank[0] = header_read_addr[0][2:0];
   assign request_bank[1] = header_read_addr[1][2:0];
 
-  // Grant the leading request where no write takes its bank, else the other
-  always_comb begin
-    header_read_grant[0] = header_read_valid[0] && !write_valid[request_bank[0]];
-    header_read_grant[1] = header_read_valid[1] && !write_valid[request_bank[1]] && !header_read_grant[0];
-  end
+  // A header read yields to a payload read on its bank, since a lost payload
+  // read can leave an idle beat inside a packet. The leading request, which
+  // carries the reads of the venues that win decisions, goes first while the
+  // streamer holds enough words ahead to lose a cycle of reads.
+  logic [1:0] header_free;
 
-  // Keep payload reads off the bank of a granted header read. A header read
-  // never waits for a payload read, and a waiting one leaves its bank free.
+  assign header_held = {BANKS{header_read_valid[0] & stream_ahead}} & (BANKS'(1) << request_bank[0]);
+
   always_comb begin
-    header_held = '0;
     for (int r = 0; r < 2; r++) begin
-      header_held |= {BANKS{header_read_grant[r]}} & (BANKS'(1) << request_bank[r]);
+      header_free[r] = header_read_valid[r] && !write_valid[request_bank[r]];
+      if (stream_valid0 && (stream_bank0 == request_bank[r])) begin
+        header_free[r] = 1'b0;
+      end
+      if (stream_valid1 && (stream_bank1 == request_bank[r])) begin
+        header_free[r] = 1'b0;
+      end
     end
+    header_read_grant[0] = header_free[0];
+    header_read_grant[1] = header_free[1] && !header_free[0];
   end
 
   assign bank_taken = write_valid | header_held;

@@ -16,6 +16,7 @@ module frp_streamer
 
   // payload reads, only to banks that no write or header read takes this cycle
   input  logic [BANKS-1:0]       bank_taken,
+  output logic                   words_ahead,
   output logic                   read_valid0,
   output logic [10:0]            read_address0,
   output logic                   read_valid1,
@@ -153,6 +154,10 @@ module frp_streamer
     arrive_words = arrive_length[10:4] + 7'(|arrive_length[3:0]);
     arrive_lines = 7'(record_lines(16'(arrive_length)));
   end
+
+  // Let a winning venue's header read take a bank while six or more words
+  // are buffered or on their way
+  assign words_ahead = (allocated >= 5'd6);
 
   assign release_ready = !queue_valid[QUEUE-2] || (!queue_valid[QUEUE-1] && !arrive_valid);
 
