@@ -565,11 +565,12 @@ pins against the specification. A run still open is named as such.
      - high
      - The next address is taken from the bank's output a cycle early, so a
        venue's reads follow each other every three cycles and make up lost
-       cycles. Header reads go ahead of payload reads, and the
-       venue of the last decision has a request register of its own. Waits
-       on spine writes longer than the three spare cycles and the cycles
-       made up, which need grant ends in consecutive spine beats on one
-       bank, are not covered.
+       cycles. The venue of the last decision and a venue that has just won
+       one have a request register of their own, whose reads go ahead of
+       payload reads while the streamer holds six or more words. Waits
+       longer than the three spare cycles and the cycles made up, which need
+       grant ends in consecutive spine beats on one bank or a streamer
+       short of words, are not covered.
      - testbench run ``contention_order`` fails on the earlier RTL and
        passes (run ``closure_7``)
 

@@ -535,11 +535,10 @@ unit and its header read finds its bank free. Each further beat of the
 record adds a cycle, as does each grant end that the ingest unit of its
 half has not yet sent on the spine when the header lane is taken (one in
 the record's own beat included, and whether or not it shares a spine beat),
-and each cycle in which its header read waits for a spine write or another
-venue's header read. No
-decision waits for a record, so one that is not in its leaf yet takes part
-in a later one. The port releases the head in a cycle where replay
-is running, the refill is done and all of these hold:
+and each cycle in which its header read waits for a spine write, a payload
+read or another venue's header read. No decision waits for a record, so one
+that is not in its leaf yet takes part in a later one. The port releases the
+head in a cycle where replay is running, the refill is done and all of these hold:
 
 * Its due time has come (``due <= time``), or a packet was released before
   and ``due <= last_release + BURST_WINDOW`` (burst compression).
@@ -744,7 +743,9 @@ Where the order is free or fixed
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
    * - header read and payload read on one bank
-     - the header read wins
+     - the payload read wins, except that a read for the venue of the last
+       decision, or for a venue that has just won one, wins while the
+       streamer holds six or more words buffered or on their way
    * - header reads of two venues
      - the venue of the last decision, then a venue that has just won a
        decision, goes first; the other venues' reads take turns

@@ -197,22 +197,24 @@ from the bank's output a cycle before the word returns, so a venue's reads
 can follow each other every three cycles while its decisions come every
 four. A venue that wins decision after decision therefore makes up a cycle
 with each read that does not wait, and the cycles lost to waits do not add
-up over the run. Two rules keep those waits short:
-
-* A header read goes ahead of a payload read on its bank, so only a spine
-  write can delay it.
-* The venue of the last decision and every venue that has just won one use
-  a request register of their own, ahead of the round robin in which the
-  other venues' refills share the second register.
+up over the run. The venue of the last decision and every venue that has
+just won one use a request register of their own, ahead of the round robin
+in which the other venues' refills share the second register. Header reads
+yield to payload reads, since a payload read that loses can leave an idle
+beat inside a packet, but a read from the leading register goes ahead of
+them while the streamer holds six or more words buffered or on their way,
+two reads' worth of slack. Such a read then waits only for a spine write or
+for a streamer that has fallen short.
 
 A grant's lanes are consecutive ring words, four a beat, so within one
 grant a bank takes a write in at most every other spine beat. A read of the
-winning venue waits at most one cycle there, which its three-cycle reads
-absorb. A longer wait needs a run of grant ends in consecutive spine beats,
-each starting the next grant's lanes on the same bank. It costs the venue
-its spare cycles only until its next reads that do not wait, but where such
-waits take more than three cycles before they are made up, a later-due head
-of another venue can be released inside the run.
+winning venue waits at most one cycle there for a write, which its
+three-cycle reads absorb. Longer waits need a run of grant ends in
+consecutive spine beats, each starting the next grant's lanes on the same
+bank, or a streamer short of words. They cost the venue its spare cycles
+only until its next reads that do not wait, but where such waits take more
+than three cycles before they are made up, a later-due head of another
+venue can be released inside the run.
 
 No decision waits for a header on its way to its leaf. A record that is not
 in its leaf when the loop closes takes part in a later decision. The
@@ -231,8 +233,8 @@ A MAC beat is one word, and the streamer needs one read a cycle on average.
 It reads two consecutive words (two adjacent banks) in a cycle where neither
 bank is written. Reads that lose to spine writes are made up this way, and
 back-to-back packets leave with no idle beat while ``tready`` is high. The
-16-entry FIFO absorbs the spine's write bursts, and the banks that header
-reads take.
+16-entry FIFO absorbs the spine's write bursts, and the banks that the
+winning venues' header reads take while it holds six words or more.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~

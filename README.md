@@ -11,27 +11,25 @@ clock, `clk`, at 1.0625 GHz (941 ps) in ASAP7.
 
 <img src="doc/layout_port.png" alt="Routed partition" width="200">
 
-The picture is the routed partition of run `closure_6`, which this commit
-builds: the eight SRAM banks upright in four columns, the two bank
-channels, the street between the north and south banks, the logic strip on
-the spine side (east) and the 0.408 um M5 supply straps, drawn by `make
-picture-port`. The routed top of the same run is in `doc/layout_top.png`
-(`make picture-top`).
+The picture is the routed partition of run `closure_6` (commit a9b972f):
+the eight SRAM banks upright in four columns, the two bank channels, the
+street between the north and south banks, the logic strip on the spine side
+(east) and the 0.408 um M5 supply straps, drawn by `make picture-port`. The
+routed top of the same run is in `doc/layout_top.png` (`make picture-top`).
 
-**Status: both levels pass sign-off on the layouts that this commit
-builds.** Run `closure_6` rebuilt both levels from commit a9b972f, which
-takes the decision hold of the release-order fix out of the release loop
-(review row R45), so one packet selection to the next takes four cycles in
-every case, and drops the release address that travelled with each
-waiting header (row R46). On those layouts `signoff run` gave SIGNOFF PASS
-for the partition (setup +51.1 ps at SS, hold +9.0 ps at FF) and for the
-top (setup +9.2 ps at SS, hold +7.3 ps at FF, DRC 0, IR 1.35% on both
-rails), and every own check passed but two: the partition's starting
-utilization, 52.33% against 52%, and the insertion delay on sign-off's
-extraction, a listed fault of the command. These runs were made in a
-working build and a clean clone of the commit, not by `make signoff` from
-a clean checkout. The figures below name their runs; what stays open is
-listed below and in `signoff/pending`.
+**Status: not signed off at this commit.** The figures below come from run
+`closure_6`, the layouts of commit a9b972f, on which `signoff run` gave
+SIGNOFF PASS at both levels. This commit changes the header fetch so that a
+venue that wins decision after decision keeps its refill up under bank
+contention (review row R47), with clock gates of up to 12 registers and
+11-bit stored lengths for the starting utilization (row R46). Run
+`closure_7` laid out an earlier form of this RTL (commit 0d68392): the
+partition routed clean at 51.84% starting utilization and the top routed
+on it, but the partition's sign-off failed (an idle cycle inside a packet
+in the testbench run `reset`, since fixed in the RTL, and a clock slew of
+66.8 ps against 60 ps at TT), and later netlists did not pass the
+partition's global routing. No layout of this commit's RTL exists; the
+runs are in `runs/closure_7.rst`.
 
 ## Targets
 
@@ -42,7 +40,7 @@ listed below and in `signoff/pending`.
 | Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_6.rst |
 | Partition cells | about 27,000 (limit 54,000) | 34,138 after synthesis at 8 venues | runs/closure_6.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_6.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 52.33% of synthesized cells and banks (52.78% with the well taps), over (listed) | runs/closure_6.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 52.33% of synthesized cells and banks (52.78% with the well taps), over (listed); 51.84% on the partition of commit 0d68392, not signed off | runs/closure_6.rst, runs/closure_7.rst |
 | Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_6.rst |
 | SLVT share per level | at most 32% | partition 5.99%; top 10.32% | runs/closure_6.rst |
 | Insertion, pin to any flop | at most 595 ps | 567.2 ps SS, 388.5 ps FF with the flow's extraction; 676.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_6.rst |
@@ -68,23 +66,28 @@ Closed:
 
 - the specification (`doc/interface.rst`), with the partition's own ports,
   the plan with its floorplan, clocking and release loop (`doc/plan.rst`),
-  the review table (`doc/design_review.rst`, rows R1 to R46) and the
+  the review table (`doc/design_review.rst`, rows R1 to R48) and the
   integration notes (`doc/integration.rst`);
 - the RTL of both levels at full size, 8 venues per partition, with the
-  fixes of rows R40 to R45; one packet selection to the next takes four
-  cycles in every case, and a record takes part in decisions from 22
-  cycles after its header lane is taken (interface specification, Release
-  and pacing) (run `closure_6`);
+  fixes of rows R40 to R47; one packet selection to the next takes four
+  cycles in every case, a venue's header reads follow each other every
+  three cycles so that a run of wins makes up the cycles its reads wait,
+  and a record takes part in decisions from 22 cycles after its header
+  lane is taken, plus a cycle for each grant end ahead of it in the ingest
+  unit (interface specification, Release and pacing; run `closure_7`);
 - the reference model and the self-checking testbench, with a directed run
   for each of rows R40 to R44 that fails on the RTL of commit 331d475 and
   passes on this one, and the run `landing_loop` (row R45) that fails on
   the RTL of commit 4697d70 and passes on this one, at 8 venues and, by
-  `make bench-venues` in CI, at 21; the run `landing_figure` measures the
-  22 cycles at both counts;
+  `make bench-venues` in CI, at 21; the run `contention_order` (row R47)
+  that fails on the RTL of commit d81b4ac and passes on this one, at the
+  same counts; the run `landing_figure` measures the 22 cycles at both
+  counts;
   lines and branches at both levels in CI; mutant survivors in
   `tb/README.rst`;
 - the partition and the top from RTL to GDS, and the whole sign-off of
-  both levels on those layouts (run `closure_6`);
+  both levels on those layouts, for the RTL of commit a9b972f (run
+  `closure_6`);
 - the floorplan check in CI, which refuses a bank turned by 90 degrees and
   an edited SRAM view (`make check-floorplan-port-bad`);
 - the top's ECO margins for the outside inputs from both extractions, the
@@ -104,19 +107,22 @@ Closed:
 Open, each listed in `signoff/pending` where sign-off or an own check
 fails:
 
-- the partition's starting utilization, 52.33% against 52% (row R46):
-  taking the release address off the waiting headers won back 403
-  registers, and three further attempts (a shared write select of the
-  payload FIFO, the same with the FIFO held in the strip's north, clock
-  gates of up to 12 registers) reached 51.79% to 51.90% but did not route
-  clean; 52% in this aspect needs about 160.4 x 208.8 um (33,485 um2),
-  over the 33,400 um2 bound (run `closure_6`);
-- the 22 cycles from a record's header lane to its first decision hold
-  only where its header read finds its bank free: payload reads and spine
-  writes go first on a bank, and other venues' header reads queue, so a
-  record buffered that long can still be overtaken by a later-due head
-  under such contention (row R45); waits of up to 5 cycles were seen in
-  the `workload` run, and no bound on that wait is built or run;
+- a layout and sign-off of this commit's RTL: in run `closure_7` the
+  partition of commit 0d68392 routed clean (starting utilization 51.84%,
+  setup +44.0 ps, hold +5.3 ps in its sign-off) and the top routed on it,
+  but that partition's sign-off failed the testbench run `reset` (an idle
+  cycle inside a packet, fixed since) and the clock slew at TT (66.8 ps
+  against 60 ps at three payload FIFO registers); two later netlists
+  failed the partition's global routing, which is at its limit at the
+  strip's south end and by the bank columns;
+- the release order under long waits of a winning venue's header reads on
+  spine writes: its reads make up a cycle each when they do not wait, but
+  waits that take more than the three spare cycles before they are made
+  up, which need grant ends in consecutive spine beats on one bank, can
+  still let a later-due head of another venue go first (row R47);
+- the top's ECO stage's outside reference now takes the registers nearest
+  the mean clock arrival where none is within 1.0 ps (6.8 ps off at FF in
+  run `closure_7`); its effect on the top's sign-off is not yet seen;
 - one `make signoff` from a clean checkout of this commit, and `signoff
   run --release` at both levels;
 - the hold at FF has little to spare: +7.3 ps at the top and in the flat
