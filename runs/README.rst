@@ -592,6 +592,30 @@ view are estimates.
      - 
      - partition 0, top 0 (default windows)
      - 7,227 partition, 11,912 top (cells)
+   * - ``closure_7``, partition of 0d68392 (review rows R46 and R47), top routed on it
+     - partition SIGNOFF FAIL (bench ``reset`` idle cycle, since fixed in the RTL; clock slew 66.8 ps at TT); top routed to GDS, not signed off
+     - +44.0 partition, +9.2 top (flow)
+     - 0
+     - +5.3 partition, +2.7 top FF (flow)
+     - partition 1,259 before repair
+     - partition 0, top 0 router markers
+     - 7,112.5 partition (cells)
+   * - ``closure_7``, partition of 08acc07
+     - detailed route stopped, not converging
+     - -38.8 (global route)
+     - -306.4
+     - 
+     - 
+     - 67,976 after the third round
+     - 
+   * - ``closure_7``, partition with the leading request's bank held from its register
+     - global route, failed
+     - 
+     - 
+     - 
+     - 1,919 nets across 1,793 tracks at the strip's south end
+     - 
+     - 
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``

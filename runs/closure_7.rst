@@ -61,7 +61,7 @@ S + 971 to S + 1,040. On d81b4ac it fails at 8 and at 21 venues: port 0
 releases venue 1's record after 5 to 15 of venue 0's sixteen records in 9
 of 11 rounds, and port 1 is right in every round. On 0d68392 and 08acc07
 every round passes at 8 venues with venue 1's record after all sixteen on
-both ports.
+both ports, and so it does on a8a8e3f at 8 and 21 venues.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,11 @@ Layouts
        south end
    * - 0d68392, top
      - the ECO stage stopped: no register's clock within 1.0 ps of the
-       mean arrival; fixed in a424d60 (nearest registers taken) and run
-       again
+       mean arrival; fixed in a424d60 (nearest registers, 6.8 ps off at FF
+       and 5.5 ps at SS); run again from the ECO stage to the GDS (about 50
+       min): flow's slack +9.2 ps setup at SS, +2.7 ps hold at FF, 0 router
+       markers, the last slew stage split 10 nets; ``final.def``
+       30e635e8798025d4
 
 The routing of the partition is at its limit: small changes of the netlist
 move the placement between a clean route and a failed global route.
@@ -186,5 +189,12 @@ passed. The bench failure is the RTL's idle cycle, fixed since. The clock
 slew at TT is over its limit at three register clock pins of the payload
 FIFO and was not repaired.
 
-Not run: the top's sign-off, the own checks and a layout of this commit's
-RTL.
+On the RTL of a8a8e3f all twelve sign-off bench entries pass at 8 venues
+(``scripts/bench_venues.sh``, the runs of each entry in one build), and
+``reset``, ``contention_order``, ``workload``, ``landing_loop``,
+``release_order`` and ``landing_figure`` at 21 venues, with venue 1's
+record after all sixteen of venue 0's on both ports in every round of
+``contention_order``.
+
+Not run: the top's sign-off, the own checks and a layout of the RTL of
+a8a8e3f.
