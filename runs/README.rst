@@ -608,6 +608,14 @@ view are estimates.
      - 
      - 67,976 after the third round
      - 
+   * - ``closure_7``, partition of a8a8e3f
+     - detailed route stopped at the fifth round (2,791 violations, falling)
+     - +29.5 (global route)
+     - 0
+     - +22.2 SS
+     - 
+     - 
+     - 
    * - ``closure_7``, partition with the leading request's bank held from its register
      - global route, failed
      - 

@@ -196,5 +196,11 @@ On the RTL of a8a8e3f all twelve sign-off bench entries pass at 8 venues
 record after all sixteen of venue 0's on both ports in every round of
 ``contention_order``.
 
-Not run: the top's sign-off, the own checks and a layout of the RTL of
-a8a8e3f.
+The partition of a8a8e3f reached global routing at the end of the
+session: starting utilization 51.87% (52.32% with the well taps), global
+routing passed with setup +29.5 ps and hold +22.2 ps at SS, and detailed
+routing was stopped at its fifth round with 2,791 violations, still
+falling, to leave the machine to the CI run.
+
+Not run: the top's sign-off, the own checks and a complete layout of the
+RTL of a8a8e3f.

@@ -28,8 +28,9 @@ partition routed clean at 51.84% starting utilization and the top routed
 on it, but the partition's sign-off failed (an idle cycle inside a packet
 in the testbench run `reset`, since fixed in the RTL, and a clock slew of
 66.8 ps against 60 ps at TT), and later netlists did not pass the
-partition's global routing. No layout of this commit's RTL exists; the
-runs are in `runs/closure_7.rst`.
+partition's global routing. This commit's partition passed global routing
+at 51.87% and was stopped in detailed routing; the runs are in
+`runs/closure_7.rst`.
 
 ## Targets
 
