@@ -27,9 +27,9 @@ contention (review row R47), with clock gates of up to 12 registers and
 partition routed clean at 51.84% starting utilization and the top routed
 on it, but the partition's sign-off failed (an idle cycle inside a packet
 in the testbench run `reset`, since fixed in the RTL, and a clock slew of
-66.8 ps against 60 ps at TT), and later netlists did not pass the
-partition's global routing. This commit's partition passed global routing
-at 51.87% and was stopped in detailed routing; the runs are in
+66.8 ps against 60 ps at TT), and two intermediate netlists did not pass
+the partition's global routing. This commit's partition passed global
+routing at 51.87% and was stopped in detailed routing; the runs are in
 `runs/closure_7.rst`.
 
 ## Targets
@@ -113,8 +113,9 @@ fails:
   setup +44.0 ps, hold +5.3 ps in its sign-off) and the top routed on it,
   but that partition's sign-off failed the testbench run `reset` (an idle
   cycle inside a packet, fixed since) and the clock slew at TT (66.8 ps
-  against 60 ps at three payload FIFO registers); two later netlists
-  failed the partition's global routing, which is at its limit at the
+  against 60 ps at three payload FIFO registers); two intermediate
+  netlists failed the partition's global routing, and this commit's
+  passed it (51.87%) and was stopped in detailed routing, which is at its limit at the
   strip's south end and by the bank columns;
 - the release order under long waits of a winning venue's header reads on
   spine writes: its reads make up a cycle each when they do not wait, but
