@@ -114,9 +114,9 @@ fails:
   but that partition's sign-off failed the testbench run `reset` (an idle
   cycle inside a packet, fixed since) and the clock slew at TT (66.8 ps
   against 60 ps at three payload FIFO registers); two intermediate
-  netlists failed the partition's global routing, and this commit's
-  passed it (51.87%) and was stopped in detailed routing, which is at its limit at the
-  strip's south end and by the bank columns;
+  netlists failed the partition's global routing, which is at its limit
+  at the strip's south end and by the bank columns, and this commit's
+  passed it (51.87%) and was stopped in detailed routing;
 - the release order under long waits of a winning venue's header reads on
   spine writes: its reads make up a cycle each when they do not wait, but
   waits that take more than the three spare cycles before they are made
