@@ -157,7 +157,9 @@ flow through global placement with its equivalence proof, floorplan check and
 early sign-off, coverage of both levels, and the top's early sign-off on
 its synthesized netlist, and the directed testbench runs at 21 venues
 (`make bench-venues`). It took 20 minutes on a clean clone of commit
-892e1a6 with an empty HOME, alone on the machine.
+892e1a6 with an empty HOME, alone on the machine, and passed in 40 minutes
+on a clean clone of commit 48ea540 with a layout run and two testbench
+builds beside it for its first 22 minutes.
 
 `make signoff` builds every level to GDS and runs the whole sign-off of both
 levels and the project's own checks (`make signoff-own`). It runs outside
