@@ -42,6 +42,7 @@
    "rtl/frp_time_base.sv",
    "rtl/frp_config_decoder.sv",
    "rtl/frp_top.sv",
+   "model/frp_spec_pkg.sv",
    "model/frp_model_pkg.sv",
    "tb/frp_record.sv",
    "tb/frp_dma_model.sv",

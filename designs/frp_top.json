@@ -42,6 +42,7 @@
  "bench": {
   "top": "frp_tb",
   "files": [
+   "model/frp_spec_pkg.sv",
    "model/frp_model_pkg.sv",
    "tb/frp_record.sv",
    "tb/frp_dma_model.sv",

@@ -1,8 +1,8 @@
 // Bungalow-FRP reference model
 package frp_model_pkg;
-  import frp_pkg::*;
+  import frp_spec_pkg::*;
 
-  localparam int VENUES = VENUES_DEFAULT;
+  localparam int VENUES = frp_pkg::VENUES_DEFAULT;
   localparam int RING = ring_words(VENUES);
   localparam int MODEL_PORTS = 8;
   localparam int TARGETS = 9;
@@ -1220,13 +1220,13 @@ package frp_model_pkg;
       frp_half_model east = halves[1];
       frp_expect result;
       case (address)
-        TREG_INFO: result = exact(8, address, 32'(VENUES) | (32'(MODEL_PORTS) << 8), 32'h0000_FFFF, "INFO");
-        TREG_TB_CONTROL: result = exact(8, address, 0, 0, "TB_CONTROL");
+        TREG_INFO: result = exact(8, address, 32'(VENUES) | (32'(MODEL_PORTS) << 8), 32'hFFFF_FFFF, "INFO");
+        TREG_TB_CONTROL: result = exact(8, address, 0, 32'hFFFF_FFFF, "TB_CONTROL");
         TREG_TB_STATUS: begin
           logic [31:0] value = {29'd0, flushed(), 2'(time_base.state)};
-          logic [31:0] mask = 32'h7;
+          logic [31:0] mask = 32'hFFFF_FFFF;
           if (longint'(cycle) - control_written < 64 || time_base.uncertain)
-            mask = 32'h4;
+            mask = 32'hFFFF_FFFC;
           result = exact(8, address, value, mask, "TB_STATUS");
         end
         TREG_TIME_LO, TREG_TIME_HI: begin
@@ -1292,15 +1292,15 @@ package frp_model_pkg;
       frp_port_model port = ports[target];
       frp_expect item;
       case (address)
-        PREG_INFO: item = exact(target, address, 32'(VENUES) | (32'(RING) << 8), 32'h00FF_FFFF, "INFO");
-        PREG_RATIO: item = exact(target, address, 32'(port.ratio), 32'h0000_FFFF, "RATIO");
-        PREG_MIN_GAP: item = exact(target, address, 32'(port.min_gap), 32'h0000_FFFF, "MIN_GAP");
-        PREG_BURST_WINDOW: item = exact(target, address, 32'(port.burst_window), 32'h0000_FFFF, "BURST_WINDOW");
-        PREG_BUCKET_RATE: item = exact(target, address, 32'(port.bucket_rate), 32'h0000_FFFF, "BUCKET_RATE");
-        PREG_BUCKET_DEPTH: item = exact(target, address, 32'(port.bucket_depth), 32'h000F_FFFF, "BUCKET_DEPTH");
-        PREG_CONTROL: item = exact(target, address, port.control, 32'h0000_0001, "CONTROL");
+        PREG_INFO: item = exact(target, address, 32'(VENUES) | (32'(RING) << 8), 32'hFFFF_FFFF, "INFO");
+        PREG_RATIO: item = exact(target, address, 32'(port.ratio), 32'hFFFF_FFFF, "RATIO");
+        PREG_MIN_GAP: item = exact(target, address, 32'(port.min_gap), 32'hFFFF_FFFF, "MIN_GAP");
+        PREG_BURST_WINDOW: item = exact(target, address, 32'(port.burst_window), 32'hFFFF_FFFF, "BURST_WINDOW");
+        PREG_BUCKET_RATE: item = exact(target, address, 32'(port.bucket_rate), 32'hFFFF_FFFF, "BUCKET_RATE");
+        PREG_BUCKET_DEPTH: item = exact(target, address, 32'(port.bucket_depth), 32'hFFFF_FFFF, "BUCKET_DEPTH");
+        PREG_CONTROL: item = exact(target, address, {31'd0, port.control[0]}, 32'hFFFF_FFFF, "CONTROL");
         PREG_STATUS: item = exact(target, address, {30'd0, port.refused, 1'b1},
-                                  port.refill_known ? 32'h3 : 32'h2, "STATUS");
+                                  port.refill_known ? 32'hFFFF_FFFF : 32'hFFFF_FFFE, "STATUS");
         PREG_RELEASED: begin
           int settled = port.stalled_releases(cycle);
           if (settled != NONE) begin
@@ -1322,7 +1322,7 @@ package frp_model_pkg;
           if (address >= PREG_ORIGIN_LO && address < PREG_ORIGIN_LO + VENUES)
             item = exact(target, address, port.origin[address - PREG_ORIGIN_LO][31:0], 32'hFFFF_FFFF, "ORIGIN_LO");
           else if (address >= PREG_ORIGIN_HI && address < PREG_ORIGIN_HI + VENUES)
-            item = exact(target, address, 32'(port.origin[address - PREG_ORIGIN_HI][47:32]), 32'h0000_FFFF, "ORIGIN_HI");
+            item = exact(target, address, 32'(port.origin[address - PREG_ORIGIN_HI][47:32]), 32'hFFFF_FFFF, "ORIGIN_HI");
           else
             item = exact(target, address, 0, 32'hFFFF_FFFF, "unused");
         end

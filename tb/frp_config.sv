@@ -1,6 +1,6 @@
 // Config records for the DMA model
 package frp_config_pkg;
-  import frp_pkg::*;
+  import frp_spec_pkg::*;
   import frp_record_pkg::*;
   import frp_dma_pkg::*;
 

@@ -1,6 +1,6 @@
 // DMA engine model for one ingest stream
 package frp_dma_pkg;
-  import frp_pkg::*;
+  import frp_spec_pkg::*;
   import frp_model_pkg::*;
   import frp_record_pkg::*;
 

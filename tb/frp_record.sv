@@ -1,6 +1,6 @@
 // Capture records sent by the DMA model
 package frp_record_pkg;
-  import frp_pkg::*;
+  import frp_spec_pkg::*;
 
   class frp_record;
     static int next_id = 1;

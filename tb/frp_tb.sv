@@ -1,7 +1,7 @@
 // Bungalow-FRP top-level testbench
 `timescale 1ns / 1ps
 module frp_tb;
-  import frp_pkg::*;
+  import frp_spec_pkg::*;
   import frp_model_pkg::*;
   import frp_record_pkg::*;
   import frp_dma_pkg::*;
@@ -934,6 +934,13 @@ module frp_tb;
     return pattern ? ~mix : mix;
   endfunction
 
+  // port addresses that a write may change
+  function automatic bit port_setting(int address);
+    return (address >= PREG_RATIO && address <= PREG_STATUS)
+           || (address >= PREG_ORIGIN_LO && address < PREG_ORIGIN_LO + VENUES)
+           || (address >= PREG_ORIGIN_HI && address < PREG_ORIGIN_HI + VENUES);
+  endfunction
+
   task automatic test_config();
     frp_config config_set;
     bring_up();
@@ -1016,6 +1023,22 @@ module frp_tb;
       end
       send_config(config_set, 1 - pattern);
     end
+
+    // Write every address that holds no setting, then read all 256, on one
+    // stream per target so that the reads follow the writes. A register at
+    // the wrong address, or an unused address that aliases one, then fails
+    // the compare.
+    note("config: every address of every port and of the top");
+    for (int t = 0; t <= TARGET_TOP; t++) begin
+      config_set = new();
+      for (int a = 0; a < 256; a++)
+        if (t == TARGET_TOP ? a != TREG_TB_CONTROL : !port_setting(a))
+          config_set.write(t, a, ~register_pattern(t, a, 0));
+      for (int a = 0; a < 256; a++)
+        config_set.read(t, a);
+      send_config(config_set, t % 2);
+    end
+
     config_set = new();
     config_set.write_all_ports(PREG_MIN_GAP, 0);
     config_set.write_all_ports(PREG_BURST_WINDOW, 0);
