@@ -53,8 +53,8 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/clocked.odb $$($$*_FLOW)/global_route.tc
 	$(layout_env) LEVEL_STEP=global_route $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/global_route.tcl 2>&1 | tee $(BUILD)/$*/global_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/%/detailed_route.odb: $(BUILD)/%/global_route.odb $$($$*_FLOW)/detailed_route.tcl
-	$(layout_env) LEVEL_STEP=detailed_route $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/detailed_route.tcl 2>&1 | tee $(BUILD)/$*/detailed_route.log; \
+$(BUILD)/%/detailed_route.odb: $(BUILD)/%/global_route.odb $$($$*_FLOW)/detailed_route.tcl tools/laypnr_route.tcl
+	$(layout_env) LEVEL_STEP=detailed_route ROUTE_HOOK=tools/laypnr_route.tcl $(LAYPNR) $(LAYPNR_FLAGS) -exit $($*_FLOW)/detailed_route.tcl 2>&1 | tee $(BUILD)/$*/detailed_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The ECO step repairs in the layout tool's own routed repair
