@@ -18,8 +18,26 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Give the far registers of a clock leaf net a buffer of their own where
 # their clock edge reads slower than clock_repair_slew. A few leaf nets come
 # out longer once routed than on the tree's placement estimate, and the
-# routed repair leaves clock nets alone. Only the new buffers move into
-# place, and the split nets are routed anew.
+# routed repair leaves clock nets alone. Where every register of a leaf is
+# slow, its driver takes the next stronger cell of its kind instead. Only
+# the new and sized cells move into place, and their nets are routed anew.
+proc stronger_clock_cell {master} {
+  global clock_buffers clock_gate_cells
+  if {![regexp {^(\w+)x(\d+)(f?)(_ASAP7_75t_\w+)$} [$master getName] -> kind size suffix tail]} {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach name [concat $clock_buffers $clock_gate_cells] {
+    if {![regexp {^(\w+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> other_kind other_size other_suffix other_tail]} continue
+    if {$other_kind ne $kind || $other_tail ne $tail || $other_size <= $size} continue
+    if {$best eq "NULL" || $other_size < $best_size} {
+      set best [[ord::get_db] findMaster $name]
+      set best_size $other_size
+    }
+  }
+  return $best
+}
 extract_parasitics -for_timing -ext_model_file $rules
 set block [ord::get_db_block]
 set slow_pins {}
@@ -43,7 +61,20 @@ if {[dict size $slow_pins]} {
     set net [get_nets $net_name]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {[llength $pins] == [llength $loads]} {
-      puts "eco: every register on $net_name is slow, left as it is"
+      set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+      set master [stronger_clock_cell [$driver getMaster]]
+      if {$master eq "NULL"} {
+        puts "eco: every register on $net_name is slow, and [[$driver getMaster] getName] has no stronger cell"
+        continue
+      }
+      puts "eco: every register on $net_name is slow, [[$driver getMaster] getName] sized to [$master getName]"
+      $driver swapMaster $master
+      $driver setPlacementStatus PLACED
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [$iterm getNet]
+        }
+      }
       continue
     }
     set x 0.0

@@ -44,9 +44,23 @@ set rest_adjustment [expr {1.0 - (1.0 - $routing_adjustment) / (1.0 - $street_ro
 foreach layer {M3 M5} {
   set_global_routing_layer_adjustment $layer $vertical_routing_adjustment
 }
+
+# The street holds cells between the outer edge and the first bank column
+# that it passes, the MAC registers and the outer junction, and in the
+# inner junction's read band. Their pins and local wires take M2 and M4
+# there as anywhere else.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master || [[$inst getBBox] yMin] != 0} continue
+  lappend columns [list [expr {[[$inst getBBox] xMin] / $units}] [expr {[[$inst getBBox] xMax] / $units}]]
+}
+set columns [lsort -real -index 0 $columns]
+set middle [expr {($south + $north) / 2.0}]
+set cell_areas [list [list 0 $south [lindex $columns 1 0] $north] \
+  [list [lindex $columns 2 1] [expr {$middle - $read_band / 2.0}] [lindex $columns 3 0] [expr {$middle + $read_band / 2.0}]]]
 foreach layer {M2 M4} {
   set_global_routing_layer_adjustment $layer $street_routing_adjustment
-  foreach area [list [list 0 0 $width $south] [list 0 $north $width $height] [list $west $south $width $north]] {
+  foreach area [list [list 0 0 $width $south] [list 0 $north $width $height] [list $west $south $width $north] {*}$cell_areas] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment $rest_adjustment
   }
 }
