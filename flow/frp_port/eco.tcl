@@ -63,19 +63,30 @@ if {[dict size $slow_pins]} {
     if {[llength $pins] == [llength $loads]} {
       set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
       set master [stronger_clock_cell [$driver getMaster]]
-      if {$master eq "NULL"} {
-        puts "eco: every register on $net_name is slow, and [[$driver getMaster] getName] has no stronger cell"
+      if {$master ne "NULL"} {
+        puts "eco: every register on $net_name is slow, [[$driver getMaster] getName] sized to [$master getName]"
+        $driver swapMaster $master
+        $driver setPlacementStatus PLACED
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+          }
+        }
         continue
       }
-      puts "eco: every register on $net_name is slow, [[$driver getMaster] getName] sized to [$master getName]"
-      $driver swapMaster $master
-      $driver setPlacementStatus PLACED
-      foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend touched [$iterm getNet]
-        }
+
+      # Split off the half of the registers furthest from the strongest driver
+      lassign [$driver getLocation] dx dy
+      set ranked {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        lappend ranked [list [expr {abs($px - $dx) + abs($py - $dy)}] $pin]
       }
-      continue
+      set pins {}
+      foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]] {
+        lappend pins [lindex $entry 1]
+      }
+      puts "eco: every register on $net_name is slow behind [[$driver getMaster] getName], the strongest of its kind"
     }
     set x 0.0
     set y 0.0
@@ -84,7 +95,9 @@ if {[dict size $slow_pins]} {
       set x [expr {$x + $px / 1000.0 / [llength $pins]}]
       set y [expr {$y + $py / 1000.0 / [llength $pins]}]
     }
-    set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell [lindex $clock_buffers 0] \
+    # Name the net only for several pins, since a lone pin names it already
+    set net_option [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+    set buffer [insert_buffer {*}$net_option -load_pins $pins -buffer_cell [lindex $clock_buffers 0] \
       -location [list $x $y] -buffer_name clock_split -net_name clock_split_net]
     set db_buffer [sta::sta_to_db_inst $buffer]
     $db_buffer setPlacementStatus PLACED
