@@ -624,6 +624,22 @@ view are estimates.
      - 1,919 nets across 1,793 tracks at the strip's south end
      - 
      - 
+   * - ``closure_8``, partition of 0933b86 (street cells priced in the global route, two calls from the routed wires)
+     - partition SIGNOFF PASS; top routed, not signed off
+     - +38.3 partition (sign-off)
+     - 0
+     - +4.6 partition (sign-off)
+     - 1,948 tracks over the adjusted capacity, none over the tracks
+     - partition 6, then 0 router markers; sign-off DRC passed
+     - 7,150.3 partition (cells)
+   * - ``closure_8``, partition of e7a121f as committed
+     - detailed route, 37 markers; ECO stopped on the extraction
+     - +29.5 (global route)
+     - 0
+     - +22.2 SS
+     - 1,139 tracks over the adjusted capacity
+     - 37
+     - 
    * - ``make_signoff_3``, ``make signoff`` from a clean checkout of 20ee973
      - same layouts as ``closure_2`` byte for byte; partition SIGNOFF PASS and ``--release`` PASS
      - as ``closure_2``

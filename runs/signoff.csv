@@ -5,27 +5,27 @@ frp_port,bench_busy_port_beats_per_kcycle_three_busy,750
 frp_port,bench_cycles,12687
 frp_port,bench_decisions_per_kcycle,250
 frp_port,bench_empty_grants_per_kcycle_empty_venues,976
-frp_port,bench_empty_grants_per_kcycle_three_busy,115
+frp_port,bench_empty_grants_per_kcycle_three_busy,110
 frp_port,bench_port_beats_per_kcycle,750
 frp_port,bench_spine_beats_per_kcycle_east,993
 frp_port,bench_spine_beats_per_kcycle_west,993
-frp_port,bench_spine_beats_per_kcycle_west_empty_venues,626
-frp_port,bench_spine_beats_per_kcycle_west_full_rings,252
-frp_port,bench_spine_beats_per_kcycle_west_three_busy,957
+frp_port,bench_spine_beats_per_kcycle_west_empty_venues,628
+frp_port,bench_spine_beats_per_kcycle_west_full_rings,253
+frp_port,bench_spine_beats_per_kcycle_west_three_busy,960
 frp_port,bench_spine_lanes_per_kcycle_east,3994
 frp_port,bench_spine_lanes_per_kcycle_west,3994
-frp_port,cell_area_um2,7227.03
+frp_port,cell_area_um2,7150.25
 frp_port,core_area_um2,33273.9
 frp_port,die_area_um2,33273.9
 frp_port,excepted_endpoints,0
 frp_port,exceptions,4
-frp_port,hold_slack_ns,0.008959
+frp_port,hold_slack_ns,0.00463
 frp_port,period_ns,0.941
-frp_port,power_mw,66.8001
-frp_port,setup_slack_ns,0.05108
-frp_port,synth_cells,34130
-frp_port,timed_endpoints,44384
-frp_port,wire_length_um,673273
+frp_port,power_mw,66.1691
+frp_port,setup_slack_ns,0.038332
+frp_port,synth_cells,33541
+frp_port,timed_endpoints,42996
+frp_port,wire_length_um,697336
 frp_top,bench_busy_port_beats_per_kcycle_empty_venues,750
 frp_top,bench_busy_port_beats_per_kcycle_full_rings,750
 frp_top,bench_busy_port_beats_per_kcycle_three_busy,750

@@ -19,18 +19,15 @@ routed top of the same run is in `doc/layout_top.png` (`make picture-top`).
 
 **Status: not signed off at this commit.** The figures below come from run
 `closure_6`, the layouts of commit a9b972f, on which `signoff run` gave
-SIGNOFF PASS at both levels. This commit changes the header fetch so that a
-venue that wins decision after decision keeps its refill up under bank
-contention (review row R47), with clock gates of up to 12 registers and
-11-bit stored lengths for the starting utilization (row R46). Run
-`closure_7` laid out an earlier form of this RTL (commit 0d68392): the
-partition routed clean at 51.84% starting utilization and the top routed
-on it, but the partition's sign-off failed (an idle cycle inside a packet
-in the testbench run `reset`, since fixed in the RTL, and a clock slew of
-66.8 ps against 60 ps at TT), and two intermediate netlists did not pass
-the partition's global routing. This commit's partition passed global
-routing at 51.87% and was stopped in detailed routing; the runs are in
-`runs/closure_7.rst`.
+SIGNOFF PASS at both levels, except where a row names run `closure_8`. In
+run `closure_8` the partition of this RTL (commit 0933b86) routed with no
+marker and gave SIGNOFF PASS (setup +38.3 ps, hold +4.6 ps, starting
+utilization 51.87%). Its detailed route's two calls from the routed wires
+were run as the same commands in a session of their own, and the make
+flow's own run of them, since fixed (commit 4a795e0), was not repeated. The
+top was routed on that partition and not signed off. The testbench takes
+its encodings from the specification (`model/frp_spec_pkg.sv`), so a wrong
+encoding in the RTL package fails it. The runs are in `runs/closure_8.rst`.
 
 ## Targets
 
@@ -41,7 +38,7 @@ routing at 51.87% and was stopped in detailed routing; the runs are in
 | Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_6.rst |
 | Partition cells | about 27,000 (limit 54,000) | 34,138 after synthesis at 8 venues | runs/closure_6.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_6.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 52.33% of synthesized cells and banks (52.78% with the well taps), over (listed); 51.84% on the partition of commit 0d68392, not signed off | runs/closure_6.rst, runs/closure_7.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.87% of synthesized cells and banks (52.32% with the well taps) on the signed-off partition of commit 0933b86 | runs/closure_8.rst |
 | Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_6.rst |
 | SLVT share per level | at most 32% | partition 5.99%; top 10.32% | runs/closure_6.rst |
 | Insertion, pin to any flop | at most 595 ps | 567.2 ps SS, 388.5 ps FF with the flow's extraction; 676.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_6.rst |
@@ -88,7 +85,11 @@ Closed:
   `tb/README.rst`;
 - the partition and the top from RTL to GDS, and the whole sign-off of
   both levels on those layouts, for the RTL of commit a9b972f (run
-  `closure_6`);
+  `closure_6`); the partition of this RTL routed clean and signed off
+  (run `closure_8`);
+- the testbench's encodings typed in from the specification, with the
+  encoding faults of the RTL package that it catches, and the one that no
+  port can show, in `tb/README.rst`;
 - the floorplan check in CI, which refuses a bank turned by 90 degrees and
   an edited SRAM view (`make check-floorplan-port-bad`);
 - the top's ECO margins for the outside inputs from both extractions, the
@@ -108,15 +109,10 @@ Closed:
 Open, each listed in `signoff/pending` where sign-off or an own check
 fails:
 
-- a layout and sign-off of this commit's RTL: in run `closure_7` the
-  partition of commit 0d68392 routed clean (starting utilization 51.84%,
-  setup +44.0 ps, hold +5.3 ps in its sign-off) and the top routed on it,
-  but that partition's sign-off failed the testbench run `reset` (an idle
-  cycle inside a packet, fixed since) and the clock slew at TT (66.8 ps
-  against 60 ps at three payload FIFO registers); two intermediate
-  netlists failed the partition's global routing, which is at its limit
-  at the strip's south end and by the bank columns, and this commit's
-  passed it (51.87%) and was stopped in detailed routing;
+- the top's sign-off on the partition of run `closure_8`, and one `make
+  signoff` from a clean checkout of this commit, whose partition detailed
+  route makes two calls from the routed wires (run `closure_8`, where the
+  make flow's run of them stopped on a note that commit 4a795e0 passes);
 - the release order under long waits of a winning venue's header reads on
   spine writes: its reads make up a cycle each when they do not wait, but
   waits that take more than the three spare cycles before they are made
@@ -125,8 +121,7 @@ fails:
 - the top's ECO stage's outside reference now takes the registers nearest
   the mean clock arrival where none is within 1.0 ps (6.8 ps off at FF in
   run `closure_7`); its effect on the top's sign-off is not yet seen;
-- one `make signoff` from a clean checkout of this commit, and `signoff
-  run --release` at both levels;
+- `signoff run --release` at both levels;
 - the hold at FF has little to spare: +7.3 ps at the top and in the flat
   check;
 - the insertion delay on sign-off's extraction, 676.2 ps, a fault of the
@@ -159,7 +154,8 @@ its synthesized netlist, and the directed testbench runs at 21 venues
 (`make bench-venues`). It took 20 minutes on a clean clone of commit
 892e1a6 with an empty HOME, alone on the machine, and passed in 40 minutes
 on a clean clone of commit 48ea540 with a layout run and two testbench
-builds beside it for its first 22 minutes.
+builds beside it for its first 22 minutes, and in 37 minutes on a clean
+clone of commit 9cf196d with layout runs beside it.
 
 `make signoff` builds every level to GDS and runs the whole sign-off of both
 levels and the project's own checks (`make signoff-own`). It runs outside
