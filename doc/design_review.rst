@@ -70,10 +70,14 @@ pins against the specification. A run still open is named as such.
        It delivers about 0.875 beats a cycle, 211 to 219 decisions per
        1,000 cycles, and four-lane grant bursts halve its read rate.
      - high
-     - The streamer reads two adjacent words a cycle when neither bank is
-       written, into a 16-entry FIFO.
+     - The streamer reads up to two words a cycle from a window of eight,
+       one in each bank, into a 16-entry FIFO. The ingest unit writes no
+       bank in two cycles in a row, and a packet's first beat waits until
+       the packet, or its first eight words, is in the FIFO, so a started
+       packet never pauses.
      - bench run ``workload``, both throughput figures with full-rate
-       spine writes into the same ports: 750 and 250
+       spine writes into the same ports: 750 and 250. Bench run
+       ``spine_stall`` fails on the earlier RTL and passes.
    * - R5
      - With one small grant per freed packet, every 5-lane record is
        followed by a 1-lane marker. The spine then needs 4.5 lanes a cycle
@@ -567,12 +571,12 @@ pins against the specification. A run still open is named as such.
        venue's reads follow each other every three cycles and make up lost
        cycles. The venue of the last decision and a venue that has just won
        one have a request register of their own, whose reads go ahead of
-       payload reads while the streamer holds six or more words. Waits
-       longer than the three spare cycles and the cycles made up, which need
-       grant ends in consecutive spine beats on one bank or a streamer
-       short of words, are not covered.
+       payload reads and wait only for a spine write. The ingest unit writes
+       no bank in two cycles in a row, so such a read waits one cycle at
+       most and a winning venue's reads keep up with its decisions.
      - testbench run ``contention_order`` fails on the earlier RTL and
-       passes (run ``closure_7``)
+       passes (run ``closure_7``). Run ``winner_refill`` at 21 venues fails
+       on the earlier RTL and passes.
 
    * - R48
      - The interface specification's 22 cycles from a record's header lane

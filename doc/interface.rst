@@ -267,7 +267,9 @@ open.
 The ingest unit sends the lanes of one beat to the partitions as one spine
 beat, unless that beat would carry two writes to one bank of one port or the
 ends of two grants. Such a beat is sent as two or more spine beats, in
-stream order.
+stream order. A spine beat that would write a bank of a port that the
+previous spine beat wrote is sent a cycle later, so no bank takes writes in
+two cycles in a row.
 
 Each venue's ring is ``RING_WORDS = floor(2048 / VENUES / 8) * 8`` words of
 the port's memory (256 at 8 venues), from word ``venue * RING_WORDS``.
@@ -535,8 +537,9 @@ unit and its header read finds its bank free. Each further beat of the
 record adds a cycle, as does each grant end that the ingest unit of its
 half has not yet sent on the spine when the header lane is taken (one in
 the record's own beat included, and whether or not it shares a spine beat),
-and each cycle in which its header read waits for a spine write, a payload
-read or another venue's header read. No decision waits for a record, so one
+each cycle in which a spine beat ahead of the record, or of its own, waits
+for a bank just written, and each cycle in which its header read waits for
+a spine write, a payload read or another venue's header read. No decision waits for a record, so one
 that is not in its leaf yet takes part in a later one. The port releases the
 head in a cycle where replay is running, the refill is done and all of these hold:
 
@@ -566,8 +569,15 @@ The payload leaves on the MAC port in order, 16 bytes a beat, with
 ``tkeep`` set for the bytes of the last beat and ``tlast`` on it. Once the
 first beat of a packet has been taken, every later beat of that packet is
 offered in the cycle after the one before it was taken, whatever ``tready``
-does, because a MAC client cannot stall a frame on the wire. Back-to-back
-packets leave with no idle beat while ``tready`` is high. A packet's ring
+does, because a MAC client cannot stall a frame on the wire. A packet's
+first beat is offered only once the whole packet has been read from the
+ring, or its first eight beats for a longer packet. A packet of up to eight
+beats that does not directly follow the one before it can also be held
+while the next released packet is read, up to eight beats of the two, so
+that the packets after it leave back to back. Back-to-back packets leave with no idle
+beat while ``tready`` is high and no spine write or header read delays the
+reads of the next packet. Where such accesses to the port's banks delay
+them, idle beats come between packets, never inside one. A packet's ring
 space is freed once it has been read.
 
 While ``macN_tvalid`` is low, ``tdata``, ``tkeep`` and ``tlast`` hold the
@@ -721,7 +731,8 @@ it needs no port number of its own.
      - as at the top
 
 A spine beat carries at most one grant end, which takes effect after that
-beat's lanes are written. ``time_now`` and ``time_running`` pass the band
+beat's lanes are written. No bank of the port is written by two spine beats
+in consecutive cycles, and the port's bounds on read waits rest on this. ``time_now`` and ``time_running`` pass the band
 register and the row stage on their way from the time base. The request
 port is not a valid and ready handshake. ``request_valid`` is a one-cycle
 pulse that the top always takes, since a port never has more than 8
@@ -740,12 +751,13 @@ Where the order is free or fixed
      - the beat is split, the earlier record's lanes go first
    * - two grant ends in one beat
      - the beat is split, one grant end per spine beat
+   * - two spine beats in a row that write one bank of one port
+     - the later beat is sent a cycle later, and the ingest stream waits
    * - a bank write and a read in one cycle
      - the write wins, the read retries the next cycle
    * - header read and payload read on one bank
-     - the payload read wins, except that a read for the venue of the last
-       decision, or for a venue that has just won one, wins while the
-       streamer holds six or more words buffered or on their way
+     - a read for the venue of the last decision, or for a venue that has
+       just won one, wins; any other header read yields to the payload read
    * - header reads of two venues
      - the venue of the last decision, then a venue that has just won a
        decision, goes first; the other venues' reads take turns

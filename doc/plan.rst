@@ -113,9 +113,14 @@ different banks. The ingest unit sends the lanes of one beat as one spine
 beat, unless two records of the beat would write one bank of one port, or
 the beat holds the ends of two grants (two adjacent markers, or the last
 record of a grant and a marker), which the spine's one grant field cannot
-carry. Such a beat goes as two or more spine beats in stream order. Every
-bank therefore takes at most one write a cycle, and the partitions do not
-stall the spine. Config accesses are taken one a cycle, so a beat that holds
+carry. Such a beat goes as two or more spine beats in stream order. A spine
+beat that would write a bank of a port that the previous spine beat wrote
+waits one cycle in a hold register, and parsing stops while it waits. The
+beats of one grant write different banks in turn, so the wait comes only
+where a new grant of the same port starts on a bank just written. Every bank
+therefore takes at most one write in any two cycles, which bounds the wait
+of every read in the ports, and the partitions do not stall the spine.
+Config accesses are taken one a cycle, so a beat that holds
 several is parsed over as many cycles, and its spine beat leaves when its
 last lane is parsed.
 
@@ -133,7 +138,8 @@ Partition units
        written into its bank in the next cycle.
    * - SRAM banks
      - Eight ``frp_sram_bank`` instances. A write wins its bank, and a read
-       that loses retries in the next cycle.
+       that loses retries in the next cycle. No bank is written in two
+       cycles in a row.
    * - Request unit
      - Counts the free lines of each venue and applies the request rules
        of the interface specification.
@@ -156,8 +162,8 @@ Partition units
        when it is due and the minimum gap, burst compression and token
        bucket allow. Counts late releases.
    * - Payload streamer
-     - Reads the released record's words into a 16-entry FIFO, two
-       adjacent words a cycle.
+     - Reads the released record's words into a 16-entry FIFO, up to two
+       words a cycle from any of the eight banks.
    * - MAC output buffer
      - Two entries ahead of the registered ``mac_`` outputs.
    * - Config node
@@ -199,22 +205,15 @@ four. A venue that wins decision after decision therefore makes up a cycle
 with each read that does not wait, and the cycles lost to waits do not add
 up over the run. The venue of the last decision and every venue that has
 just won one use a request register of their own, ahead of the round robin
-in which the other venues' refills share the second register. Header reads
-yield to payload reads, since a payload read that loses can leave an idle
-beat inside a packet, but a read from the leading register goes ahead of
-them while the streamer holds six or more words buffered or on their way,
-two reads' worth of slack. Such a read then waits only for a spine write or
-for a streamer that has fallen short.
-
-A grant's lanes are consecutive ring words, four a beat, so within one
-grant a bank takes a write in at most every other spine beat. A read of the
-winning venue waits at most one cycle there for a write, which its
-three-cycle reads absorb. Longer waits need a run of grant ends in
-consecutive spine beats, each starting the next grant's lanes on the same
-bank, or a streamer short of words. They cost the venue its spare cycles
-only until its next reads that do not wait, but where such waits take more
-than three cycles before they are made up, a later-due head of another
-venue can be released inside the run.
+in which the other venues' refills share the second register. A read from
+this leading register goes ahead of payload reads and waits only for a
+spine write. No bank is written in two cycles in a row, so the read waits
+one cycle at most, and the winning venue's reads come at least once every
+four cycles, the decision rate. Its three waiting headers and three spare
+cycles therefore last however long the run of wins is. A read of another
+venue that has just won can hold the leading register when the run begins,
+which costs the run at most three cycles once, within the spare cycles.
+Reads from the second register also yield to payload reads.
 
 No decision waits for a header on its way to its leaf. A record that is not
 in its leaf when the loop closes takes part in a later decision. The
@@ -223,18 +222,31 @@ record's header lane on the ingest stream to its first decision. Nine of
 them are the fetch to the leaf and two the tree stages, and the rest are
 the ingest path to the ring and the spine hops to the port. The ingest unit
 sends one grant end a spine beat, so every grant end still ahead of the
-record in the ingest unit adds a cycle, and so does every cycle that its
-header read waits.
+record in the ingest unit adds a cycle, and so do every cycle that a spine
+beat ahead of the record, or of its own, waits for a bank just written and
+every cycle that its header read waits.
 
 Payload streamer
 ~~~~~~~~~~~~~~~~
 
 A MAC beat is one word, and the streamer needs one read a cycle on average.
-It reads two consecutive words (two adjacent banks) in a cycle where neither
-bank is written. Reads that lose to spine writes are made up this way, and
-back-to-back packets leave with no idle beat while ``tready`` is high. The
-16-entry FIFO absorbs the spine's write bursts, and the banks that the
-winning venues' header reads take while it holds six words or more.
+It reads up to two words a cycle from a window of the next eight words of
+the head packet, one word in each bank, and skips the banks that a spine
+write or a leading header read takes in that cycle. A word waits only while
+its bank takes such an access. Neither comes to one bank in two cycles in a
+row, and leading reads come about once a decision, so a word waits a few
+cycles at most, while the other words of the window are read meanwhile.
+
+A packet's first beat waits until the whole packet is in the FIFO, or its
+first eight words for a longer packet. From then on the reads stay ahead of
+the beats, so no beat of a started packet comes late. After an idle beat, a
+short packet also waits for the words of the next one while more are on
+their way, so that the FIFO runs ahead of the MAC port again. Back-to-back
+packets leave with no idle beat while ``tready`` is high and each packet's
+words are in when the one before it ends. Where spine writes and header
+reads delay those reads, idle beats come between packets, never inside one,
+and the backlog that they leave keeps the later packets back to back. The
+16-entry FIFO also absorbs the spine's write bursts.
 
 Time base and config
 ~~~~~~~~~~~~~~~~~~~~

@@ -15,9 +15,6 @@ module frp_bank_arbiter
   input  logic                   stream_valid1,
   input  logic [10:0]            stream_address1,
 
-  // the streamer holds words enough to lose a cycle of reads
-  input  logic                   stream_ahead,
-
   // header reads, the leading request first
   input  logic [1:0]             header_read_valid,
   input  logic [1:0][10:0]       header_read_addr,
@@ -53,29 +50,28 @@ module frp_bank_arbiter
   assign request_bank[0] = header_read_addr[0][2:0];
   assign request_bank[1] = header_read_addr[1][2:0];
 
-  // A header read yields to a payload read on its bank, since a lost payload
-  // read can leave an idle beat inside a packet. The leading request, which
-  // carries the reads of the venues that win decisions, goes first while the
-  // streamer holds enough words ahead to lose a cycle of reads.
-  logic [1:0] header_free;
+  // The leading request carries the reads of the venues that win decisions.
+  // It waits only for a spine write, and the spine never writes a bank in two
+  // cycles in a row, so such a read waits one cycle at most. The other
+  // request yields to payload reads as well.
+  logic leading_free;
+  logic other_free;
 
-  assign header_held = {BANKS{header_read_valid[0] & stream_ahead}} & (BANKS'(1) << request_bank[0]);
+  assign leading_free = header_read_valid[0] && !write_valid[request_bank[0]];
+  assign header_held = {BANKS{leading_free}} & (BANKS'(1) << request_bank[0]);
+  assign bank_taken = write_valid | header_held;
 
   always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      header_free[r] = header_read_valid[r] && !write_valid[request_bank[r]];
-      if (stream_valid0 && (stream_bank0 == request_bank[r])) begin
-        header_free[r] = 1'b0;
-      end
-      if (stream_valid1 && (stream_bank1 == request_bank[r])) begin
-        header_free[r] = 1'b0;
-      end
+    other_free = header_read_valid[1] && !write_valid[request_bank[1]] && !leading_free;
+    if (stream_valid0 && (stream_bank0 == request_bank[1])) begin
+      other_free = 1'b0;
     end
-    header_read_grant[0] = header_free[0];
-    header_read_grant[1] = header_free[1] && !header_free[0];
+    if (stream_valid1 && (stream_bank1 == request_bank[1])) begin
+      other_free = 1'b0;
+    end
   end
 
-  assign bank_taken = write_valid | header_held;
+  assign header_read_grant = {other_free, leading_free};
 
   assign header_taken = |header_read_grant;
   assign header_bank = header_read_grant[0] ? request_bank[0] : request_bank[1];

@@ -368,6 +368,7 @@ module frp_ingest
   logic has_tail;
   logic config_tail;
   logic stall;
+  logic hold_full;
   logic tail_ends;
   logic [2:0] tail_count;
   logic has_header;
@@ -431,7 +432,7 @@ module frp_ingest
     room = beat_lanes - start_lane;
     has_tail = remaining != '0;
     config_tail = has_tail && record_config;
-    stall = config_tail && !config_ready;
+    stall = (config_tail && !config_ready) || hold_full;
     if (config_tail) begin
       tail_ends = remaining == RECORD_BITS'(1);
       tail_count = 3'd1;
@@ -784,7 +785,7 @@ module frp_ingest
   assign segment_new = active && segment_sent;
   assign beat_close = active && segment_done;
   assign merge_conflict = merge_valid && (bank_clash || (merge_grant && grant_end));
-  assign send_merged = merge_closed || (segment_new && merge_conflict);
+  assign send_merged = (merge_closed && !hold_full) || (segment_new && merge_conflict);
   assign send_joined = beat_close && !send_merged && (merge_valid || segment_sent);
   assign keep_segment = segment_new && merge_conflict;
   assign join_segment = segment_new && !merge_conflict && !beat_close;
@@ -841,48 +842,111 @@ module frp_ingest
   // ---------------------------------------------------------------
   // outputs
 
+  logic [3:0] form_valid;
+  logic form_grant_valid;
+  logic [511:0] form_data;
+  logic [3:0] form_start;
+  logic [3:0] form_end;
+  logic [7:0] form_row;
+  logic [19:0] form_venue;
+  logic [4*ADDR_BITS-1:0] form_addr;
+  logic [1:0] form_grant_row;
+  logic [4:0] form_grant_venue;
+  logic [LINE_BITS-1:0] form_grant_lines;
+  logic spacing_conflict;
+
+  // gather the spine beat
+  always_comb begin
+    if (send_merged) begin
+      form_valid = merge_write;
+      form_grant_valid = merge_grant;
+    end else if (send_joined) begin
+      form_valid = (merge_valid ? merge_write : 4'd0) | lane_write;
+      form_grant_valid = (merge_valid && merge_grant) || grant_end;
+    end else begin
+      form_valid = '0;
+      form_grant_valid = 1'b0;
+    end
+    // The data of a segment sent a cycle late is still in the register
+    form_data = merge_closed ? spine_data : beat_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic from_merge;
+      from_merge = send_merged || (merge_valid && merge_write[lane]);
+      form_start[lane] = from_merge ? merge_start[lane] : lane_start[lane];
+      form_end[lane] = from_merge ? merge_end[lane] : lane_end[lane];
+      form_row[2*lane +: 2] = from_merge ? merge_row[lane] : lane_row[lane];
+      form_venue[5*lane +: 5] = from_merge ? merge_ring[lane] : lane_ring[lane];
+      form_addr[ADDR_BITS*lane +: ADDR_BITS] = from_merge ? merge_address[lane] : lane_address[lane];
+    end
+    if (send_merged || (merge_valid && merge_grant)) begin
+      form_grant_row = merge_grant_row;
+      form_grant_venue = merge_grant_venue;
+      form_grant_lines = merge_grant_lines;
+    end else begin
+      form_grant_row = head_row;
+      form_grant_venue = head_venue;
+      form_grant_lines = head_written;
+    end
+  end
+
+  // A beat that would write a bank of a port that the last spine beat wrote
+  // goes into the output registers with its lanes marked empty, and they are
+  // marked valid a cycle later while parsing stops. Each bank then takes a
+  // write in at most every other cycle, which bounds the wait of every read
+  // in the ports.
+  always_comb begin
+    spacing_conflict = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int last = 0; last < 4; last++) begin
+        spacing_conflict |= form_valid[lane] && spine_valid[last]
+                            && form_row[2*lane +: 2] == spine_row[2*last +: 2]
+                            && form_addr[ADDR_BITS*lane +: 3] == spine_addr[ADDR_BITS*last +: 3];
+      end
+    end
+  end
+
+  logic [3:0] hold_valid;
+  logic hold_grant_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spine_valid <= '0;
       spine_grant_valid <= 1'b0;
+      hold_full <= 1'b0;
       config_valid <= 1'b0;
     end else begin
-      if (send_merged) begin
-        spine_valid <= merge_write;
-        spine_grant_valid <= merge_grant;
-      end else if (send_joined) begin
-        spine_valid <= (merge_valid ? merge_write : 4'd0) | lane_write;
-        spine_grant_valid <= (merge_valid && merge_grant) || grant_end;
-      end else begin
+      if (hold_full) begin
+        spine_valid <= hold_valid;
+        spine_grant_valid <= hold_grant_valid;
+        hold_full <= 1'b0;
+      end else if (spacing_conflict) begin
         spine_valid <= '0;
         spine_grant_valid <= 1'b0;
+        hold_full <= 1'b1;
+      end else begin
+        spine_valid <= form_valid;
+        spine_grant_valid <= form_grant_valid;
       end
       config_valid <= active && config_tail;
     end
   end
 
-  // The data of a segment sent a cycle late is still in the register
   always_ff @(posedge clk) begin
-    if (!merge_closed) begin
-      spine_data <= beat_data;
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      logic from_merge;
-      from_merge = send_merged || (merge_valid && merge_write[lane]);
-      spine_start[lane] <= from_merge ? merge_start[lane] : lane_start[lane];
-      spine_end[lane] <= from_merge ? merge_end[lane] : lane_end[lane];
-      spine_row[2*lane +: 2] <= from_merge ? merge_row[lane] : lane_row[lane];
-      spine_venue[5*lane +: 5] <= from_merge ? merge_ring[lane] : lane_ring[lane];
-      spine_addr[ADDR_BITS*lane +: ADDR_BITS] <= from_merge ? merge_address[lane] : lane_address[lane];
-    end
-    if (send_merged || (merge_valid && merge_grant)) begin
-      spine_grant_row <= merge_grant_row;
-      spine_grant_venue <= merge_grant_venue;
-      spine_grant_lines <= merge_grant_lines;
-    end else begin
-      spine_grant_row <= head_row;
-      spine_grant_venue <= head_venue;
-      spine_grant_lines <= head_written;
+    hold_valid <= form_valid;
+    hold_grant_valid <= form_grant_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_full) begin
+      spine_data <= form_data;
+      spine_start <= form_start;
+      spine_end <= form_end;
+      spine_row <= form_row;
+      spine_venue <= form_venue;
+      spine_addr <= form_addr;
+      spine_grant_row <= form_grant_row;
+      spine_grant_venue <= form_grant_venue;
+      spine_grant_lines <= form_grant_lines;
     end
     config_access <= beat_data[128*start +: 45];
   end

@@ -111,7 +111,6 @@ module frp_port
   logic [127:0] header_data;
   logic [7:0]   header_words_early;
   logic [BANKS-1:0] bank_taken;
-  logic         stream_ahead;
   logic [BANKS*8-1:0] bank_read_words;
   logic [BANKS-1:0] stream_select0;
   logic [BANKS-1:0] stream_select1;
@@ -220,7 +219,6 @@ module frp_port
     .header_data_valid (header_data_valid),
     .header_data_select (header_data_select),
     .header_words_select (header_words_select),
-    .stream_ahead      (stream_ahead),
     .bank_taken        (bank_taken),
     .bank_access       (bank_access),
     .bank_write        (bank_write),
@@ -327,7 +325,6 @@ module frp_port
     .release_length (release_length),
     .release_ready  (release_ready),
     .bank_taken     (bank_taken),
-    .words_ahead    (stream_ahead),
     .read_valid0    (stream_valid0),
     .read_address0  (stream_address0),
     .read_valid1    (stream_valid1),

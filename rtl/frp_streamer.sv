@@ -16,7 +16,6 @@ module frp_streamer
 
   // payload reads, only to banks that no write or header read takes this cycle
   input  logic [BANKS-1:0]       bank_taken,
-  output logic                   words_ahead,
   output logic                   read_valid0,
   output logic [10:0]            read_address0,
   output logic                   read_valid1,
@@ -42,7 +41,7 @@ module frp_streamer
   localparam int RING_ROWS = ring_words(VENUES) / BANKS;
   localparam int QUEUE = 3;
   localparam int DEPTH = 16;
-  localparam logic [2:0] START_HOLD = 3'd3;
+  localparam int HOLD = 8;
 
   // arrival
   logic        arrive_valid;
@@ -61,8 +60,6 @@ module frp_streamer
   logic [4:0]  queue_venue [QUEUE];
   logic [7:0]  queue_row [QUEUE];
   logic [2:0]  queue_lo [QUEUE];
-  logic [7:0]  queue_base_row [QUEUE];
-  logic [7:0]  queue_last_row [QUEUE];
   logic [6:0]  queue_words [QUEUE];
   logic [3:0]  queue_keep [QUEUE];
   logic [6:0]  queue_lines [QUEUE];
@@ -70,27 +67,31 @@ module frp_streamer
   logic [4:0]  next_venue [QUEUE];
   logic [7:0]  next_row [QUEUE];
   logic [2:0]  next_lo [QUEUE];
-  logic [7:0]  next_base_row [QUEUE];
-  logic [7:0]  next_last_row [QUEUE];
   logic [6:0]  next_words [QUEUE];
   logic [3:0]  next_keep [QUEUE];
   logic [6:0]  next_lines [QUEUE];
   logic        slot [QUEUE];
 
-  // read window of the head packet
-  localparam int WINDOW = 4;
+  // read window of the head packet, the next word in each bank
+  logic [7:0]  head_base_row;
+  logic [7:0]  head_last_row;
   logic [7:0]  wrap_row;
-  logic [7:0]  word_row [WINDOW];
-  logic [2:0]  word_lo [WINDOW];
-  logic [WINDOW-1:0] candidate;
-  logic [WINDOW-1:0] window_done;
-  logic [WINDOW-1:0] done_next;
-  logic [1:0]  first;
-  logic [1:0]  second;
+  logic [4:0]  space;
+  logic [2:0]  offset [BANKS];
+  logic [BANKS-1:0] upper;
+  logic [BANKS-1:0] packet_word;
+  logic [BANKS-1:0] candidate;
+  logic [BANKS-1:0] rest;
+  logic [BANKS-1:0] window_done;
+  logic [BANKS-1:0] done_next;
+  logic [BANKS-1:0] waiting;
+  logic [BANKS-1:0] slid;
+  logic [2:0]  first;
+  logic [2:0]  second;
+  logic [2:0]  stop;
   logic        has_first;
   logic        has_second;
-  logic [2:0]  shift;
-  logic [3:0]  step;
+  logic [3:0]  shift;
   logic [3:0]  step_next;
   logic        head_done;
   logic [3:0]  base_slot;
@@ -121,7 +122,19 @@ module frp_streamer
   logic [127:0] returned_word1;
   logic         pop;
   logic [3:0]   pop_keep;
-  logic [2:0]   start_hold;
+  logic         in_packet;
+  logic         start_ready;
+  logic [HOLD-1:0] filled_prefix;
+  logic         settled;
+  logic [DEPTH-1:0] filled_soon;
+  logic [DEPTH-1:0] last_soon;
+  logic [DEPTH-1:0] ahead_filled;
+  logic [DEPTH-1:0] ahead_last;
+  logic [1:0]   run_full;
+  logic [1:0]   run_ends;
+  logic [1:0]   start_full;
+  logic [1:0]   start_ends;
+  logic         popped;
 
   // Take a release
   always_ff @(posedge clk) begin
@@ -155,68 +168,58 @@ module frp_streamer
     arrive_lines = 7'(record_lines(16'(arrive_length)));
   end
 
-  // Let a winning venue's header read take a bank while six or more words
-  // are buffered or on their way
-  assign words_ahead = (allocated >= 5'd6);
-
   assign release_ready = !queue_valid[QUEUE-2] || (!queue_valid[QUEUE-1] && !arrive_valid);
 
-  // Pick the first two words of the window whose banks are free
+  // lowest set bit
+  function automatic logic [2:0] lowest(input logic [BANKS-1:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bits[b]) begin
+        index = 3'(b);
+      end
+    end
+    return index;
+  endfunction
+
+  // Pick the two oldest words of the window whose banks are free.
+  // The window holds the head packet's next word in each bank, so the banks
+  // from the first word's bank up hold the older words of a row and the
+  // banks below it the words of the next row.
   always_comb begin
-    if (queue_row[0] == queue_last_row[0]) begin
-      wrap_row = queue_base_row[0];
+    head_base_row = 8'(int'(queue_venue[0]) * RING_ROWS);
+    head_last_row = 8'((int'(queue_venue[0]) + 1) * RING_ROWS - 1);
+    if (queue_row[0] == head_last_row) begin
+      wrap_row = head_base_row;
     end else begin
       wrap_row = queue_row[0] + 8'd1;
     end
-    for (int i = 0; i < WINDOW; i++) begin
-      step = {1'b0, queue_lo[0]} + 4'(i);
-      word_row[i] = step[3] ? wrap_row : queue_row[0];
-      word_lo[i] = step[2:0];
-      candidate[i] = queue_valid[0] && (queue_words[0] > 7'(i)) && !window_done[i] && !bank_taken[word_lo[i]] && (allocated < 5'(DEPTH - i));
+    space = 5'(DEPTH) - allocated;
+    for (int b = 0; b < BANKS; b++) begin
+      offset[b] = 3'(b) - queue_lo[0];
+      upper[b] = 3'(b) >= queue_lo[0];
+      packet_word[b] = queue_words[0] > 7'(offset[b]);
+      candidate[b] = queue_valid[0] && packet_word[b] && !window_done[b] && !bank_taken[b] && (space > 5'(offset[b]));
     end
     has_first = |candidate;
-    first = 2'd0;
-    second = 2'd0;
-    has_second = 1'b0;
-    casez (candidate)
-      4'b???1: first = 2'd0;
-      4'b??10: first = 2'd1;
-      4'b?100: first = 2'd2;
-      default: first = 2'd3;
-    endcase
-    casez (candidate)
-      4'b??11: begin
-        second = 2'd1;
-        has_second = 1'b1;
-      end
-      4'b?1?1,
-      4'b?110: begin
-        second = 2'd2;
-        has_second = 1'b1;
-      end
-      4'b1??1,
-      4'b1?10,
-      4'b1100: begin
-        second = 2'd3;
-        has_second = 1'b1;
-      end
-      default: has_second = 1'b0;
-    endcase
+    first = (|(candidate & upper)) ? lowest(candidate & upper) : lowest(candidate);
+    rest = candidate & ~(BANKS'(1) << first);
+    has_second = |rest;
+    second = (|(rest & upper)) ? lowest(rest & upper) : lowest(rest);
     read_valid0 = has_first;
-    read_address0 = {word_row[first], word_lo[first]};
+    read_address0 = {upper[first] ? queue_row[0] : wrap_row, first};
     read_valid1 = has_second;
-    read_address1 = {word_row[second], word_lo[second]};
-    done_next = window_done;
-    done_next[first] = done_next[first] | has_first;
-    done_next[second] = done_next[second] | has_second;
-    casez (done_next)
-      4'b???0: shift = 3'd0;
-      4'b??01: shift = 3'd1;
-      4'b?011: shift = 3'd2;
-      4'b0111: shift = 3'd3;
-      default: shift = 3'd4;
-    endcase
-    head_done = queue_valid[0] && (queue_words[0] == 7'(shift));
+    read_address1 = {upper[second] ? queue_row[0] : wrap_row, second};
+    done_next = window_done | (BANKS'(has_first) << first) | (BANKS'(has_second) << second);
+
+    // the window slides past the words read in order
+    waiting = ~done_next;
+    stop = (|(waiting & upper)) ? lowest(waiting & upper) : lowest(waiting);
+    shift = (|waiting) ? 4'(offset[stop]) : 4'(BANKS);
+    for (int b = 0; b < BANKS; b++) begin
+      slid[b] = 4'(offset[b]) < shift;
+    end
+    head_done = queue_valid[0] && (queue_words[0] <= 7'(BANKS)) && ((done_next | ~packet_word) == '1);
   end
 
   // Slide the window past the words already read
@@ -226,7 +229,7 @@ module frp_streamer
       base_slot <= '0;
       allocated <= '0;
     end else begin
-      window_done <= done_next >> shift;
+      window_done <= done_next & ~slid;
       base_slot <= base_slot + 4'(shift);
       allocated <= allocated + 5'(shift) - 5'(pop);
     end
@@ -239,13 +242,11 @@ module frp_streamer
       next_venue[i] = queue_venue[i];
       next_row[i] = queue_row[i];
       next_lo[i] = queue_lo[i];
-      next_base_row[i] = queue_base_row[i];
-      next_last_row[i] = queue_last_row[i];
       next_words[i] = queue_words[i];
       next_keep[i] = queue_keep[i];
       next_lines[i] = queue_lines[i];
     end
-    step_next = {1'b0, queue_lo[0]} + {1'b0, shift};
+    step_next = {1'b0, queue_lo[0]} + shift;
     if (step_next[3]) begin
       next_row[0] = wrap_row;
     end
@@ -257,8 +258,6 @@ module frp_streamer
         next_venue[i] = queue_venue[i+1];
         next_row[i] = queue_row[i+1];
         next_lo[i] = queue_lo[i+1];
-        next_base_row[i] = queue_base_row[i+1];
-        next_last_row[i] = queue_last_row[i+1];
         next_words[i] = queue_words[i+1];
         next_keep[i] = queue_keep[i+1];
         next_lines[i] = queue_lines[i+1];
@@ -277,8 +276,6 @@ module frp_streamer
         next_venue[i] = arrive_venue;
         next_row[i] = arrive_row;
         next_lo[i] = arrive_lo;
-        next_base_row[i] = arrive_base_row;
-        next_last_row[i] = arrive_last_row;
         next_words[i] = arrive_words;
         next_keep[i] = arrive_length[3:0];
         next_lines[i] = arrive_lines;
@@ -303,8 +300,6 @@ module frp_streamer
       queue_venue[i] <= next_venue[i];
       queue_row[i] <= next_row[i];
       queue_lo[i] <= next_lo[i];
-      queue_base_row[i] <= next_base_row[i];
-      queue_last_row[i] <= next_last_row[i];
       queue_words[i] <= next_words[i];
       queue_keep[i] <= next_keep[i];
       queue_lines[i] <= next_lines[i];
@@ -343,12 +338,12 @@ module frp_streamer
   end
 
   always_ff @(posedge clk) begin
-    pending_slot0[0] <= base_slot + 4'(first);
-    pending_slot1[0] <= base_slot + 4'(second);
-    pending_bank0[0] <= word_lo[first];
-    pending_bank1[0] <= word_lo[second];
-    pending_last0[0] <= queue_words[0] == 7'(first) + 7'd1;
-    pending_last1[0] <= queue_words[0] == 7'(second) + 7'd1;
+    pending_slot0[0] <= base_slot + 4'(offset[first]);
+    pending_slot1[0] <= base_slot + 4'(offset[second]);
+    pending_bank0[0] <= first;
+    pending_bank1[0] <= second;
+    pending_last0[0] <= queue_words[0] == 7'(offset[first]) + 7'd1;
+    pending_last1[0] <= queue_words[0] == 7'(offset[second]) + 7'd1;
     pending_keep[0] <= queue_keep[0];
     for (int t = 1; t < READ_LATENCY; t++) begin
       pending_slot0[t] <= pending_slot0[t-1];
@@ -393,21 +388,60 @@ module frp_streamer
     end
   end
 
-  // Hold the first beat after idle for a few cycles. Releases of short
-  // packets arrive only as fast as they leave, so this start-up margin is
-  // what absorbs later reads delayed by spine writes.
+  // Offer a packet's first beat only once the packet is in the FIFO, or its
+  // first HOLD words for a longer one. A bank waits a few cycles at most for
+  // spine writes and leading header reads, so the reads then stay ahead of
+  // the beats and no packet pauses once it has started. After an idle beat
+  // a short packet also waits for the next one while more words are on their
+  // way, so that the FIFO runs ahead of the MAC port again.
+  // Judge the next cycle's FIFO both at the read pointer and one slot on,
+  // and pick by whether a beat left, so the test is off the pop path
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      filled_soon[i] = fifo_filled[i] || (returned0 && (returned_slot0 == 4'(i))) || (returned1 && (returned_slot1 == 4'(i)));
+      last_soon[i] = fifo_last[i];
+      if (returned0 && (returned_slot0 == 4'(i))) begin
+        last_soon[i] = pending_last0[READ_LATENCY-1];
+      end
+      if (returned1 && (returned_slot1 == 4'(i))) begin
+        last_soon[i] = pending_last1[READ_LATENCY-1];
+      end
+    end
+    ahead_filled = DEPTH'({filled_soon, filled_soon} >> read_pointer);
+    ahead_last = DEPTH'({last_soon, last_soon} >> read_pointer);
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < HOLD; j++) begin
+        filled_prefix[j] = &(ahead_filled[k +: HOLD] | ~HOLD'((2 << j) - 1));
+      end
+      run_full[k] = filled_prefix[HOLD-1];
+      run_ends[k] = |(filled_prefix & ahead_last[k +: HOLD]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_full <= run_full;
+    start_ends <= run_ends;
+    popped <= pop;
+  end
+
+  always_comb begin
+    settled = !arrive_valid && !queue_valid[0];
+    for (int t = 0; t < READ_LATENCY; t++) begin
+      settled = settled && !pending_valid0[t] && !pending_valid1[t];
+    end
+    start_ready = start_full[popped] || (start_ends[popped] && (beat_valid || settled));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_hold <= START_HOLD;
-    end else if ((allocated == 5'd0) && (window_done == '0) && !beat_valid) begin
-      start_hold <= START_HOLD;
-    end else if ((start_hold != 3'd0) && fifo_filled[read_pointer]) begin
-      start_hold <= start_hold - 3'd1;
+      in_packet <= 1'b0;
+    end else if (pop) begin
+      in_packet <= !fifo_last[read_pointer];
     end
   end
 
   // Form a beat whenever the MAC stage has room
-  assign pop = fifo_filled[read_pointer] && (start_hold == 3'd0) && (!beat_valid || beat_ready);
+  assign pop = fifo_filled[read_pointer] && (in_packet || start_ready) && (!beat_valid || beat_ready);
   assign pop_keep = fifo_keep[read_pointer];
 
   always_ff @(posedge clk) begin
