@@ -55,13 +55,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=overtake,release_order,landing_loop,contention_order",
+   "+test=overtake,release_order,landing_loop,contention_order,winner_refill",
    "+test=reset",
    "+test=bad_records,grant_latency,marker_length",
    "+test=ratio",
    "+test=config,status_flush,refill_order",
    "+test=pause",
-   "+test=review,split_rule",
+   "+test=review,split_rule,spine_stall",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=due",

@@ -59,6 +59,9 @@ package frp_dma_pkg;
     int empty_beat_percent;
     int config_inside_percent;
     int extra_after_flush;
+    // records a grant, drawn from this span; 0 takes every record that fits
+    int records_low;
+    int records_high;
     frp_random random;
 
     // statistics
@@ -98,6 +101,8 @@ package frp_dma_pkg;
       empty_beat_percent = 0;
       config_inside_percent = 0;
       extra_after_flush = 0;
+      records_low = 0;
+      records_high = 0;
       random = new(seed);
       records_sent = 0;
       markers_sent = 0;
@@ -117,6 +122,8 @@ package frp_dma_pkg;
       empty_beat_percent = 0;
       config_inside_percent = 0;
       extra_after_flush = 0;
+      records_low = 0;
+      records_high = 0;
       freeze = 0;
       beat_plan.delete();
       foreach (queues[p, v]) begin
@@ -287,12 +294,13 @@ package frp_dma_pkg;
       frp_record_list lead_list = leading[port % 4][venue];
       frp_record_list marker_list = markers[port % 4][venue];
       frp_record_list trail_list = trailing[port % 4][venue];
+      int limit = (records_high > 0) ? random.span(records_low, records_high) : 0;
       void'(grant_ready.pop_front());
       mark_answer(port, venue, grant_asked.pop_front());
       foreach (lead_list.items[i])
         emit(lead_list.items[i]);
       lead_list.items.delete();
-      while (list.items.size() > 0 && list.items[0].lanes() <= remaining) begin
+      while (list.items.size() > 0 && list.items[0].lanes() <= remaining && (limit == 0 || chosen.size() < limit)) begin
         remaining -= list.items[0].lanes();
         chosen.push_back(list.items.pop_front());
       end

@@ -3355,6 +3355,493 @@ module frp_tb;
     read_counters();
   endtask
 
+  // ---------------------------------------------------------------- packets and release order under spine writes
+  // Ports 0 and 4 hold a venue 0 that wins a run of decisions while the DMA
+  // answers the other venues' grants as soon as they come, so the spine
+  // writes into those ports' banks in most cycles. Every other port fills
+  // its rings first and asks no more.
+  localparam int ANSWER_ONE = 0;
+  localparam int ANSWER_ONE_OR_TWO = 1;
+  localparam int ANSWER_FIT = 2;
+
+  bit spine_watch = 0;
+  longint spine_edge = 0;
+  longint spine_start = -1;
+  bit spine_armed = 0;
+  longint spine_first_beat[2];
+  longint spine_write_edges[8][$];
+  bit spine_parse[2] = '{0, 0};
+  int spine_lanes_left[2] = '{0, 0};
+  int spine_port[2];
+  bit spine_data[2];
+
+  bit mac_open[8];
+  int mac_beat_index[8];
+  int mac_started[8];
+  int mac_finished[8];
+  longint mac_first_edges[8][$];
+  longint mac_last_edges[8][$];
+  longint pause_edge[$];
+  int pause_port[$];
+  int pause_packet[$];
+  int pause_beat[$];
+
+  // lanes of one accepted ingest beat, by the port their data record writes
+  function automatic void spine_lanes(int half);
+    bit written[8] = '{default: 0};
+    for (int j = 0; j < LANES; j++) begin
+      logic [127:0] lane = ingest_tdata[half][128*j +: 128];
+      if (ingest_tkeep[half][16*j +: 16] != 16'hFFFF)
+        break;
+      if (spine_lanes_left[half] == 0) begin
+        logic [3:0] kind = lane[HDR_TYPE_LSB +: 4];
+        spine_port[half] = int'(lane[HDR_PORT_LSB +: 3]);
+        spine_data[half] = (kind == TYPE_DATA);
+        spine_lanes_left[half] = (kind == TYPE_DATA || kind == TYPE_CONFIG)
+                                 ? (int'(lane[HDR_LENGTH_LSB +: 16]) + 15) / 16 : 0;
+      end else
+        spine_lanes_left[half]--;
+      if (spine_data[half])
+        written[spine_port[half]] = 1;
+    end
+    if (spine_watch)
+      foreach (written[p])
+        if (written[p])
+          spine_write_edges[p].push_back(spine_edge);
+  endfunction
+
+  // edges from the replay_start rise, spine writes per port and MAC beats
+  always @(posedge clk) begin
+    spine_edge++;
+    if (spine_watch && replay_start === 1'b1 && spine_start < 0)
+      spine_start = spine_edge;
+
+    // The parse starts again at each flush marker, the only beat with tlast.
+    for (int h = 0; h < 2; h++) begin
+      if (rst_n !== 1'b1)
+        spine_parse[h] = 0;
+      else if (ingest_tvalid[h] && ingest_tready[h] === 1'b1) begin
+        if (spine_armed && spine_first_beat[h] < 0 && ingest_tkeep[h] != '0)
+          spine_first_beat[h] = spine_edge;
+        if (ingest_tlast[h]) begin
+          spine_parse[h] = 1;
+          spine_lanes_left[h] = 0;
+        end else if (spine_parse[h])
+          spine_lanes(h);
+      end
+    end
+
+    // a beat taken inside a packet must be followed by the next in the cycle after
+    for (int p = 0; p < 8; p++) begin
+      if (rst_n !== 1'b1) begin
+        mac_open[p] = 0;
+        continue;
+      end
+      if (spine_watch && mac_open[p] && mac_tvalid[p] !== 1'b1) begin
+        pause_edge.push_back(spine_edge);
+        pause_port.push_back(p);
+        pause_packet.push_back(mac_started[p]);
+        pause_beat.push_back(mac_beat_index[p]);
+      end
+      if (mac_tvalid[p] === 1'b1 && mac_tready[p] === 1'b1) begin
+        if (!mac_open[p]) begin
+          mac_beat_index[p] = 0;
+          if (spine_watch) begin
+            mac_started[p]++;
+            mac_first_edges[p].push_back(spine_edge);
+          end
+        end else
+          mac_beat_index[p]++;
+        mac_open[p] = (mac_tlast[p] !== 1'b1);
+        if (!mac_open[p] && spine_watch) begin
+          mac_finished[p]++;
+          mac_last_edges[p].push_back(spine_edge);
+        end
+      end
+    end
+  end
+
+  function automatic void spine_clear();
+    spine_start = -1;
+    spine_armed = 0;
+    foreach (spine_first_beat[h])
+      spine_first_beat[h] = -1;
+    for (int p = 0; p < 8; p++) begin
+      spine_write_edges[p].delete();
+      mac_started[p] = 0;
+      mac_finished[p] = 0;
+      mac_first_edges[p].delete();
+      mac_last_edges[p].delete();
+    end
+    pause_edge.delete();
+    pause_port.delete();
+    pause_packet.delete();
+    pause_beat.delete();
+  endfunction
+
+  // beats of the ingest stream that wrote into a port between two edges
+  function automatic int spine_writes(int port, longint from, longint to);
+    int count = 0;
+    foreach (spine_write_edges[port][i])
+      if (spine_write_edges[port][i] >= from && spine_write_edges[port][i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // A ring filled to 13 lines short of full has fewer than 32 lines free,
+  // so its venue asks no more.
+  localparam int STOPPED_FREE = 13;
+  localparam int STALL_RECORDS = (RING - STOPPED_FREE) / lanes_of(MIN_DATA_BYTES);
+
+  // records due long after the run
+  function automatic void fill_stopped(int port, int venue);
+    int lines = RING - STOPPED_FREE;
+    while (lines > 0) begin
+      int take = (lines > MAX_RECORD_LINES) ? MAX_RECORD_LINES : lines;
+      if (lines - take > 0 && lines - take < lanes_of(MIN_DATA_BYTES))
+        take = lines - lanes_of(MIN_DATA_BYTES);
+      add_data(port, venue, (take == MAX_RECORD_LINES) ? MAX_DATA_BYTES : (take - 1) * 16, 48'd100_000);
+      lines -= take;
+    end
+  endfunction
+
+  // RATIO 0x0100 and origins 0 on every port, and every port but the two
+  // given filled until it asks no more
+  task automatic spine_setup(string where, int ports[2]);
+    frp_config config_set = new();
+    int expected;
+    int waited = 0;
+    bring_up();
+    config_set.write_all_ports(PREG_RATIO, 32'h0100);
+    send_config(config_set);
+    wait_refill();
+    set_ready(READY_ALWAYS);
+    for (int p = 0; p < 8; p++)
+      if (p != ports[0] && p != ports[1])
+        for (int v = 0; v < VENUES; v++)
+          fill_stopped(p, v);
+    expected = model.pending_packets() + dma[0].queued() + dma[1].queued();
+    while (!(model.pending_packets() == expected && dma[0].queued() + dma[1].queued() == 0) && waited < 8000) begin
+      tick(10);
+      waited += 10;
+    end
+    if (model.pending_packets() != expected)
+      fail($sformatf("%s: bench: %0d of %0d filling records landed", where, model.pending_packets(), expected));
+  endtask
+
+  // Hold every later grant of the given venues of each port once the DMA
+  // has taken all records of venue 0 and 1, then wait until the port's
+  // open requests all wait at the DMA.
+  task automatic spine_hold(string where, int ports[2], int first_held, int landed, int open_requests);
+    bit held[2] = '{0, 0};
+    int waited = 0;
+    while (!(held[0] && held[1]) && waited < 4000) begin
+      foreach (ports[i])
+        if (!held[i] && dma[i].queued_venue(ports[i], 0) == 0 && dma[i].queued_venue(ports[i], 1) == 0) begin
+          for (int v = first_held; v < VENUES; v++)
+            dma[i].hold[ports[i] % 4][v] = 1;
+          held[i] = 1;
+        end
+      tick();
+      waited++;
+    end
+    waited = 0;
+    while (!(model.pending_packets() == landed && streams_idle()
+             && dma[0].grants_waiting() == open_requests && model.halves[0].grants.size() == open_requests
+             && dma[1].grants_waiting() == open_requests && model.halves[1].grants.size() == open_requests)
+           && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    foreach (ports[i])
+      if (dma[i].grants_waiting() != open_requests || model.ports[ports[i]].open_count != open_requests)
+        fail($sformatf("%s: bench: %0d grants wait at the DMA of port %0d, which has %0d requests open, expected %0d",
+                       where, dma[i].grants_waiting(), ports[i], model.ports[ports[i]].open_count, open_requests));
+    if (model.pending_packets() != landed)
+      fail($sformatf("%s: bench: %0d of %0d records landed", where, model.pending_packets(), landed));
+    wait_refill();
+  endtask
+
+  // Start replay at S and let the held grants through so that their first
+  // lanes are taken at S + traffic_at, which may come before S. Inputs are
+  // driven after the falling edge, so a value set after edge e is taken at
+  // edge e + 1.
+  task automatic spine_release(string where, int ports[2], int traffic_at);
+    longint start_edge;
+    longint release_edge;
+    longint last_edge;
+    spine_clear();
+    spine_watch = 1;
+    @(posedge clk);
+    #(input_delay);
+    start_edge = spine_edge + 8 + ((traffic_at < 0) ? -traffic_at : 0);
+    release_edge = start_edge + traffic_at - 2;
+    last_edge = (release_edge > start_edge + 2) ? release_edge : start_edge + 2;
+    while (spine_edge < last_edge) begin
+      @(posedge clk);
+      #(input_delay);
+      if (spine_edge == start_edge - 1)
+        replay_start = 1'b1;
+      if (spine_edge == start_edge + 2)
+        replay_start = 1'b0;
+      if (spine_edge == release_edge) begin
+        spine_armed = 1;
+        foreach (ports[i])
+          for (int v = 0; v < VENUES; v++)
+            dma[i].hold[ports[i] % 4][v] = 0;
+      end
+    end
+    if (spine_start != start_edge)
+      fail($sformatf("%s: bench: replay_start taken at edge %0d, expected %0d", where, spine_start, start_edge));
+  endtask
+
+  // the first lanes of the held grants must have been taken at S + traffic_at
+  function automatic bit spine_released(string where, int traffic_at);
+    bit good = 1;
+    foreach (spine_first_beat[h])
+      if (spine_first_beat[h] != spine_start + traffic_at) begin
+        fail($sformatf("%s: bench: first %s lane after the hold taken at S + %0d, expected S + %0d", where,
+                       h ? "east" : "west", (spine_first_beat[h] < 0) ? -1 : spine_first_beat[h] - spine_start,
+                       traffic_at));
+        good = 0;
+      end
+    return good;
+  endfunction
+
+  // ---------------------------------------------------------------- packets under spine writes
+  // Venue 0 of ports 0 and 4 holds small records all due at once, which
+  // are released one every four cycles and leave back to back, while the
+  // other venues of those ports take records that are never due.
+  task automatic stall_case(int number, int records, int traffic_at, int answers, ref int paused_cases);
+    string answered[3] = '{"one record a grant", "one or two records a grant", "all records of 60 to 124 bytes that fit"};
+    string where = $sformatf("spine_stall: case %0d", number);
+    int ports[2] = '{0, 4};
+    int log_start[2];
+    int delivered_start[2];
+    int open_requests;
+    int checked = 0;
+    int writes[2];
+    int waited = 0;
+    bit done = 0;
+
+    if (records > STALL_RECORDS)
+      records = STALL_RECORDS;
+    if (traffic_at > 4 * records - 24)
+      traffic_at = 4 * records - 24;
+    note($sformatf("%s: %0d records of venue 0, grants answered from S %s %0d, %s", where, records,
+                   (traffic_at < 0) ? "-" : "+", (traffic_at < 0) ? -traffic_at : traffic_at, answered[answers]));
+    spine_setup(where, ports);
+
+    // venue 0's records, then every grant of both ports held
+    foreach (ports[i]) begin
+      log_start[i] = model.ports[ports[i]].log_venue.size();
+      delivered_start[i] = model.ports[ports[i]].delivered;
+      for (int k = 0; k < records; k++)
+        add_data(ports[i], 0, MIN_DATA_BYTES, 48'd0);
+    end
+    open_requests = VENUES - 1 + ((RING - records * lanes_of(MIN_DATA_BYTES) >= MIN_REQUEST_LINES) ? 1 : 0);
+    if (open_requests > MAX_OPEN_REQUESTS)
+      open_requests = MAX_OPEN_REQUESTS;
+    spine_hold(where, ports, 0, model.pending_packets() + dma[0].queued() + dma[1].queued(), open_requests);
+
+    // records of the other venues, answered as soon as each grant comes
+    foreach (dma[h]) begin
+      dma[h].latency = 0;
+      dma[h].records_low = (answers == ANSWER_FIT) ? 0 : 1;
+      dma[h].records_high = (answers == ANSWER_ONE) ? 1 : (answers == ANSWER_ONE_OR_TWO) ? 2 : 0;
+    end
+    foreach (ports[i])
+      for (int v = 1; v < VENUES; v++) begin
+        int lines = 0;
+        while (lines < RING) begin
+          int length = (answers == ANSWER_FIT) ? random.span(MIN_DATA_BYTES, 124) : MIN_DATA_BYTES;
+          add_data(ports[i], v, length, 48'd1_000_000);
+          lines += lanes_of(length);
+        end
+      end
+
+    spine_release(where, ports, traffic_at);
+    while (!done && waited < 8 * records + 1000) begin
+      tick();
+      waited++;
+      done = 1;
+      foreach (ports[i])
+        if (model.ports[ports[i]].delivered - delivered_start[i] < records || mac_open[ports[i]])
+          done = 0;
+    end
+    tick(16);
+    spine_watch = 0;
+    if (!spine_released(where, traffic_at))
+      return;
+
+    // every packet whole, and venue 0's all out on both ports
+    for (int p = 0; p < 8; p++) begin
+      checked += mac_started[p];
+      if (mac_started[p] != mac_finished[p])
+        fail($sformatf("%s: mac%0d took beat 0 of %0d packets and the last beat of %0d", where, p,
+                       mac_started[p], mac_finished[p]));
+    end
+    foreach (ports[i]) begin
+      int p = ports[i];
+      int released = model.ports[p].log_venue.size() - log_start[i];
+      int delivered = model.ports[p].delivered - delivered_start[i];
+      if (released != records || delivered != records || mac_started[p] != records) begin
+        fail($sformatf("%s: port %0d released %0d packets, %0d arrived whole, %0d started on mac%0d, expected %0d",
+                       where, p, released, delivered, mac_started[p], p, records));
+        writes[i] = 0;
+        continue;
+      end
+      writes[i] = spine_writes(p, mac_first_edges[p][0], mac_last_edges[p][records - 1]);
+      if (writes[i] == 0)
+        fail($sformatf("%s: bench: no spine beat wrote into port %0d from S + %0d to S + %0d, while its packets left",
+                       where, p, mac_first_edges[p][0] - spine_start, mac_last_edges[p][records - 1] - spine_start));
+    end
+
+    foreach (pause_edge[i])
+      fail($sformatf("%s: mac%0d offered no beat at S + %0d, after beat %0d of its packet %0d was taken", where,
+                     pause_port[i], pause_edge[i] - spine_start, pause_beat[i], pause_packet[i]));
+    if (pause_edge.size() > 0)
+      paused_cases++;
+    note($sformatf("%s: %0d packets checked, %0d pauses; mac0 from S + %0d to S + %0d with %0d spine beats into port 0, mac4 from S + %0d to S + %0d with %0d into port 4",
+                   where, checked, pause_edge.size(),
+                   (mac_started[0] > 0) ? mac_first_edges[0][0] - spine_start : -1,
+                   (mac_finished[0] > 0) ? mac_last_edges[0][$] - spine_start : -1, writes[0],
+                   (mac_started[4] > 0) ? mac_first_edges[4][0] - spine_start : -1,
+                   (mac_finished[4] > 0) ? mac_last_edges[4][$] - spine_start : -1, writes[1]));
+  endtask
+
+  task automatic test_spine_stall();
+    int records[3] = '{34, 32, 40};
+    int edges[3] = '{47, 18, 70};
+    int answers[3] = '{ANSWER_ONE_OR_TWO, ANSWER_ONE, ANSWER_ONE};
+    int paused_cases = 0;
+    int cases = 10;
+
+    // the traced case, two with one record a grant, then seeded draws that
+    // let the traffic in while venue 0's packets still leave
+    for (int i = 0; i < cases; i++) begin
+      if (i > 0)
+        fresh_bench();
+      if (i < 3)
+        stall_case(i + 1, records[i], edges[i], answers[i], paused_cases);
+      else begin
+        int count = random.span(24, 48);
+        int latest;
+        if (count > STALL_RECORDS)
+          count = STALL_RECORDS;
+        latest = (4 * count - 24 < 120) ? 4 * count - 24 : 120;
+        stall_case(i + 1, count, random.span(-20, latest), random.span(ANSWER_ONE, ANSWER_FIT), paused_cases);
+      end
+    end
+    note($sformatf("spine_stall: a packet paused in %0d of %0d cases", paused_cases, cases));
+  endtask
+
+  // ---------------------------------------------------------------- release order as the winner refills
+  // Venue 0 holds records due by 1000 and venue 1 one due 1010, on ports 0
+  // and 4, all written while stopped. The grants of venues 2 and up wait
+  // until S + traffic_at, and from then on each is answered in the cycle
+  // after its request with one record that is never due, until the rings
+  // are full, so the banks take spine writes while venue 0 wins its run.
+  task automatic winner_case(int number, int records, int first_length, int traffic_at, ref int early[2]);
+    string where = $sformatf("winner_refill: case %0d", number);
+    int ports[2] = '{0, 4};
+    int log_start[2];
+    int after[2];
+    int writes[2];
+    longint run_first[2];
+    longint run_last[2];
+    int waited = 0;
+
+    note($sformatf("%s: %0d records of venue 0 (the first %0d bytes), grants answered from S + %0d", where,
+                   records, first_length, traffic_at));
+    spine_setup(where, ports);
+    foreach (ports[i]) begin
+      log_start[i] = model.ports[ports[i]].log_venue.size();
+      add_data(ports[i], 0, first_length, 48'd1000);
+      for (int k = 1; k < records; k++)
+        add_data(ports[i], 0, MIN_DATA_BYTES, 48'd0);
+      add_data(ports[i], 1, MIN_DATA_BYTES, 48'd1010);
+    end
+    spine_hold(where, ports, 2, model.pending_packets() + dma[0].queued() + dma[1].queued(), MAX_OPEN_REQUESTS);
+
+    foreach (dma[h]) begin
+      dma[h].latency = 0;
+      dma[h].records_low = 1;
+      dma[h].records_high = 1;
+    end
+    foreach (ports[i])
+      for (int v = 2; v < VENUES; v++)
+        for (int lines = 0; lines < RING; lines += lanes_of(MIN_DATA_BYTES))
+          add_data(ports[i], v, MIN_DATA_BYTES, 48'd1_000_000);
+
+    spine_release(where, ports, traffic_at);
+    while (!(model.ports[0].log_venue.size() - log_start[0] > records
+             && model.ports[4].log_venue.size() - log_start[1] > records && !mac_open[0] && !mac_open[4])
+           && waited < traffic_at + 3000) begin
+      tick();
+      waited++;
+    end
+    tick(16);
+    spine_watch = 0;
+    if (!spine_released(where, traffic_at))
+      return;
+
+    // where venue 1's record came, and the spine writes during the run
+    foreach (ports[i]) begin
+      int p = ports[i];
+      int ahead = 0;
+      after[i] = -1;
+      for (int k = log_start[i]; k < model.ports[p].log_venue.size(); k++)
+        if (model.ports[p].log_venue[k] == 0)
+          ahead++;
+        else if (model.ports[p].log_venue[k] == 1 && after[i] < 0)
+          after[i] = ahead;
+      if (ahead != records || after[i] < 0 || mac_started[p] != records + 1) begin
+        fail($sformatf("%s: port %0d released %0d records of venue 0 and %0s of venue 1 (%0d packets on mac%0d), expected %0d and one",
+                       where, p, ahead, (after[i] < 0) ? "none" : "one", mac_started[p], p, records));
+        writes[i] = 0;
+        continue;
+      end
+      if (after[i] != records) begin
+        fail($sformatf("%s: port %0d released venue 1's record (due 1010) after %0d of venue 0's %0d records (due by 1000)",
+                       where, p, after[i], records));
+        early[i]++;
+      end
+      run_first[i] = mac_first_edges[p][0];
+      run_last[i] = mac_first_edges[p][records];
+      writes[i] = spine_writes(p, run_first[i], run_last[i]);
+      if (writes[i] == 0)
+        fail($sformatf("%s: bench: no spine beat wrote into port %0d from S + %0d to S + %0d, during venue 0's run",
+                       where, p, run_first[i] - spine_start, run_last[i] - spine_start));
+    end
+    note($sformatf("%s: venue 1 after %0d of venue 0's records on port 0 and %0d on port 4; first beats from S + %0d to S + %0d on mac0 with %0d spine beats into port 0, S + %0d to S + %0d on mac4 with %0d into port 4",
+                   where, after[0], after[1], run_first[0] - spine_start, run_last[0] - spine_start, writes[0],
+                   run_first[1] - spine_start, run_last[1] - spine_start, writes[1]));
+  endtask
+
+  task automatic test_winner_refill();
+    int edges[16] = '{953, 958, 966, 973, 979, 986, 993, 1000, 1006, 1014, 1020, 1027, 1033, 1041, 1047, 1054};
+    int longer_edges[4] = '{958, 1001, 1022, 1047};
+    int early[2] = '{0, 0};
+    int cases = 0;
+
+    // Venue 0's packets leave from about S + 1017 to S + 1090, and the
+    // traffic is let in from before that run to its middle.
+    foreach (edges[i]) begin
+      if (cases > 0)
+        fresh_bench();
+      winner_case(++cases, 18, MIN_DATA_BYTES, edges[i], early);
+    end
+
+    // seventeen records behind a longer first one
+    foreach (longer_edges[i]) begin
+      fresh_bench();
+      winner_case(++cases, 17, 92, longer_edges[i], early);
+    end
+    note($sformatf("winner_refill: venue 1 released inside venue 0's run in %0d of %0d cases on port 0, %0d on port 4",
+                   early[0], cases, early[1]));
+  endtask
+
 `ifdef FRP_INTERNAL_WATCH
   // Built only where the RTL's own hierarchy is there to read (scripts/bench_venues.sh),
   // never for the netlists of the sign-off's gate-level and mutant runs.
@@ -3787,6 +4274,8 @@ module frp_tb;
       "refill_order": return 50000;
       "landing_loop": return 50000;
       "contention_order": return 40000;
+      "spine_stall": return 40000;
+      "winner_refill": return 120000;
       "landing_figure": return 60000;
       default: return 1000;
     endcase
@@ -3813,6 +4302,8 @@ module frp_tb;
       "refill_order": test_refill_order();
       "landing_loop": test_landing_loop();
       "contention_order": test_contention_order();
+      "spine_stall": test_spine_stall();
+      "winner_refill": test_winner_refill();
 `ifdef FRP_INTERNAL_WATCH
       "landing_figure": test_landing_figure();
 `endif
