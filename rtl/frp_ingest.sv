@@ -894,15 +894,23 @@ module frp_ingest
   // marked valid a cycle later while parsing stops. Each bank then takes a
   // write in at most every other cycle, which bounds the wait of every read
   // in the ports.
+  // The merged lanes and the segment's lanes are compared apart, so the
+  // late segment fields skip the gather multiplexer
+  logic merge_meets;
+  logic lane_meets;
+
   always_comb begin
-    spacing_conflict = 1'b0;
+    merge_meets = 1'b0;
+    lane_meets = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int last = 0; last < 4; last++) begin
-        spacing_conflict |= form_valid[lane] && spine_valid[last]
-                            && form_row[2*lane +: 2] == spine_row[2*last +: 2]
-                            && form_addr[ADDR_BITS*lane +: 3] == spine_addr[ADDR_BITS*last +: 3];
+        merge_meets |= merge_write[lane] && spine_valid[last] && merge_row[lane] == spine_row[2*last +: 2]
+                       && merge_address[lane][2:0] == spine_addr[ADDR_BITS*last +: 3];
+        lane_meets |= lane_write[lane] && spine_valid[last] && lane_row[lane] == spine_row[2*last +: 2]
+                      && lane_address[lane][2:0] == spine_addr[ADDR_BITS*last +: 3];
       end
     end
+    spacing_conflict = (send_merged && merge_meets) || (send_joined && ((merge_valid && merge_meets) || lane_meets));
   end
 
   logic [3:0] hold_valid;
@@ -915,14 +923,13 @@ module frp_ingest
       hold_full <= 1'b0;
       config_valid <= 1'b0;
     end else begin
+      hold_full <= !hold_full && spacing_conflict;
       if (hold_full) begin
         spine_valid <= hold_valid;
         spine_grant_valid <= hold_grant_valid;
-        hold_full <= 1'b0;
       end else if (spacing_conflict) begin
         spine_valid <= '0;
         spine_grant_valid <= 1'b0;
-        hold_full <= 1'b1;
       end else begin
         spine_valid <= form_valid;
         spine_grant_valid <= form_grant_valid;
