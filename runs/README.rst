@@ -624,6 +624,30 @@ view are estimates.
      - 1,919 nets across 1,793 tracks at the strip's south end
      - 
      - 
+   * - ``closure_9``, partition of d606841 as committed
+     - global route, failed
+     - +11.0 (clock tree)
+     - 0
+     - +22.4 SS, +11.8 FF (clock tree)
+     - 1,824 nets across 1,793 tracks at the strip's south end
+     - 
+     - 
+   * - ``closure_9``, the same with placement draw 2 (diagnosis)
+     - detailed route, 7,683 markers after the calls from the wires
+     - -20.3 (global route)
+     - -39.6
+     - +19.0 SS, +12.0 FF (global route)
+     - 2,492 tracks over the adjusted capacity
+     - 7,683
+     - 7,150.3 (cells, global route)
+   * - ``closure_9``, top of ad73ea1 on the ``closure_8`` partition views
+     - end of the ECO steps
+     - -7.5 (``hold_full`` of the ingest, fixed in d606841)
+     - 
+     - +0.5 FF
+     - 
+     - 0 router markers
+     - 
    * - ``closure_8``, partition of 0933b86 (street cells priced in the global route, two calls from the routed wires)
      - partition SIGNOFF PASS; top routed, not signed off
      - +38.3 partition (sign-off)

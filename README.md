@@ -17,17 +17,20 @@ street between the north and south banks, the logic strip on the spine side
 (east) and the 0.408 um M5 supply straps, drawn by `make picture-port`. The
 routed top of the same run is in `doc/layout_top.png` (`make picture-top`).
 
-**Status: not signed off at this commit.** The figures below come from run
-`closure_6`, the layouts of commit a9b972f, on which `signoff run` gave
-SIGNOFF PASS at both levels, except where a row names run `closure_8`. In
-run `closure_8` the partition of this RTL (commit 0933b86) routed with no
-marker and gave SIGNOFF PASS (setup +38.3 ps, hold +4.6 ps, starting
-utilization 51.87%). Its detailed route's two calls from the routed wires
-were run as the same commands in a session of their own, and the make
-flow's own run of them, since fixed (commit 4a795e0), was not repeated. The
-top was routed on that partition and not signed off. The testbench takes
-its encodings from the specification (`model/frp_spec_pkg.sv`), so a wrong
-encoding in the RTL package fails it. The runs are in `runs/closure_8.rst`.
+**Status: not signed off at this commit, and its partition does not yet
+route.** The RTL of this commit bounds every bank read's wait (the ingest
+unit writes no bank in two cycles in a row, the winning venues' header
+reads go ahead of payload reads, and a packet starts only once it is in
+the streamer's buffer), so no packet pauses on a MAC port under spine
+writes and a run of wins keeps its order at 8 and 21 venues (runs
+`spine_stall` and `winner_refill`, run `closure_9`). Its partition starts
+at 51.91% utilization, but its global route overflows at the strip's south
+end, where the placement packs the payload streamer. The last layouts that
+finished are the partition of commit 0933b86 (run `closure_8`, SIGNOFF
+PASS, setup +38.3 ps, hold +4.6 ps) and both levels of commit a9b972f (run
+`closure_6`, SIGNOFF PASS at both levels). The figures below come from
+them, as each row says; the bench rows come from this commit. The runs are
+in `runs/closure_9.rst`.
 
 ## Targets
 
@@ -38,7 +41,7 @@ encoding in the RTL package fails it. The runs are in `runs/closure_8.rst`.
 | Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_6.rst |
 | Partition cells | about 27,000 (limit 54,000) | 34,138 after synthesis at 8 venues | runs/closure_6.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_6.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.87% of synthesized cells and banks (52.32% with the well taps) on the signed-off partition of commit 0933b86 | runs/closure_8.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.91% of synthesized cells and banks (52.36% with the well taps) at this commit's floorplan; 51.87% on the signed-off partition of commit 0933b86 | runs/closure_9.rst, runs/closure_8.rst |
 | Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_6.rst |
 | SLVT share per level | at most 32% | partition 5.99%; top 10.32% | runs/closure_6.rst |
 | Insertion, pin to any flop | at most 595 ps | 567.2 ps SS, 388.5 ps FF with the flow's extraction; 676.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_6.rst |
@@ -67,7 +70,8 @@ Closed:
   the review table (`doc/design_review.rst`, rows R1 to R48) and the
   integration notes (`doc/integration.rst`);
 - the RTL of both levels at full size, 8 venues per partition, with the
-  fixes of rows R40 to R47; one packet selection to the next takes four
+  fixes of rows R40 to R47 and the bounded read waits of rows R4 and R47
+  (run `closure_9`); one packet selection to the next takes four
   cycles in every case, a venue's header reads follow each other every
   three cycles so that a run of wins makes up the cycles its reads wait,
   and a record takes part in decisions from 22 cycles after its header
@@ -79,8 +83,9 @@ Closed:
   the RTL of commit 4697d70 and passes on this one, at 8 venues and, by
   `make bench-venues` in CI, at 21; the run `contention_order` (row R47)
   that fails on the RTL of commit d81b4ac and passes on this one, at the
-  same counts; the run `landing_figure` measures the 22 cycles at both
-  counts;
+  same counts; the runs `spine_stall` and `winner_refill` (rows R4 and
+  R47), which fail on the RTL of commit a91bf49 and pass on this one; the
+  run `landing_figure` measures the 22 cycles at both counts;
   lines and branches at both levels in CI; mutant survivors in
   `tb/README.rst`;
 - the partition and the top from RTL to GDS, and the whole sign-off of
@@ -109,15 +114,15 @@ Closed:
 Open, each listed in `signoff/pending` where sign-off or an own check
 fails:
 
-- the top's sign-off on the partition of run `closure_8`, and one `make
-  signoff` from a clean checkout of this commit, whose partition detailed
-  route makes two calls from the routed wires (run `closure_8`, where the
-  make flow's run of them stopped on a note that commit 4a795e0 passes);
-- the release order under long waits of a winning venue's header reads on
-  spine writes: its reads make up a cycle each when they do not wait, but
-  waits that take more than the three spare cycles before they are made
-  up, which need grant ends in consecutive spine beats on one bank, can
-  still let a later-due head of another venue go first (row R47);
+- the layout of this RTL: the partition's global route overflows at the
+  strip's south end (1,824 nets across 1,793 tracks) because the
+  placement packs the payload streamer there; four floorplan guides made
+  it worse, and a placement draw other than the flow's made the global
+  route pass but left 7,683 router markers (run `closure_9`); the top of
+  this RTL, laid out on the views of run `closure_8`, had not finished
+  its last run, and neither level was signed off;
+- one `make signoff` from a clean checkout, which would stop at the
+  partition's global route;
 - the top's ECO stage's outside reference now takes the registers nearest
   the mean clock arrival where none is within 1.0 ps (6.8 ps off at FF in
   run `closure_7`); its effect on the top's sign-off is not yet seen;
