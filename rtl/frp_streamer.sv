@@ -210,16 +210,17 @@ module frp_streamer
     read_address0 = {upper[first] ? queue_row[0] : wrap_row, first};
     read_valid1 = has_second;
     read_address1 = {upper[second] ? queue_row[0] : wrap_row, second};
-    done_next = window_done | (BANKS'(has_first) << first) | (BANKS'(has_second) << second);
 
-    // the window slides past the words read in order
-    waiting = ~done_next;
+    // The window slides past the words read in order a cycle after their
+    // reads, so the slide and the queue's advance start from registers
+    waiting = ~window_done;
     stop = (|(waiting & upper)) ? lowest(waiting & upper) : lowest(waiting);
     shift = (|waiting) ? 4'(offset[stop]) : 4'(BANKS);
     for (int b = 0; b < BANKS; b++) begin
       slid[b] = 4'(offset[b]) < shift;
     end
-    head_done = queue_valid[0] && (queue_words[0] <= 7'(BANKS)) && ((done_next | ~packet_word) == '1);
+    head_done = queue_valid[0] && (queue_words[0] <= 7'(BANKS)) && ((window_done | ~packet_word) == '1);
+    done_next = (window_done & ~slid) | (BANKS'(has_first) << first) | (BANKS'(has_second) << second);
   end
 
   // Slide the window past the words already read
@@ -229,7 +230,7 @@ module frp_streamer
       base_slot <= '0;
       allocated <= '0;
     end else begin
-      window_done <= done_next & ~slid;
+      window_done <= done_next;
       base_slot <= base_slot + 4'(shift);
       allocated <= allocated + 5'(shift) - 5'(pop);
     end
