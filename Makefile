@@ -82,7 +82,7 @@ BENCH_VENUES ?= 21
 bench-venues:
 	scripts/bench_venues.sh $(BENCH_VENUES) +test=release_order +test=grant_latency +test=marker_length \
 	  +test=split_rule +test=status_flush +test=landing_loop +test=landing_figure +test=contention_order \
-	  +test=winner_refill
+	  +test=winner_refill +test=spine_stall
 
 function-top:
 	$(SIGNOFF) run signoff/frp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_top

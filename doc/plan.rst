@@ -236,6 +236,10 @@ write or a leading header read takes in that cycle. A word waits only while
 its bank takes such an access. Neither comes to one bank in two cycles in a
 row, and leading reads come about once a decision, so a word waits a few
 cycles at most, while the other words of the window are read meanwhile.
+The window slides past the words read in order one cycle after their
+reads, so that the slide starts from registers. A bank is then read at
+most every other cycle, and two reads a cycle from eight banks still keep
+the average of one.
 
 A packet's first beat waits until the whole packet is in the FIFO, or its
 first eight words for a longer packet. From then on the reads stay ahead of
