@@ -18,6 +18,7 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Price the tree on the layer that it is routed on. The platform's clock
 # wire value (51 ohm/um) is that of the lower layers, and M5 has 19.

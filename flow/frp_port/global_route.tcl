@@ -64,6 +64,28 @@ foreach layer {M2 M4} {
     set_global_routing_region_adjustment $area -layer $layer -adjustment $rest_adjustment
   }
 }
+# Take tracks back at the street's corners by each channel's pin edges. The
+# buses there drop out of the street into the channel mouths, and their
+# vias leave the router too few of the street's tracks.
+set corners 0
+for {set index 0} {$index < [llength $columns]} {incr index} {
+  lassign [lindex $columns $index] column_west column_east
+  if {[lindex $bank_columns $index] eq "MY"} {
+    set edge_x $column_east
+    set corner_x [list [expr {$edge_x - 1.0}] [expr {$edge_x + $corner_reach}]]
+  } else {
+    set edge_x $column_west
+    set corner_x [list [expr {$edge_x - $corner_reach}] [expr {$edge_x + 1.0}]]
+  }
+  foreach corner_y [list [list $south [expr {$south + $corner_depth}]] [list [expr {$north - $corner_depth}] $north]] {
+    foreach layer {M2 M4} {
+      set_global_routing_region_adjustment [list [lindex $corner_x 0] [lindex $corner_y 0] [lindex $corner_x 1] [lindex $corner_y 1]] \
+        -layer $layer -adjustment $corner_routing_adjustment
+    }
+    incr corners
+  }
+}
+puts "global_route: $corners street corners at $corner_routing_adjustment on M2 and M4"
 puts "global_route: street from 0 to $west um, $south to $north um, M2 and M4 at $street_routing_adjustment, elsewhere [format %.3f $rest_adjustment] more"
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -13,4 +13,5 @@ proc open_stage {stage} {
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
   set_dont_use $::env(DONT_USE)
+  set_placement_padding -masters $::padded_cells -left 1 -right 1
 }

@@ -81,10 +81,20 @@ set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The router cannot reach the M1 pins of the largest delay cell beside a
+# neighbor without a corner spacing fault, so it stands a site apart
+set padded_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+
 # Routing
 set clock_min_routing_layer M4
 set routing_adjustment 0.15
 set street_routing_adjustment 0.0
+
+# The street's corners at the pin edges of the channels, where the lane and
+# control wires turn out of the street into the channel mouths
+set corner_reach 12.0
+set corner_depth 12.0
+set corner_routing_adjustment 0.3
 
 # The vertical layers above the cells are nearly free, and the narrow strip
 # takes its north-south wires on them
