@@ -640,6 +640,22 @@ view are estimates.
      - 2,492 tracks over the adjusted capacity
      - 7,683
      - 7,150.3 (cells, global route)
+   * - ``closure_9``, partition of c5cbd63 (``make signoff`` from a clean checkout)
+     - detailed route, 1,481 markers, exit status 2
+     - +30.1 (global route)
+     - 0
+     - +19.0 SS, +12.0 FF (global route)
+     - 9.3% of the die over 100%, at most 135%
+     - 1,481
+     - 7,081.2 (cells, global route)
+   * - ``closure_9``, partition of 518672d (street corners, padded delay cell)
+     - detailed route, 164 markers
+     - +16.9 (global route)
+     - 0
+     - +23.1 SS, +12.0 FF (global route)
+     - 8.3% of the die over 100%, at most 135%
+     - 164
+     - 7,065.1 (cells, global route)
    * - ``closure_9``, top of ad73ea1 on the ``closure_8`` partition views
      - end of the ECO steps
      - -7.5 (``hold_full`` of the ingest, fixed in d606841)

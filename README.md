@@ -24,13 +24,19 @@ reads go ahead of payload reads, and a packet starts only once it is in
 the streamer's buffer), so no packet pauses on a MAC port under spine
 writes and a run of wins keeps its order at 8 and 21 venues (runs
 `spine_stall` and `winner_refill`, run `closure_9`). Its partition starts
-at 51.91% utilization, but its global route overflows at the strip's south
-end, where the placement packs the payload streamer. The last layouts that
-finished are the partition of commit 0933b86 (run `closure_8`, SIGNOFF
-PASS, setup +38.3 ps, hold +4.6 ps) and both levels of commit a9b972f (run
-`closure_6`, SIGNOFF PASS at both levels). The figures below come from
-them, as each row says; the bench rows come from this commit. The runs are
-in `runs/closure_9.rst`.
+at 51.90% utilization and its global route passes (+30.1 ps setup, +19.0
+ps hold at SS, +12.0 ps at FF), but the detailed route leaves 164 markers,
+most of them where the wires turn round bank 6's corner into channel 1's
+south mouth. `make signoff` from a clean checkout of commit c5cbd63
+stopped there with exit status 2. The last layouts that finished are the
+partition of commit 0933b86 (run `closure_8`, SIGNOFF PASS, setup +38.3
+ps, hold +4.6 ps) and both levels of commit a9b972f (run `closure_6`,
+SIGNOFF PASS at both levels). Their RTL has both faults that this commit
+repairs: a packet can pause on its MAC port after its first beat while
+the spine writes into its port's banks, and a later-due head can be
+released inside another venue's run of wins. The figures below come from
+those layouts, as each row says; the bench rows come from this commit.
+The runs are in `runs/closure_9.rst`.
 
 ## Targets
 
@@ -41,7 +47,7 @@ in `runs/closure_9.rst`.
 | Flat sign-off at both corners | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS, 29 groups | runs/closure_6.rst |
 | Partition cells | about 27,000 (limit 54,000) | 34,138 after synthesis at 8 venues | runs/closure_6.rst |
 | Top cells of its own | about 37,000 (limit 74,000) | 38,280 after synthesis | runs/closure_6.rst |
-| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.91% of synthesized cells and banks (52.36% with the well taps) at this commit's floorplan; 51.87% on the signed-off partition of commit 0933b86 | runs/closure_9.rst, runs/closure_8.rst |
+| Partition outline, starting utilization | about 1.3:1, 52%, at most 33,400 um2 | 159.84 x 208.17 um (1.30:1), 33,274 um2; 51.90% of synthesized cells and banks (52.35% with the well taps) at the floorplan of commit c5cbd63; 51.87% on the signed-off partition of commit 0933b86 | runs/closure_9.rst, runs/closure_8.rst |
 | Top die and channels | at most 313,800 um2, channels at most 12 um | 343.71 x 910.71 um (313,020 um2), spine 11.928 um, row channels 5.958 to 6.006 um | runs/closure_6.rst |
 | SLVT share per level | at most 32% | partition 5.99%; top 10.32% | runs/closure_6.rst |
 | Insertion, pin to any flop | at most 595 ps | 567.2 ps SS, 388.5 ps FF with the flow's extraction; 676.2 ps SS with sign-off's (listed, `tool:`) | runs/closure_6.rst |
@@ -84,14 +90,15 @@ Closed:
   `make bench-venues` in CI, at 21; the run `contention_order` (row R47)
   that fails on the RTL of commit d81b4ac and passes on this one, at the
   same counts; the runs `spine_stall` and `winner_refill` (rows R4 and
-  R47), which fail on the RTL of commit a91bf49 and pass on this one; the
+  R47), which fail on the RTL of commit a91bf49 and pass on this one at
+  both counts (and with seeds 2 to 13 at 21 venues, run `closure_9`); the
   run `landing_figure` measures the 22 cycles at both counts;
   lines and branches at both levels in CI; mutant survivors in
   `tb/README.rst`;
 - the partition and the top from RTL to GDS, and the whole sign-off of
   both levels on those layouts, for the RTL of commit a9b972f (run
-  `closure_6`); the partition of this RTL routed clean and signed off
-  (run `closure_8`);
+  `closure_6`); the partition of the RTL of commit 0933b86 routed clean
+  and signed off (run `closure_8`);
 - the testbench's encodings typed in from the specification, with the
   encoding faults of the RTL package that it catches, and the one that no
   port can show, in `tb/README.rst`;
@@ -114,15 +121,17 @@ Closed:
 Open, each listed in `signoff/pending` where sign-off or an own check
 fails:
 
-- the layout of this RTL: the partition's global route overflows at the
-  strip's south end (1,824 nets across 1,793 tracks) because the
-  placement packs the payload streamer there; four floorplan guides made
-  it worse, and a placement draw other than the flow's made the global
-  route pass but left 7,683 router markers (run `closure_9`); the top of
-  this RTL, laid out on the views of run `closure_8`, had not finished
-  its last run, and neither level was signed off;
-- one `make signoff` from a clean checkout, which would stop at the
-  partition's global route;
+- the layout of this RTL: the partition's detailed route leaves 164
+  markers at bank 6's corner on the street; street-corner adjustments of
+  the global route and padding of the largest delay cell took the
+  router's own passes from 1,299 markers to 152, and eight other tries
+  routed none, the best with 74 markers left (run `closure_9`); the RTL
+  of commit a91bf49, rebuilt on the same machine, still routes clean,
+  and its placement keeps the payload streamer north of the street where
+  this one puts it south; neither level of this RTL is signed off, and the
+  layouts delivered hold RTL with both faults;
+- one `make signoff` from a clean checkout that passes; that of commit
+  c5cbd63 stopped at the partition's detailed route (exit status 2);
 - the top's ECO stage's outside reference now takes the registers nearest
   the mean clock arrival where none is within 1.0 ps (6.8 ps off at FF in
   run `closure_7`); its effect on the top's sign-off is not yet seen;
