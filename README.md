@@ -168,8 +168,9 @@ its synthesized netlist, and the directed testbench runs at 21 venues
 (`make bench-venues`). It took 20 minutes on a clean clone of commit
 892e1a6 with an empty HOME, alone on the machine, and passed in 40 minutes
 on a clean clone of commit 48ea540 with a layout run and two testbench
-builds beside it for its first 22 minutes, and in 37 minutes on a clean
-clone of commit 9cf196d with layout runs beside it.
+builds beside it for its first 22 minutes, in 37 minutes on a clean
+clone of commit 9cf196d with layout runs beside it, and in 28 minutes on
+a clean clone of commit 5cca466 with a layout run beside it.
 
 `make signoff` builds every level to GDS and runs the whole sign-off of both
 levels and the project's own checks (`make signoff-own`). It runs outside
