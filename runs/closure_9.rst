@@ -254,9 +254,11 @@ partition views of run ``closure_8``, whose pins and outline are the same.
 The ingest's new spacing path missed setup by 7.5 ps
 (``u_ingest_east.hold_full``, 20 logic levels from the beat decode) and
 hold at FF was +0.5 ps. Commit d606841 compares the merged and the segment
-lanes apart. No top of d606841 or later was laid out, because no
-partition of that RTL routed, and the views of run ``closure_8`` do not
-survive the move to a new build machine.
+lanes apart. No top of d606841 or later was laid out to the end,
+because no partition of that RTL routed. A top of 518672d on the views of
+the a91bf49 partition rebuilt here (the flow's final setup slack +8.0 ps) was
+started for the ingest's path and stopped during its placement, for lack
+of time.
 
 Not run
 -------
